@@ -1,0 +1,524 @@
+Row-to-column page converter specification
+==========================================
+
+The converter ``r2c`` takes 8 KB slotted heap pages of the host database on a
+256-bit AXI4-Stream and emits 128-row columnar chunks on a second 256-bit
+AXI4-Stream. It is one flat ASAP7 block at 850 MHz with 14 SRAM macros of the
+current memory release, and the storage offload controller places it four
+times, once per flash channel group. Ports, registers and the handshakes are
+in the interface document (Interface). This document gives the function, the
+pipeline, the memories, the clocks and resets, test, the floorplan and the
+budgets that the layout is held to.
+
+Data flow
+---------
+
+Page ingress registers the page stream, checks the framing and the page
+header, and writes the page into one of two page buffers. The tuple
+dispatcher reads the page's line-pointer array and hands each live tuple to
+one of four walker lanes with a row number. A lane fetches the tuple's lines
+into its window, decodes the tuple header and null bitmap, walks the
+attributes and extracts the projected values. The scatter crossbar writes the
+values into eight column macros, one variable-length macro and one validity
+macro. When a chunk half is complete, the drain reads it out as one chunk
+packet.
+
+==================  ====================  ==================================================
+Unit                Module                Function
+==================  ====================  ==================================================
+page ingress        ``r2c_ingress``       stream register slice, framing and header checks,
+                                          even and odd line queues, page-done tokens
+page store          ``r2c_page_store``    four 256x128 macros as two line banks, the bank
+                                          arbiters and one line register per bank
+tuple dispatcher    ``r2c_dispatch``      line-pointer reads and checks, row assignment,
+                                          page-buffer release, chunk-half control
+walker lane (x4)    ``r2c_lane``          128-byte window, header and null-bitmap decode,
+                                          offset recurrence, value extraction
+scatter crossbar    ``r2c_xbar``          per-lane write queues, per-macro arbiters
+column buffers      ``r2c_column_store``  eight 256x64, one 256x128 and one 256x32 macro
+drain               ``r2c_drain``         chunk sections, output register slice
+register file       ``r2c_regs``          control, status, counters, schema and projection
+register port       ``r2c_reg_port``      ``reg_clk`` front end and the crossing
+==================  ====================  ==================================================
+
+The number of lanes is ``LANES`` in the package ``r2c_pkg``. It is 4; the
+function does not depend on it.
+
+Page format
+-----------
+
+Pages use the heap page layout of the host database, little-endian. The
+converter reads these fields:
+
+=================  ==============  ==================================================
+Field              Bytes           Use
+=================  ==============  ==================================================
+``pd_lower``       12-13           end of the line-pointer array
+``pd_upper``       14-15           start of tuple space
+``pd_special``     16-17           end of tuple space
+``pd_pagesize``    18-19           page size and layout version, must be 0x2004
+line pointer ``i`` 24+4i to 27+4i  ``lp_off`` bits 14:0, ``lp_flags`` 16:15,
+                                   ``lp_len`` 31:17
+=================  ==============  ==================================================
+
+A tuple starts at ``lp_off`` with the heap tuple header:
+
+===============  =====  ==============================================
+Field            Bytes  Use
+===============  =====  ==============================================
+``t_infomask2``  18-19  bits 10:0 are ``natts``, the tuple's attributes
+``t_infomask``   20-21  bit 0 is ``HASNULL``
+``t_hoff``       22     offset of the first attribute from the tuple start
+``t_bits``       23...  null bitmap, bit ``a`` set when attribute ``a`` is present
+===============  =====  ==============================================
+
+Page ingress
+------------
+
+Ingress takes beats through a register slice, so ``page_tready`` comes from a
+register. Framing is as the interface gives it. Beat 1 of a correctly framed
+page carries the header, which is accepted when all of these hold:
+
+* ``pd_pagesize`` = 0x2004;
+* ``24 <= pd_lower <= pd_upper <= pd_special <= 8192``;
+* ``pd_lower`` is a multiple of 4;
+* the line-pointer count ``(pd_lower - 24) / 4`` is at most 291.
+
+A page that fails a check is rejected: its lines may be written, but no tuple
+of it is converted, ``PAGES_REJECTED`` counts it and ``IRQ_STATUS.ERROR`` is
+set. A page with ``pd_lower`` = 24 is accepted and empty.
+
+Ingress writes line ``l`` of the page (bytes ``32l`` to ``32l+31``) into the
+free page buffer ``b``, in bank ``l[0]`` at address ``{b, l[7:1]}``. The even
+and odd lines go through separate queues of four lines each, so that each bank
+takes its writes in its own free cycles. A queue that is full raises its write
+above the reads on its bank.
+
+Each framed unit (accepted, rejected or empty page) produces one page-done
+token, in page order, once every write of that page has left the queues. The
+token carries the buffer, the kind (page or rejected), the line-pointer count,
+``pd_upper``, ``pd_special``, the end-of-batch mark from ``page_tuser`` and the
+page sequence number. The sequence number counts framed units from 0 after a
+core reset and wraps at 14 bits.
+
+A buffer is free after a core reset and after the dispatcher releases it.
+Ingress starts a page only into a free buffer, taking buffer 0 when both are
+free, and holds ``page_tready`` low at a page start while neither is.
+
+When ``CTRL.ENABLE`` falls, ingress completes the page in progress, then
+sends a flush token and accepts nothing more until ``ENABLE`` is set again.
+The flush token is sent once for each fall of ``ENABLE``, even if ``ENABLE``
+has been set again in the meantime.
+
+Page store and line fetch
+-------------------------
+
+A page buffer is 256 lines of 32 bytes. Line ``l`` of buffer ``b`` is in bank
+``l[0]`` at address ``{b, l[7:1]}``. Each bank is two 256x128 macros holding
+the low and the high 16 bytes of the line, with one address register that
+drives both, and one 256-bit line register between them that takes both
+halves in the same cycle. The two halves therefore meet at one register under
+the fixed latency.
+
+==========  ================================================================
+Cycle       Line fetch
+==========  ================================================================
+0           the bank arbiter grants a request and loads the address register
+1           the address register drives both macros of the bank
+2           the read data is captured in the bank's line register
+3           the line is written into the requesting lane's window slot
+==========  ================================================================
+
+A line fetch therefore takes exactly three cycles from the address register to
+the window. The line register is broadcast with the reader's number and a tag;
+only the requester takes it. The cycle stamp of the grant travels with the
+request, and the lane reports the difference at the window write, which
+``PERF_FETCH_MAX`` keeps.
+
+Each macro is single-port, so the ingress write and the reads share one access
+per bank per cycle. Each bank has its own arbiter. Reads go first, in
+round-robin order among the lanes and the dispatcher, unless the bank's write
+queue is full; the write then goes first.
+
+Tuple dispatcher
+----------------
+
+The dispatcher takes page-done tokens in order.
+
+For an accepted page it reads the line pointers, eight to a line after the
+first line, which holds pointers 0 and 1. Pointers with ``lp_flags`` other
+than 1 (unused, redirect, dead) are skipped. A pointer with ``lp_flags`` = 1 is
+dropped as malformed, counted in ``POINTERS_BAD`` and flagged in
+``IRQ_STATUS.ERROR`` unless:
+
+* ``lp_len >= 24``;
+* ``lp_off >= pd_upper``;
+* ``lp_off + lp_len <= pd_special``.
+
+Every other pointer is a live tuple. It gets the next row number of the open
+chunk half and goes to a lane with a free tuple slot, in round-robin order.
+The tuple carries its buffer, ``lp_off``, ``lp_len``, its line-pointer number
+(1 for the first pointer), the half, the row and the page sequence number.
+Tuples are assigned in pointer order.
+
+A rejected page has no tuples, and an empty page has no pointers. The token of
+either still passes, and its end-of-batch mark acts as below.
+
+A token has passed the dispatcher when all of its pointers have been read and
+all of its live tuples assigned. A page buffer is released when its token has
+passed and every lane has reported each of its tuples done. A lane reports a
+tuple done only when its walk and extraction have finished and no line fetch
+for it is outstanding, so a late line fetch of a finished walk never reads a
+buffer that ingress has begun to refill.
+
+Chunk halves
+~~~~~~~~~~~~
+
+The dispatcher assigns rows 0 to 127 of the open half in order.
+
+* When the 128th row is assigned, the half is closed without the end-of-batch
+  flag, and the other half opens once it has been drained.
+* When a token with the end-of-batch mark passes, the open half is closed with
+  the flag if it has rows. If it has none, it is closed with the flag and no
+  rows, which gives a header-only chunk.
+* When a flush token passes, the open half is closed with the flag if it has
+  rows, and nothing happens if it has none.
+
+A closed half goes to the drain when every row assigned to it has completed,
+that is, every write of the row has reached its buffer macro. The output is
+therefore fixed by the pages, their ``page_tuser`` marks and the disable
+points, and not by the timing of the lanes. A batch of exactly 128 rows gives
+one full chunk without the flag and then one header-only chunk with it.
+
+Walker lane
+-----------
+
+Window
+~~~~~~
+
+The window has four 32-byte slots used as a ring. Each tuple gets a 2-bit slot
+base, and page line ``l`` of the tuple is held in slot ``(l + base) mod 4``.
+The byte at page offset ``o`` is in slot ``(o[6:5] + base) mod 4``, so a value
+that crosses a slot boundary wraps without a shifter. The next tuple's base is
+chosen so that its first line lands in the first slot released. A slot is
+released when the walk and the extraction stage have both passed it and no
+fetch into it is outstanding. A released slot is refilled at once with the
+current tuple's next line, or else the next tuple's first lines, so that the
+next header decode can start in the cycle after the current walk ends.
+
+Header decode
+~~~~~~~~~~~~~
+
+The lane decodes ``natts``, ``HASNULL``, ``t_hoff`` and up to 8 bytes of null
+bitmap. The tuple is malformed when ``t_hoff`` is not a multiple of 8, is
+below 24, is above ``lp_len``, or, with ``HASNULL``, is below
+``23 + ceil(min(natts, 64) / 8)``.
+
+Attribute ``a`` is:
+
+* missing when ``a >= natts``;
+* null when ``HASNULL`` is set and bit ``a`` of the bitmap is 0;
+* present otherwise.
+
+Walk
+~~~~
+
+The walk starts at offset ``t_hoff`` from the tuple start and visits
+attributes 0 to the last projected one, one step each. ``align(o, n)`` rounds
+``o`` up to a multiple of ``n``; offsets count from the tuple start, and
+``lp_off`` is taken as 8-byte aligned.
+
+=======================  ========  =====================================================
+Attribute                Cycles    Step
+=======================  ========  =====================================================
+missing or null          1         offset unchanged
+fixed width ``L``        1         ``o = align(o, A)``; the value is bytes ``o`` to
+                                   ``o+L-1``; ``o = o + L``
+variable length          2         see below
+=======================  ========  =====================================================
+
+For a variable-length attribute the first cycle registers the byte ``h`` at
+``o`` and the 4-byte word ``w`` at ``align(o, A)``. The second decides:
+
+=====================  ====================================================================
+Header                 Step
+=====================  ====================================================================
+``h`` = 0x01           external pointer: 18 bytes, not copied, ``o = o + 18``
+``h`` odd              1-byte header: total ``h >> 1`` bytes, payload from ``o+1``,
+                       ``o = o + (h >> 1)``
+``h`` even             4-byte header at ``p = align(o, A)``, ``h`` = 0 being pad:
+                       ``w[1:0]`` = 0 uncompressed, payload from ``p+4``;
+                       ``w[1:0]`` = 2 compressed, not copied; total ``w >> 2`` bytes,
+                       ``o = p + (w >> 2)``; ``w[1:0]`` odd, or a total below 4, is
+                       malformed
+=====================  ====================================================================
+
+The payload length is the total less the header. A step that ends with ``o``
+above ``lp_len`` is malformed. The walk stops at the first malformed step.
+
+Values
+~~~~~~
+
+The extraction stage runs one or more cycles behind the walk and selects up to
+8 bytes from the window with a byte-select mux.
+
+==============================  ==============================================================
+Projected attribute             Column word (64 bits)
+==============================  ==============================================================
+null or missing                 0
+fixed width, present            the ``L`` value bytes, little-endian, zero-extended
+variable length, copied         bits 7:0 slot offset, 15:8 payload length, 16 set
+variable length, not copied     0
+==============================  ==============================================================
+
+A projected variable-length value is copied into the row's 16-byte
+variable-length slot, packed in column order from byte 0, when it is
+uncompressed, inline, at most 8 bytes long and fits in the bytes left. Bytes of
+the slot past the packed values are 0. A value that is not copied sets the
+row's overflow bit; the host then re-reads the tuple through the source slot.
+
+A missing attribute is null, unless its descriptor has ``MISSING`` set (a
+column added with a default), in which case it also sets the overflow bit.
+
+When a tuple is malformed, the values produced before the malformed step keep
+their column words and slot bytes, later ones are 0, every validity bit is 0,
+the overflow bit is set, ``TUPLES_BAD`` counts the row and
+``IRQ_STATUS.ERROR`` is set.
+
+Each row writes its projected column words, then its variable-length slot,
+then its validity word. A column past ``PROJ_COUNT`` is not written.
+
+Column storage
+--------------
+
+A chunk half holds 128 rows. Each buffer macro holds both halves, with address
+bit 7 selecting the half.
+
+=====================  ===================  ==================================
+Content                Macro                Address
+=====================  ===================  ==================================
+column ``c``, row r    column ``(c+r) % 8``  ``{half, r}``
+variable-length slot   256x128              ``{half, r}``
+validity word          256x32               ``{half, r}``
+=====================  ===================  ==================================
+
+The skew puts the four values of one column in rows ``4k`` to ``4k+3`` into
+four different macros, so the drain reads one 32-byte beat of a column section
+per cycle and leaves four column macros free for the crossbar.
+
+Validity word:
+
+=====  ============================================================
+Bits   Field
+=====  ============================================================
+7:0    bit ``c`` set when column ``c`` is present (not null, not missing)
+8      overflow
+17:9   source slot: the line-pointer number, from 1
+31:18  page sequence number
+=====  ============================================================
+
+The crossbar keeps a write queue per lane and one arbiter per macro. The
+drain goes first on the column macros, and the crossbar on the
+variable-length and validity macros, so that lanes never wait for those two
+sections of the drain. A row has completed when its validity word, its last
+write, has been written.
+
+Chunk layout
+------------
+
+A chunk with ``R`` rows and ``P`` projected columns is one packet of
+``1 + P * ceil(R/4) + ceil(R/2) + ceil(R/8)`` beats. Bytes are little-endian
+within each field.
+
+=========================  ===============================================================
+Section                    Contents
+=========================  ===============================================================
+header, 1 beat             bytes 0-3 marker 0x31433252, 4-7 chunk number, 8-9 ``R``,
+                           10 ``P``, 11 variable-length column mask, 12 flags (bit 0
+                           end of batch), 13-31 zero
+column ``c``, for c < P    beat ``k``: bytes ``8j`` to ``8j+7`` hold the column word of row
+                           ``4k+j``
+variable length            beat ``k``: bytes ``16j`` to ``16j+15`` hold the slot of row
+                           ``2k+j``
+validity                   beat ``k``: bytes ``4j`` to ``4j+3`` hold the validity word of
+                           row ``8k+j``
+=========================  ===============================================================
+
+Entries past row ``R-1`` in the last beat of a section are 0. The chunk number
+counts chunks from 0 after a core reset and wraps at 32 bits. Bit ``c`` of the
+variable-length column mask is set when column ``c`` is a variable-length
+attribute. ``chunk_tlast`` marks the last beat; a header-only chunk has it on
+the header.
+
+Disable and idle
+----------------
+
+Clearing ``CTRL.ENABLE`` stops the converter at a page boundary. The page in
+progress is received, every accepted page is converted, and the flush token
+closes the open half with the end-of-batch flag if it has rows.
+``STATUS.IDLE`` is set once both chunk halves are empty and the last chunk
+beat has left. The schema and projection registers can then be written.
+Setting ``ENABLE`` again resumes with the next page.
+
+Clocks
+------
+
+============  ========  ==========================================
+Clock         Period    Domain
+============  ========  ==========================================
+``core_clk``  1.176 ns  datapath, register file, both streams
+``reg_clk``   10 ns     register port front end
+============  ========  ==========================================
+
+The clocks are asynchronous. In the scan shift mode both run at 10 ns.
+
+Crossings
+~~~~~~~~~
+
+The register request flag crosses to ``core_clk`` and the acknowledge flag
+returns, each through a two-stage ``r2c_sync``, as a four-phase handshake.
+Address, write flag and write data are held in ``reg_clk`` registers, and read
+data and the error flag in ``core_clk`` registers, while the flag is in flight
+(scheme qualified). The holding registers have no reset, so that a reset of
+one side cannot change data that the other side is sampling. The interrupt
+level crosses into ``reg_clk`` through a third synchroniser, and ``reg_irq``
+comes from a ``reg_clk`` register after it.
+
+Resets
+~~~~~~
+
+Each reset input enters a two-stage ``r2c_reset_sync`` in its own domain, and
+every register has a synchronous reset or none, because the kit's scan flops
+have no asynchronous reset. Every clock gate is held open while its domain's
+reset is applied, so that the synchronous reset reaches the registers behind
+it.
+
+The minimum length of each reset follows from the synchronisers:
+
+* A reset input must be sampled low by the first stage for the internal
+  reset to last at least one cycle. With the input asynchronous, two edges
+  must fall inside the low time, plus a third for a metastable first sample.
+  Every pipeline register, queue and window tag is cleared by one cycle of
+  synchronous reset. ``core_rst_n`` must therefore be low for at least 4
+  ``core_clk`` cycles (4.7 ns).
+* ``reg_rst_n`` needs the same 4 cycles of ``reg_clk`` (40 ns).
+* Neither reset needs the other clock. A core reset clears the acknowledge
+  flag and the interrupt level, which ``reg_clk`` sees through its
+  synchronisers; a register reset clears the request flag, which
+  ``core_clk`` sees through its synchroniser. The handshake recovers from
+  either flag falling at any point, because each side acts only on the
+  level of the other side's flag.
+
+A core reset alone returns the configuration, counters and status to their
+reset values, empties every queue, buffer and half, and cuts the chunk in
+flight. A register reset alone drops the transfer in flight and leaves the
+core side converting.
+
+Test and clock gating
+---------------------
+
+The design has full scan with 16 chains, stitched by placement after the
+first global placement: chains 0 to 14 on ``core_clk`` and chain 15 on
+``reg_clk``. Synchroniser stages are stitched in order and never end a chain.
+Scan flops are the kit's mux-scan flops, which have only an inverted output,
+so a chain inverts at each such flop.
+
+Clock gates are ``r2c_clock_gate`` instances of the kit's ICG cell with the
+test enable tied to ``scan_en``. They gate the lane windows, the schema
+registers (one gate per descriptor word), the ingress and drain stream
+registers and the crossbar queues. In the functional mode the constraints hold
+``scan_en`` at 0, and in the shift mode at 1.
+
+Throughput
+----------
+
+The workload page has 64 tuples of 12 attributes, four of them variable
+length, with eight projected columns of which two are variable length and at
+most 8 bytes long. With four lanes a page converts within 320 cycles in steady
+state (8192 bytes at 850 MHz, about 22 GB/s), and with three in 427.
+
+====================  ==========================================  ============  ===========
+Resource              Demand per page                             Per 320       Use
+====================  ==========================================  ============  ===========
+ingress beats         256                                         320           80%
+each page-store bank  128 writes, about 148 reads                 320           about 86%
+each lane             16 tuples of at most 20 cycles              320           100%
+each buffer macro     64 writes and 64 drain reads                320           40%
+drain                 half of 565 cycles a chunk                  320           88%
+output beats          half of 337 beats a chunk                   320           53%
+====================  ==========================================  ============  ===========
+
+A lane's tuple budget is 16 walk cycles (eight fixed-width attributes at one
+cycle and four variable-length at two) and at most four for the header decode,
+the window refill and stalls. The bank, lane-stall and drain-stall counters
+measure each row of the table in the workload run.
+
+Memories
+--------
+
+=================  ===================  =====  ===========================================
+Macro              Shape                Count  Use
+=================  ===================  =====  ===========================================
+``fakeram_256x128``  256 x 128           4      page store: even low, even high, odd low,
+                                               odd high
+``fakeram_256x64``   256 x 64            8      column buffers
+``fakeram_256x128``  256 x 128           1      variable-length slots
+``fakeram7_256x32``  256 x 32            1      validity words
+=================  ===================  =====  ===========================================
+
+The release withdrew the 256x256 macro on which the page store was first
+planned. The technology set-up removes that shape from the kit's copy at build
+time, and a build-time check fails when a netlist or GDS holds any macro but
+the three above.
+
+Each macro sits behind ``r2c_sram_256x128``, ``r2c_sram_256x64`` or
+``r2c_sram_256x32``. Reads return data in the cycle after the access.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized from the synthesized cell area and the
+macro area at 52% utilization. The macros take 12,992 um2 (five 256x128 at
+1,404 um2, eight 256x64 at 702 um2, one 256x32 at 351 um2).
+
+======================  ===============================================================
+Region                  Contents
+======================  ===============================================================
+south-west              page store, one row of four macros: even low, channel, even
+                        high, odd low, channel, odd high; each bank's pair faces a
+                        channel that holds its address and line registers
+north-west, centre      page ingress at the west pins, then the four lanes, fed from
+                        the channel heads below them
+centre                  scatter crossbar
+south-centre            dispatcher and register file, beside the register, test,
+                        clock and reset pins
+north-east              column macros 0 to 3 in a row, as two facing pairs
+south-east              column macros 4 to 7 as a facing pair of two-high stacks, the
+                        variable-length macro facing the validity macro
+east band               drain and output register slice, beside the east pins
+======================  ===============================================================
+
+Page pins are on the west edge north of the page store, chunk pins on the
+east edge in the band between the east macros, and the register, test, clock
+and reset pins on the south edge. Signals route on M2 to M7. M8 and M9 carry
+the supply mesh, with the block's supply pins on the M9 straps. A third of the
+M7 tracks over the block is kept for the chip's long routes: M7 routing
+blockages in evenly spaced vertical stripes cover one third of the core width,
+and the abstract shows those stripes free.
+
+Timing targets
+--------------
+
+Timing holds at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+==================  =======================================================
+Item                Target
+==================  =======================================================
+``core_clk``        1.176 ns, setup uncertainty 35 ps, hold 10 ps
+page stream         530 ps input delay, ``page_tready`` 470 ps output delay
+chunk stream        645 ps output delay, ``chunk_tready`` 590 ps input delay
+register port       5 ns input and output delay on ``reg_clk``
+utilization         52% at the start
+SLVT                at most 32% of instances
+static IR drop      at most 2% per rail
+==================  =======================================================

@@ -37,7 +37,8 @@ package r2c_pkg;
     logic        buffer;
     logic        end_of_batch;
     logic [8:0]  lp_count;
-    logic [12:0] pd_upper;
+    logic [13:0] pd_upper;
+    logic [13:0] pd_special;
     logic [13:0] page_seq;
   } token_t;
 

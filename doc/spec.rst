@@ -50,16 +50,16 @@ Page format
 Pages use the heap page layout of the host database, little-endian. The
 converter reads these fields:
 
-=================  ==============  ==================================================
-Field              Bytes           Use
-=================  ==============  ==================================================
-``pd_lower``       12-13           end of the line-pointer array
-``pd_upper``       14-15           start of tuple space
-``pd_special``     16-17           end of tuple space
-``pd_pagesize``    18-19           page size and layout version, must be 0x2004
-line pointer ``i`` 24+4i to 27+4i  ``lp_off`` bits 14:0, ``lp_flags`` 16:15,
-                                   ``lp_len`` 31:17
-=================  ==============  ==================================================
+===================  ==============  ==================================================
+Field                Bytes           Use
+===================  ==============  ==================================================
+``pd_lower``         12-13           end of the line-pointer array
+``pd_upper``         14-15           start of tuple space
+``pd_special``       16-17           end of tuple space
+``pd_pagesize``      18-19           page size and layout version, must be 0x2004
+line pointer ``i``   24+4i to 27+4i  ``lp_off`` bits 14:0, ``lp_flags`` 16:15,
+                                     ``lp_len`` 31:17
+===================  ==============  ==================================================
 
 A tuple starts at ``lp_off`` with the heap tuple header:
 
@@ -294,13 +294,13 @@ Column storage
 A chunk half holds 128 rows. Each buffer macro holds both halves, with address
 bit 7 selecting the half.
 
-=====================  ===================  ==================================
-Content                Macro                Address
-=====================  ===================  ==================================
-column ``c``, row r    column ``(c+r) % 8``  ``{half, r}``
-variable-length slot   256x128              ``{half, r}``
-validity word          256x32               ``{half, r}``
-=====================  ===================  ==================================
+=========================  ======================  ==============
+Content                    Macro                   Address
+=========================  ======================  ==============
+column ``c``, row ``r``    column ``(c+r) % 8``    ``{half, r}``
+variable-length slot       256x128                 ``{half, r}``
+validity word              256x32                  ``{half, r}``
+=========================  ======================  ==============
 
 The skew puts the four values of one column in rows ``4k`` to ``4k+3`` into
 four different macros, so the drain reads one 32-byte beat of a column section
@@ -456,15 +456,15 @@ measure each row of the table in the workload run.
 Memories
 --------
 
-=================  ===================  =====  ===========================================
-Macro              Shape                Count  Use
-=================  ===================  =====  ===========================================
-``fakeram_256x128``  256 x 128           4      page store: even low, even high, odd low,
-                                               odd high
-``fakeram_256x64``   256 x 64            8      column buffers
-``fakeram_256x128``  256 x 128           1      variable-length slots
-``fakeram7_256x32``  256 x 32            1      validity words
-=================  ===================  =====  ===========================================
+======================  =====  ===========================================
+Macro                   Count  Use
+======================  =====  ===========================================
+``fakeram_256x128``     4      page store: even low, even high, odd low,
+                               odd high
+``fakeram_256x64``      8      column buffers
+``fakeram_256x128``     1      variable-length slots
+``fakeram7_256x32``     1      validity words
+======================  =====  ===========================================
 
 The release withdrew the 256x256 macro on which the page store was first
 planned. The technology set-up removes that shape from the kit's copy at build

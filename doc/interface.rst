@@ -147,7 +147,7 @@ half or chunk beat is held anywhere in the converter. ``STATUS.ACTIVE`` is 1
 when any of them is held, whatever ``ENABLE`` is.
 
 ``IRQ_STATUS.BATCH_END`` is set when the last beat of a chunk with the
-end-of-batch flag is sent. ``IRQ_STATUS.ERROR`` is set when a page is
+end-of-batch flag is sent, a chunk closed by a disable included. ``IRQ_STATUS.ERROR`` is set when a page is
 rejected, a line pointer is dropped or a row is marked malformed. Writing 1 to
 a bit clears it; a set and a clear in the same cycle leave it set.
 ``reg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, three

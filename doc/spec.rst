@@ -98,8 +98,9 @@ Each framed unit (accepted, rejected or empty page) produces one page-done
 token, in page order, once every write of that page has left the queues. The
 token carries the buffer, the kind (page or rejected), the line-pointer count,
 ``pd_upper``, ``pd_special``, the end-of-batch mark from ``page_tuser`` and the
-page sequence number. The sequence number counts framed units from 0 after a
-core reset and wraps at 14 bits.
+page sequence number. The sequence number counts framed units, rejected ones
+included, from 0 after a core reset and wraps at 14 bits. Flush tokens do not
+advance it.
 
 A buffer is free after a core reset and after the dispatcher releases it.
 Ingress starts a page only into a free buffer, taking buffer 0 when both are
@@ -225,8 +226,8 @@ Walk
 
 The walk starts at offset ``t_hoff`` from the tuple start and visits
 attributes 0 to the last projected one, one step each. ``align(o, n)`` rounds
-``o`` up to a multiple of ``n``; offsets count from the tuple start, and
-``lp_off`` is taken as 8-byte aligned.
+``o`` up to a multiple of ``n``. Offsets count from the tuple start, and
+``lp_off`` itself is not checked for alignment.
 
 =======================  ========  =====================================================
 Attribute                Cycles    Step
@@ -273,17 +274,20 @@ variable length, not copied     0
 
 A projected variable-length value is copied into the row's 16-byte
 variable-length slot, packed in column order from byte 0, when it is
-uncompressed, inline, at most 8 bytes long and fits in the bytes left. Bytes of
-the slot past the packed values are 0. A value that is not copied sets the
-row's overflow bit; the host then re-reads the tuple through the source slot.
+uncompressed, inline, at most 8 bytes long and fits in the bytes left. A value
+of length 0 is always copied, and its offset field is the number of slot bytes
+already used, which can be 16. Bytes of the slot past the packed values are 0.
+A value that is not copied has column word 0, its validity bit set and the
+overflow bit set; the host then re-reads the tuple through the source slot.
 
-A missing attribute is null, unless its descriptor has ``MISSING`` set (a
-column added with a default), in which case it also sets the overflow bit.
+A missing attribute is null. A projected missing attribute whose descriptor
+has ``MISSING`` set (a column added with a default) also sets the overflow
+bit. ``MISSING`` has no effect on attributes that are not projected.
 
 When a tuple is malformed, the values produced before the malformed step keep
 their column words and slot bytes, later ones are 0, every validity bit is 0,
-the overflow bit is set, ``TUPLES_BAD`` counts the row and
-``IRQ_STATUS.ERROR`` is set.
+the overflow bit is set, ``TUPLES_BAD`` and ``ROWS_OVERFLOW`` both count the
+row and ``IRQ_STATUS.ERROR`` is set.
 
 Each row writes its projected column words, then its variable-length slot,
 then its validity word. A column past ``PROJ_COUNT`` is not written.
@@ -347,7 +351,8 @@ validity                   beat ``k``: bytes ``4j`` to ``4j+3`` hold the validit
 Entries past row ``R-1`` in the last beat of a section are 0. The chunk number
 counts chunks from 0 after a core reset and wraps at 32 bits. Bit ``c`` of the
 variable-length column mask is set when column ``c`` is a variable-length
-attribute. ``chunk_tlast`` marks the last beat; a header-only chunk has it on
+attribute. Every chunk, header-only and flush-closed ones included, carries the
+current ``PROJ_COUNT`` and mask. ``chunk_tlast`` marks the last beat; a header-only chunk has it on
 the header.
 
 Disable and idle

@@ -28,4 +28,42 @@ module r2c_page_store
   output logic [1:0]                    bank_busy
 );
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle_stamp <= '0;
+    end else begin
+      cycle_stamp <= cycle_stamp + 1'b1;
+    end
+  end
+
+  // even and odd line banks
+  logic [1:0][READERS-1:0] bank_grant;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    r2c_page_store_bank #(
+      .BANK (1'(bank))
+    ) u_bank (
+      .clk          (clk),
+      .rst          (rst),
+      .cycle_stamp  (cycle_stamp),
+      .write_valid  (write_valid[bank]),
+      .write_urgent (write_urgent[bank]),
+      .write_addr   (write_addr[bank]),
+      .write_data   (write_data[bank]),
+      .write_ready  (write_ready[bank]),
+      .read_valid   (read_valid),
+      .read_addr    (read_addr),
+      .read_tag     (read_tag),
+      .read_grant   (bank_grant[bank]),
+      .line_valid   (line_valid[bank]),
+      .line_reader  (line_reader[bank]),
+      .line_tag     (line_tag[bank]),
+      .line_stamp   (line_stamp[bank]),
+      .line_data    (line_data[bank]),
+      .busy         (bank_busy[bank])
+    );
+  end
+
+  assign read_grant = bank_grant[0] | bank_grant[1];
+
 endmodule

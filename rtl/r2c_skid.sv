@@ -1,5 +1,6 @@
 module r2c_skid #(
-  parameter int WIDTH = 258
+  parameter int WIDTH = 258,
+  parameter int RESET_BITS = 0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -57,16 +58,28 @@ module r2c_skid #(
     .gated_clk   (spare_clk)
   );
 
+  // the gates are the load enables, so the valid inputs reach only them
+  logic [WIDTH-1:0] next_data;
+
+  assign next_data = spare_valid ? spare_data : in_data;
+
   always_ff @(posedge main_clk) begin
-    if (load_main) begin
-      out_data <= spare_valid ? spare_data : in_data;
+    out_data[WIDTH-RESET_BITS-1:0] <= next_data[WIDTH-RESET_BITS-1:0];
+  end
+
+  // top bits are control flags, known from reset on
+  if (RESET_BITS > 0) begin : g_control
+    always_ff @(posedge main_clk) begin
+      if (rst) begin
+        out_data[WIDTH-1:WIDTH-RESET_BITS] <= '0;
+      end else begin
+        out_data[WIDTH-1:WIDTH-RESET_BITS] <= next_data[WIDTH-1:WIDTH-RESET_BITS];
+      end
     end
   end
 
   always_ff @(posedge spare_clk) begin
-    if (load_spare) begin
-      spare_data <= in_data;
-    end
+    spare_data <= in_data;
   end
 
 endmodule

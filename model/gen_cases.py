@@ -329,7 +329,7 @@ def good_page(rng, block, count):
 
 def case_malformed():
     case = Case("malformed", "framing errors, each header rule, bad line pointers, bad t_hoff, "
-                             "walks past lp_len, bad 4-byte headers")
+                             "walks past lp_len, an unaligned tuple, bad 4-byte headers")
     case.configure(MALFORMED_SCHEMA, MALFORMED_PROJECTION, irq_enable=3)
     case.enable()
     rng = random.Random(3303)
@@ -418,6 +418,9 @@ def case_malformed():
     lp_off = page.pointers[number - 1][0]
     for cut in (24, 27, 30, 36, 40, 47, 48, 50, 53, 60, 63):
         page.add_pointer(lp_off, r2c.LP_NORMAL, cut)
+
+    # a tuple that does not start on an 8-byte boundary
+    page.add_pointer(lp_off + 4, r2c.LP_NORMAL, 40)
 
     # 4-byte headers after a pad byte
     broken = [

@@ -189,7 +189,7 @@ def convert_tuple(page, lp_off, lp_len, schema, projection, slot, page_seq, trac
     hasnull = bool(u16(data, 20) & HEAP_HASNULL)
     t_hoff = data[22]
     bitmap = int.from_bytes(data[23:31], "little")
-    if t_hoff % 8 or t_hoff < 24 or t_hoff > lp_len:
+    if lp_off % 8 or t_hoff % 8 or t_hoff < 24 or t_hoff > lp_len:
         return bad_row()
     if hasnull and t_hoff < TUPLE_HEADER_BYTES + ceil_div(min(natts, 64), 8):
         return bad_row()

@@ -119,10 +119,11 @@ def test_fixed_width():
     row = walk(record, FIXED, [2])
     equal(row.words, [0x7F], "char word")
 
-    # a tuple at an offset that is not 8-byte aligned walks the same
+    # a tuple at an offset that is not 8-byte aligned is malformed
     image = bytes(4) + record + bytes(64)
     row = convert_tuple(image, 4, 48, FIXED, [0, 1, 3], 5, 9)
-    equal(row.words, [0x1234, 0x0102030405060708, 0xDEADBEEF], "alignment from the tuple start")
+    equal(row.words, [0, 0, 0], "unaligned tuple words")
+    equal(row.valid, 1 << 8 | 5 << 9 | 9 << 18, "unaligned tuple validity")
 
 
 def test_nulls():

@@ -1,0 +1,32 @@
+set core_period 10000
+set reg_period 10000
+source [file join [file dirname [info script]] r2c_common.sdc]
+
+# scan shift mode
+# scan_en is held high for the whole shift, so every scan flop takes its scan input and every clock
+# gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# stream ports, 40% of the period
+set core_inputs [get_ports {page_tdata[*] page_tvalid page_tlast page_tuser chunk_tready}]
+set core_outputs [get_ports {page_tready chunk_tdata[*] chunk_tvalid chunk_tlast}]
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# register port, 40% of the period
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_rdata[*] reg_ack reg_err reg_irq}]
+set_input_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set_output_delay {*}$reg_outside -max [expr {0.4 * $reg_period}] $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# scan ports, chains 0 to 14 on core_clk and 15 on reg_clk
+source [file join [file dirname [info script]] r2c_scan.sdc]

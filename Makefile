@@ -1,0 +1,78 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+DESIGN := r2c
+
+# technology
+PLATFORM_SOURCE := $(FLOW_HOME)/platforms/asap7
+PLATFORM := build/platform/asap7
+WITHDRAWN_MACRO := fakeram7_256x256
+export PLATFORM_DIR := $(CURDIR)/$(PLATFORM)
+
+# sources
+RTL := rtl/r2c_pkg.sv $(filter-out rtl/r2c_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/r2c_func.sdc
+SHIFT_SDC := constraints/r2c_shift.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+
+SYNTH_NETLIST := build/synth/$(DESIGN).v
+FINAL_GDS := build/final/$(DESIGN).gds
+
+# content stamps
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is
+# redone when the content of an input changes and never for a date alone. $(1) prints the hashes.
+define stamp
+	@mkdir -p $(@D)
+	@( $(1) ) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE platform synth check-macros check-macros-gds check-macros-selftest eqcheck xcheck xcheck-selftest lanes-trial ci clean-platform
+
+# platform copy without the withdrawn macro
+platform: $(PLATFORM)/removed.txt
+
+build/platform/inputs.sha: FORCE
+	$(call stamp,echo $(WITHDRAWN_MACRO); cd $(PLATFORM_SOURCE) && find -L . -type f | LC_ALL=C sort | xargs sha256sum; cd $(CURDIR) && sha256sum scripts/make_platform.tcl)
+
+$(PLATFORM)/removed.txt: build/platform/inputs.sha scripts/make_platform.tcl
+	tclsh scripts/make_platform.tcl $(PLATFORM_SOURCE) $(PLATFORM) $(WITHDRAWN_MACRO)
+
+clean-platform:
+	rm -rf $(PLATFORM) build/platform/inputs.sha
+
+# released memory shapes only
+CHECK_MACROS := python3 scripts/check_macros.py
+
+check-macros: $(SYNTH_NETLIST)
+	$(CHECK_MACROS) $(SYNTH_NETLIST)
+
+# the GDS is read through the klayout module of the kit's Python
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+check-macros-gds: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/check_macros.py --gds $(FINAL_GDS)
+
+check-macros-selftest:
+	@mkdir -p build
+	@if $(CHECK_MACROS) tests/cases/withdrawn_macro.v > build/check_macros_selftest.log 2>&1; then \
+	    cat build/check_macros_selftest.log; echo "check-macros-selftest: FAIL, the withdrawn macro passed"; exit 1; fi
+	@grep -q $(WITHDRAWN_MACRO) build/check_macros_selftest.log || { cat build/check_macros_selftest.log; echo "check-macros-selftest: FAIL, wrong reason"; exit 1; }
+	@cat build/check_macros_selftest.log
+	@echo "check-macros-selftest: PASS, the check fails on tests/cases/withdrawn_macro.v"
+
+# synthesis, equivalence and the four-state simulation
+include tools/synth.mk
+
+# floorplan, placement and the later layout stages
+-include tools/layout.mk
+
+# scan shift and abstract checks
+-include tools/checks.mk
+
+# continuous integration
+ci:
+	@echo "ci: no steps are defined yet" >&2
+	@exit 1

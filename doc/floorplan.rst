@@ -1,0 +1,256 @@
+Floorplan
+=========
+
+The block is one flat ASAP7 layout with 14 macros in three groups: the page
+store in the south-west, four column macros in the north-east and the other
+six buffer macros in the south-east. Logic fills the L-shaped area between
+them. Page beats enter on the west edge, chunk beats leave on the east edge,
+and the register port, test, clock and reset pins are on the south edge. The
+figures below are those of run ``place_second`` (``runs/place_second.rst``),
+made with ``make place`` on the synthesized netlist of that run.
+
+.. figure:: ../runs/place_second.png
+   :width: 100%
+
+   Placement of run ``place_second``, drawn by ``flow/save_image.tcl`` from
+   ``build/layout/results/3_place.def``. The dark vertical stripes are the M7
+   routing blockages kept for the chip.
+
+Outline
+-------
+
+The outline is sized by ``flow/floorplan.tcl`` from the netlist that enters
+the floorplan. The cell area counts each plain flop at the area of its scan
+twin, because the flops are swapped for scan flops right after the floorplan
+is made. With the cell area ``C``, the macro area ``M`` and the utilization
+``u`` of 52%, the core area is ``A = (C + M) / u``. The die is a 3:2
+rectangle whose core lies ``m`` = 1.08 um (four rows) inside it on every side,
+so its height is
+
+.. math::
+
+   H = \frac{5m + \sqrt{m^2 + 6A}}{3}
+
+rounded up to a pair of rows (0.54 um). The width ``1.5 H`` is then a whole
+number of 0.054 um sites. Tap cells are not counted, and they add 0.4 points.
+
+===================================  ===============  ====================
+Figure                               Plan             ``place_second``
+===================================  ===============  ====================
+cell area, flops as scan flops       8,500 um2        9,773.1 um2
+macro area                           12,992 um2       12,991.4 um2
+core                                 41,300 um2       257.04 x 170.64 um
+die                                  249 x 166 um     259.20 x 172.80 um
+utilization at the floorplan         52%              51.90%
+utilization after placement                           52.97%
+===================================  ===============  ====================
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+Regions
+-------
+
+Only the macros are placed by hand. The logic goes where timing-driven global
+placement puts it, drawn by the pins and the macro channels. The table gives
+the plan's region of each unit and the box that holds the middle 80% of its
+registers in ``place_second``, in micrometres from the lower-left die corner.
+
+==================  =================================  ============  ============
+Unit                Planned region                     x             y
+==================  =================================  ============  ============
+page ingress        north-west, at the west pins       9 to 46       46 to 119
+page store          south-west, bank channels          21 to 91      39 to 115
+lanes 0 to 3        north-west and north-centre        72 to 157     57 to 142
+dispatcher          south-centre                       54 to 125     80 to 137
+register file       south-centre                       119 to 181    38 to 160
+register port       south-centre, at the south pins    131 to 174    34 to 53
+crossbar            centre                             176 to 208    35 to 116
+drain               east band, at the east pins        233 to 255    58 to 102
+==================  =================================  ============  ============
+
+The dispatcher moves north of its planned strip, next to the page store
+channels and the lanes that it talks to, and the register file spreads from
+the south strip up between the lanes, whose schema reads it serves. The
+crossbar fills the channel between the south-east stacks. The other units sit
+where the plan puts them.
+
+Macros
+------
+
+``flow/macro_place.tcl`` finds the macros by master and by their place in the
+hierarchy (``u_page_store`` or ``u_column_store``). It takes the bank and half
+of each page-store macro from its instance path (``g_bank[0]`` or ``even``,
+``u_low`` or ``low``) and the index of each column macro from the last index in
+its path, and it stops with an error for a macro that fits no group. Every
+macro has its signal pins on one long edge on M4, the west edge in R0. A macro
+turned MY therefore has its pins on the east edge. Macros are placed with
+``place_macro``, which puts the pins on M4 tracks, and are then fixed.
+
+====================================  ================  ================  ===========  ==================
+Instance                              Master            Lower left        Orientation  Pins face
+====================================  ================  ================  ===========  ==================
+``u_page_store`` bank 0 (even), low   fakeram_256x128   1.08, 1.10        MY           east, channel 1
+bank 0, high                          fakeram_256x128   37.80, 1.10       R0           west, channel 1
+bank 1 (odd), low                     fakeram_256x128   58.54, 1.10       MY           east, channel 2
+bank 1, high                          fakeram_256x128   95.26, 1.10       R0           west, channel 2
+``u_column_store`` column 0           fakeram_256x64    147.26, 129.60    MY           east
+column 1                              fakeram_256x64    183.98, 129.60    R0           west
+column 2                              fakeram_256x64    204.66, 129.60    MY           east
+column 3                              fakeram_256x64    241.38, 129.60    R0           west
+column 4                              fakeram_256x64    155.57, 1.10      MY           east
+column 5, on column 4                 fakeram_256x64    155.57, 43.20     MY           east
+column 6                              fakeram_256x64    192.29, 1.10      R0           west
+column 7, on column 6                 fakeram_256x64    192.29, 43.20     R0           west
+variable-length                       fakeram_256x128   213.03, 1.10      MY           east
+validity                              fakeram7_256x32   249.75, 1.10      R0           west
+====================================  ================  ================  ===========  ==================
+
+Each pair of facing macros has a channel of 20 um between them, which holds
+that pair's address and data registers (for the page store, the bank's
+address register and 256-bit line register). The plan asks for at least
+15 um. The channel is 20 um because rows keep 2 um from each macro
+(``MACRO_ROWS_HALO_X`` and ``_Y``), and a row piece under 14 um beside a macro
+gets no tap cell. The 16 um rows left in a channel each take a tap. Macros that
+turn their backs to each other stand 4 um apart, so that no row is left
+between them, and the groups sit flush with the core edges for the same
+reason. The validity macro is half as tall as the variable-length macro that it
+faces, so above it the channel opens to the east edge.
+
+Global placement keeps an area 8 um deep in front of each channel mouth free
+(a soft placement blockage), where the macro wires leave the channel. The
+blockages are soft because tap cells already stand there, and the detailed
+placer may still use them.
+
+Pins
+----
+
+``flow/pins.tcl`` reads the placed macros and constrains the pin placer to
+these ranges, 2 um clear of the macro groups. Buses are kept in bit order.
+
+=========================================  ======  =============================  ==========
+Ports                                      Edge    Range                          Layers
+=========================================  ======  =============================  ==========
+``page_*``                                 west    above the page store           M4, M6
+``chunk_*``                                east    between the east macro groups  M4, M6
+``reg_*``, ``scan_*``, clocks and resets   south   between the page store and     M5
+                                                   the south-east group
+=========================================  ======  =============================  ==========
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds the grid. The main mesh is on M8 and M9, and the
+block's supply pins are its M9 straps. Below the mesh, M5 straps carry the
+rail current up, and they stand in the gaps between the M7 stripes, so that
+no via stack of the grid lands in a stripe. The same M5 straps cross the
+macros and take their M4 supply pins.
+
+=========  =============  ===========================  ==============================================
+Layer      Width          Pitch                        Use
+=========  =============  ===========================  ==============================================
+M1, M2     0.018 um       0.54 um                      rails along the rows
+M5         0.216 um       stripe pitch (about 6.1 um)  one VDD and one VSS strap in each stripe gap
+M8         1.6 um         10.8 um                      horizontal mesh
+M9         1.6 um         21.6 um                      vertical mesh, block supply pins
+=========  =============  ===========================  ==============================================
+
+The stacks from M5 to M8 use a cut pitch of 0.078 um, and the vias from M8 to
+M9 one of 0.114 um, because the kit's default arrays break the V6 and V8
+spacing rules. A macro grid on each macro (2 um halo) connects its M4 pins to
+the M5 straps. The platform gives M8 and M9 no resistance, so
+``flow/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 before any drop analysis.
+
+The static drop is judged at sign-off, at most 2% per rail. An early estimate
+after placement (``flow/place_ir.tcl``: one toggle in five cycles, the macros
+at 2.5, 1.8 and 1.2 mW, fed over the M9 straps) gives 55.7 mW and a worst drop
+of 1.43% on VDD and 1.52% on VSS.
+
+M7 reservation
+--------------
+
+``flow/m7_reserve.tcl`` keeps a third of the M7 tracks free for the chip. It
+counts the M7 tracks over the core (4,016 in ``place_second``), chooses about
+one stripe per 96 tracks (42 stripes) and gives each stripe the whole number
+of tracks that makes the total at least a third (32 tracks, 1,344 in all,
+33.5%). The stripes are evenly spaced, 6.08 to 6.14 um apart because they start
+on whole tracks, and each is an M7 routing obstruction over the full die
+height. An obstruction spans its tracks' wire width exactly (2.016 um), so
+that the tracks beside it stay usable. The router honours the obstructions,
+and the abstract must leave them out.
+
+Scan chains
+-----------
+
+``flow/scan_swap.tcl`` replaces every ``DFFHQNx1`` to ``x3`` after the
+floorplan with the ``SDFHx1`` to ``x3`` of the same threshold voltage and
+ties its scan enable to ``scan_en``. It stops with an error when a register
+without a scan twin is left. After the first global placement,
+``flow/scan_stitch.tcl`` traces each scan flop's clock through buffers and
+clock gates to its port and stitches 16 chains:
+
+=========  ==========  ============  ===============================================
+Chains     Clock       Flops         Order
+=========  ==========  ============  ===============================================
+0 to 14    core_clk    1,005 or      the core_clk flops in one serpentine over strips
+                       1,006 each    of ten rows, cut into 15 equal runs
+15         reg_clk     58            serpentine over the reg_clk flops
+=========  ==========  ============  ===============================================
+
+The two stages of each synchroniser (the ``stage1`` and ``stage2`` registers
+of ``r2c_sync`` and ``r2c_reset_sync``) go into a chain together, first stage
+first, and never last in a chain. ``scan_in[i]`` drives the first flop's
+``SI``, each ``QN`` drives the next ``SI``, and the last ``QN`` drives
+``scan_out[i]``, whose tie-low driver is removed. The scan flops have only the
+inverted output, so the data inverts at every flop of a chain. The stitching
+step writes ``build/layout/results/scan_chains.txt`` with one line per flop:
+chain, clock, position from ``scan_in`` and instance name. The placement
+repair builds a buffer tree on ``scan_en`` (at most 46 scan enables on one net
+in ``place_second``).
+
+Placement
+---------
+
+Global placement is timing-driven and routability-driven, at a target density
+of 0.60, with the functional constraints (5% derates, 35 ps setup
+uncertainty) and both corners loaded. Clock gates and scan flops are in the
+netlist from the floorplan on. The worst setup slack at the slow corner is
+reported after global and after detailed placement, and the target after
+global placement is no worse than -59 ps (5% of the period).
+``runs/place_density.rst`` compares densities of 0.45, 0.60 and 0.70.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the floorplan
+and placed DEF, the chain listing and ``flow/config.mk``:
+
+==============  ===============================================================
+Check           Passes when
+==============  ===============================================================
+outline         the die is 3:2 and the core lies inside it
+utilization     cells and macros fill the core at the floorplan to within 1.5
+                points of ``CORE_UTILIZATION``
+macros          5, 8 and 1 macros of the three shapes, inside the core, not
+                overlapping, each with at least 15 um free before its pin edge
+keepout         no cell lies within the row halo of a macro
+rows            every row piece under 14 um holds a tap
+pins            each port is on its edge and range, on a layer of the right
+                direction
+layers          signals route on M2 to M7 (settings and pins), and the pin
+                layers run the right way
+m7              the M7 stripes keep at least a third of the M7 tracks over the
+                core, span the die height, are evenly spaced and cover the core
+vt              SLVT cells are at most 32% of the placed instances
+chains          16 chains, 0 to 14 on core_clk and balanced to two flops, 15 on
+                reg_clk, no synchroniser stage last or split, every scan flop on
+                one chain, wired from ``scan_in`` to ``scan_out`` through
+                buffers only, and no ``scan_en`` net with more than 64 scan
+                enables
+settings        at most 4 threads, corners slow and fast, timing-driven
+                placement
+==============  ===============================================================
+
+``make check-floorplan-selftest`` shows the check failing on the inputs in
+``tests/cases``: a DEF with ``chunk_tdata[7]`` moved to the south edge (its
+unmoved twin passes), settings with ``MAX_ROUTING_LAYER`` at M9, and a chain
+listing whose last chain ends on a synchroniser stage.

@@ -38,9 +38,13 @@ Port               Dir    Width  Clock       Function
 ``scan_out``       out    16     both        scan chain outputs
 =================  =====  =====  ==========  ==============================================
 
-Every output is driven from a register. ``page_tready`` and ``chunk_tvalid``
-are low while the core reset is applied, and ``reg_ack`` is low while either
-reset is applied.
+Every output is driven from a register. Each reset passes a two-stage
+synchroniser, so ``page_tready`` and ``chunk_tvalid`` are low from the fourth
+``core_clk`` edge after ``core_rst_n`` falls, and ``reg_ack`` from the fourth
+``reg_clk`` edge after ``reg_rst_n`` or ``core_rst_n`` falls, until the reset
+ends. A beat can still transfer at the first three edges. After reset,
+``page_tready``, ``chunk_tvalid``, ``chunk_tlast``, ``reg_ack``, ``reg_err``
+and ``reg_irq`` are 0.
 
 Page stream
 -----------
@@ -64,9 +68,12 @@ Page ingress). Each framed or rejected page produces exactly one page-done
 token, and a page with ``page_tuser`` set ends a batch whether it is accepted
 or rejected.
 
-``page_tready`` falls when no page buffer is free at the start of a page, when
-a line queue cannot take the beats in flight, and while ``CTRL.ENABLE`` is 0
-between pages.
+``page_tready`` falls only between pages. After the beat with ``page_tlast``
+it stays low while no page buffer is free, while ``CTRL.ENABLE`` is 0, and
+after a fall of ``ENABLE`` until the flush token has been sent. No beat of a
+page that cannot start is accepted. A full line queue does not lower
+``page_tready``, because its write is taken ahead of the reads in the same
+cycle.
 
 Chunk stream
 ------------
@@ -138,13 +145,21 @@ Address    Name                  Access  Contents
 0x1B       ``PERF_BANK1_BUSY``   RO      cycles in which the odd bank was accessed
 0x1C       ``PERF_LANE_STALL``   RO      lane cycles stalled on the crossbar, summed over lanes
 0x1D       ``PERF_DRAIN_STALL``  RO      cycles in which the drain waited for a buffer macro
-0x1E       ``PERF_CLEAR``        WO      any write clears 0x10 to 0x1D
+0x1E       ``PERF_CLEAR``        WO      any write clears 0x10 to 0x1D; reads as 0
 0x40-0x7F  ``SCHEMA[a]``         RW      descriptor of attribute ``a``
 =========  ====================  ======  =====================================================
 
 ``STATUS.IDLE`` is 1 when ``CTRL.ENABLE`` is 0 and no page, tuple, row, chunk
 half or chunk beat is held anywhere in the converter. ``STATUS.ACTIVE`` is 1
-when any of them is held, whatever ``ENABLE`` is.
+when any of them is held, whatever ``ENABLE`` is. A page is held from its
+first accepted beat.
+
+``PERF_PAGE_CYCLES`` counts the ``core_clk`` cycles between the last two page
+buffer releases, both buffers released in one cycle counting as one. It reads
+0 until two releases have been seen since the core reset. ``PERF_CLEAR``
+clears it, and the next release reports the time since the previous one.
+``PERF_CLEAR`` changes neither the chunk number nor the page sequence
+number.
 
 ``IRQ_STATUS.BATCH_END`` is set when the last beat of a chunk with the
 end-of-batch flag is sent, a chunk closed by a disable included. ``IRQ_STATUS.ERROR`` is set when a page is
@@ -190,12 +205,17 @@ Register write to ``SCHEMA``,           ``reg_err``, no change, unless ``STATUS.
                                         open chunk half is closed with the end-of-batch flag.
 Register request during a core reset    Not acknowledged until the core reset has ended; it is
                                         then carried out.
-Core reset during a register transfer   The request is carried out after the reset ends. A write
-                                        that was carried out before the reset may be carried
-                                        out a second time.
+Core reset during a register transfer   The request is carried out at the earliest 32
+                                        ``core_clk`` cycles after the reset ends, unless its
+                                        acknowledge had already reached the ``reg_clk``
+                                        synchroniser; it then completes with the result from
+                                        before the reset. A write carried out before the reset
+                                        may be carried out a second time, or undone by it.
 Register reset during a transfer        ``reg_ack`` stays low and the transfer is dropped. The
                                         core side may or may not have carried out a write; the
-                                        outcome is free. A new transfer starts once the
+                                        outcome is free. A ``reg_ack`` in the first two
+                                        ``reg_clk`` cycles after ``reg_rst_n`` falls completes
+                                        the transfer. A new transfer starts once the
                                         acknowledge flag has returned to zero.
 Core reset during a page transfer       ``page_tready`` is low from the first reset cycle. After
                                         the reset the rest of the page is rejected by framing,
@@ -217,7 +237,9 @@ Resets
 Both resets are asserted and released asynchronously, in any order and with
 any overlap. ``core_rst_n`` must be held low for at least 4 ``core_clk``
 cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clocks
-running (specification, Resets). The register port may be used in the first
+running (specification, Resets). At power-up ``reg_rst_n`` must be asserted
+before ``core_rst_n`` is released, because a register port that has not been
+reset can hold a request. The register port may be used in the first
 ``reg_clk`` cycle after ``reg_rst_n`` rises, and the page stream in the first
 ``core_clk`` cycle after ``page_tready`` rises.
 

@@ -109,7 +109,13 @@ free, and holds ``page_tready`` low at a page start while neither is.
 When ``CTRL.ENABLE`` falls, ingress completes the page in progress, then
 sends a flush token and accepts nothing more until ``ENABLE`` is set again.
 The flush token is sent once for each fall of ``ENABLE``, even if ``ENABLE``
-has been set again in the meantime.
+has been set again in the meantime. Falls that come before the flush token of
+an earlier fall has been sent share that token, since no page can arrive
+between them. A flush token carries no buffer.
+
+Every framed unit, rejected ones included, takes a page buffer at its first
+beat, and its beats up to beat 256 are written. Beats discarded after beat 256
+are not written.
 
 Page store and line fetch
 -------------------------
@@ -205,13 +211,19 @@ chosen so that its first line lands in the first slot released. A slot is
 released when the walk and the extraction stage have both passed it and no
 fetch into it is outstanding. A released slot is refilled at once with the
 current tuple's next line, or else the next tuple's first lines, so that the
-next header decode can start in the cycle after the current walk ends.
+next header decode can start in the cycle after the current walk ends. A lane
+fetches only the lines from the one holding byte ``lp_off + 16`` to the one
+holding byte ``lp_off + lp_len - 1``: first the lines that queued extractions
+need, then the lines from the walk position up to three ahead, then the next
+tuple's first four lines. A walk that skips a long unprojected value therefore
+fetches only the lines that the walk and the extraction read.
 
 Header decode
 ~~~~~~~~~~~~~
 
 The lane decodes ``natts``, ``HASNULL``, ``t_hoff`` and up to 8 bytes of null
-bitmap. The tuple is malformed when ``t_hoff`` is not a multiple of 8, is
+bitmap. The tuple is malformed when ``lp_off`` is not a multiple of 8 (the host
+database aligns every tuple), or when ``t_hoff`` is not a multiple of 8, is
 below 24, is above ``lp_len``, or, with ``HASNULL``, is below
 ``23 + ceil(min(natts, 64) / 8)``.
 
@@ -226,8 +238,7 @@ Walk
 
 The walk starts at offset ``t_hoff`` from the tuple start and visits
 attributes 0 to the last projected one, one step each. ``align(o, n)`` rounds
-``o`` up to a multiple of ``n``. Offsets count from the tuple start, and
-``lp_off`` itself is not checked for alignment.
+``o`` up to a multiple of ``n``. Offsets count from the tuple start.
 
 =======================  ========  =====================================================
 Attribute                Cycles    Step
@@ -385,7 +396,12 @@ returns, each through a two-stage ``r2c_sync``, as a four-phase handshake.
 Address, write flag and write data are held in ``reg_clk`` registers, and read
 data and the error flag in ``core_clk`` registers, while the flag is in flight
 (scheme qualified). The holding registers have no reset, so that a reset of
-one side cannot change data that the other side is sampling. The interrupt
+one side cannot change data that the other side is sampling. After a core
+reset the register file takes no request for 32 ``core_clk`` cycles, because
+an acknowledge cut short by the reset can still be captured on ``reg_clk`` up
+to three of its cycles later, and the response registers must not change
+before then. Paths between the two clock domains, and from ``core_rst_n`` and
+``reg_rst_n``, are bounded at 1176 ps in both modes and have no hold check. The interrupt
 level crosses into ``reg_clk`` through a third synchroniser, and ``reg_irq``
 comes from a ``reg_clk`` register after it.
 
@@ -426,7 +442,10 @@ The design has full scan with 16 chains, stitched by placement after the
 first global placement: chains 0 to 14 on ``core_clk`` and chain 15 on
 ``reg_clk``. Synchroniser stages are stitched in order and never end a chain.
 Scan flops are the kit's mux-scan flops, which have only an inverted output,
-so a chain inverts at each such flop.
+so a chain inverts at each such flop. With ``scan_en`` high and both clocks at
+10 ns, a bit entering ``scan_in[i]`` appears at ``scan_out[i]`` after exactly
+the chain's length in shifts, inverted once per scan flop and per inverter on
+the path.
 
 Clock gates are ``r2c_clock_gate`` instances of the kit's ICG cell with the
 test enable tied to ``scan_en``. They gate the lane windows, the schema
@@ -449,13 +468,15 @@ ingress beats         256                                         320           
 each page-store bank  128 writes, about 148 reads                 320           about 86%
 each lane             16 tuples of at most 20 cycles              320           100%
 each buffer macro     64 writes and 64 drain reads                320           40%
-drain                 half of 565 cycles a chunk                  320           88%
+drain                 half of 577 cycles a chunk                  320           90%
 output beats          half of 337 beats a chunk                   320           53%
 ====================  ==========================================  ============  ===========
 
 A lane's tuple budget is 16 walk cycles (eight fixed-width attributes at one
 cycle and four variable-length at two) and at most four for the header decode,
-the window refill and stalls. The bank, lane-stall and drain-stall counters
+the window refill and stalls. The drain's figure is 1 header cycle, 256
+column cycles and two sections of 128 reads that each yield to row writes in
+20% of cycles (160 cycles each). The bank, lane-stall and drain-stall counters
 measure each row of the table in the workload run.
 
 Memories
@@ -482,9 +503,12 @@ Each macro sits behind ``r2c_sram_256x128``, ``r2c_sram_256x64`` or
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle sized from the synthesized cell area and the
-macro area at 52% utilization. The macros take 12,992 um2 (five 256x128 at
-1,404 um2, eight 256x64 at 702 um2, one 256x32 at 351 um2).
+The outline is a 3:2 rectangle (the die, with the core 1.08 um inside it on
+every side), sized from the synthesized cell area, with each flop counted at
+the area of its scan twin, and the macro area at 52% utilization. The macros
+take 12,992 um2 (five 256x128 at 1,404 um2, eight 256x64 at 702 um2, one
+256x32 at 351 um2). Facing macros stand 20 um apart, so that the rows inside
+the 2 um row halos keep at least 14 um for a tap.
 
 ======================  ===============================================================
 Region                  Contents
@@ -527,3 +551,42 @@ utilization         52% at the start
 SLVT                at most 32% of instances
 static IR drop      at most 2% per rail
 ==================  =======================================================
+
+Verification
+------------
+
+The reference model (``model/r2c_model.py``) converts page streams, register
+writes and disable points into chunk beats and counter values with no timing.
+``model/gen_cases.py`` writes its cases into ``tests/cases``, and the
+self-checking testbench ``tb/r2c_tb.sv`` streams them through the converter
+and compares every chunk beat.
+
+===========================  ============================================================
+Run                          Content
+===========================  ============================================================
+``test=workload``            20 workload pages; prints ``FIGURE page_cycles`` (steady-state
+                             page time at the ports) and ``FIGURE fetch_cycles``
+                             (``PERF_FETCH_MAX``)
+``test=formats``             fixed widths, alignments, nulls, every variable-length header,
+                             slot overflow, missing attributes
+``test=errors``              framing, header, line-pointer and tuple errors, empty pages,
+                             291 line pointers, rejected end-of-batch page
+``test=batches``             exact chunks, end of batch on a full chunk, disable mid-batch
+                             and reconfiguration
+``test=lanes``               104-byte tuples, a long skipped value, early last projection
+``test=stall``               long ``chunk_tready`` stalls and page gaps
+``test=core_reset``          core reset alone mid-page and mid-chunk, with full queues
+``test=reg_reset``           register reset alone mid-transfer; interrupt raise and clear
+``test=reset_length``        both resets at minimum length, alone and together, from a
+                             random state and in every cycle of a register transfer
+``test=registers``           reset values, access rules and errors of the register map
+===========================  ============================================================
+
+Each unit also has a testbench of its own under ``tb/unit``. The lane's
+testbench checks the per-tuple cycle count (17 cycles for the workload and
+for 104-byte tuples). The project's own scripts check what the sign-off
+command does not measure: a scan shift simulation of the final netlist through
+all 16 chains, a four-state simulation in which no control output is unknown
+after reset, the placed design against the floorplan and scan targets, the
+released macro shapes in the netlist and GDS, and the free M7 tracks in the
+abstract. Each was seen to fail on a bad input in ``tests/cases``.

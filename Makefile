@@ -72,7 +72,26 @@ include tools/synth.mk
 # scan shift and abstract checks
 -include tools/checks.mk
 
-# continuous integration
+# the placed design: constraints that match, endpoints that are timed, legal macros, supplies tied
+CHECK_PLACED = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_placed.tcl
+PLACED_DEF := build/layout/results/3_place.def
+
+.PHONY: check-placed check-placed-selftest
+check-placed: $(PLACED_DEF)
+	DEF_FILE=$(PLACED_DEF) SDC_FILE=$(FUNC_SDC) $(CHECK_PLACED) > build/layout/check_placed_func.log 2>&1 \
+	    || { grep -v 'STA-1212' build/layout/check_placed_func.log; exit 1; }
+	CHECK_ENDPOINTS=0 DEF_FILE=$(PLACED_DEF) SDC_FILE=$(SHIFT_SDC) $(CHECK_PLACED) > build/layout/check_placed_shift.log 2>&1 \
+	    || { grep -v 'STA-1212' build/layout/check_placed_shift.log; exit 1; }
+	@grep -h 'CHECK PLACED' build/layout/check_placed_func.log build/layout/check_placed_shift.log
+
+check-placed-selftest: $(PLACED_DEF)
+	@if DEF_FILE=$(PLACED_DEF) SDC_FILE=tests/cases/check_placed_unmatched.sdc $(CHECK_PLACED) > build/layout/check_placed_selftest.log 2>&1; then \
+	    echo "check-placed-selftest: FAIL, a constraint on a missing port passed"; exit 1; fi
+	@grep -q "FAIL constraint.*page_tkeep" build/layout/check_placed_selftest.log \
+	    || { grep -v 'STA-1212' build/layout/check_placed_selftest.log; echo "check-placed-selftest: FAIL, wrong reason"; exit 1; }
+	@echo "check-placed-selftest: PASS, the check fails on tests/cases/check_placed_unmatched.sdc"
+
+# continuous integration: every step runs, and the last line counts them
+.PHONY: ci
 ci:
-	@echo "ci: no steps are defined yet" >&2
-	@exit 1
+	scripts/ci.sh

@@ -1,0 +1,50 @@
+#!/bin/bash
+# Runs every continuous-integration step, even after a failure, and ends with a count.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  $((SECONDS - start)) s"
+    tail -40 "$log"
+  fi
+}
+
+step model python3 model/test_model.py
+step cases-regenerate bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases -x withdrawn_macro.v -x "lef_m7_*" -x "floorplan_*" -x "check_placed_*" -q'
+step signoff-function signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+step synth make synth
+step place make place
+step check-placed make check-placed
+step check-placed-selftest make check-placed-selftest
+step eqcheck make eqcheck
+step signoff-early signoff run signoff/r2c.toml --early build/layout/results/3_place.def --out build/signoff/early
+step check-floorplan make check-floorplan
+step check-floorplan-selftest make check-floorplan-selftest
+step check-macros make check-macros
+step check-macros-selftest make check-macros-selftest
+step scan-shift make scan-shift SCAN_NETLIST=build/layout/results/3_place.v
+step scan-shift-selftest make scan-shift-selftest SCAN_NETLIST=build/layout/results/3_place.v
+step check-lef-m7-selftest make check-lef-m7-selftest
+step xcheck make xcheck
+step xcheck-selftest make xcheck-selftest
+
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -6,8 +6,11 @@ store in the south-west, four column macros in the north-east and the other
 six buffer macros in the south-east. Logic fills the L-shaped area between
 them. Page beats enter on the west edge, chunk beats leave on the east edge,
 and the register port, test, clock and reset pins are on the south edge. The
-figures below are those of run ``place_second`` (``runs/place_second.rst``),
-made with ``make place`` on the synthesized netlist of that run.
+figures of the outline, regions, macros and scan chains are those of run
+``place_second`` (``runs/place_second.rst``), made with ``make place`` on the
+synthesized netlist of that run. Those of the clock tree, routing and sign-off
+are of run ``signoff_second`` (``runs/signoff_second.rst``), on a later
+netlist whose die is 258.39 x 172.26 um.
 
 .. figure:: ../runs/place_second.png
    :width: 100%
@@ -118,6 +121,8 @@ faces, so above it the channel opens to the east edge.
 
 Global placement keeps an area 8 um deep in front of each channel mouth free
 (a soft placement blockage), where the macro wires leave the channel. The
+43 um gap between the page store and the south-east group has one too,
+because the global route overflowed at its mouth while it was open. The
 blockages are soft because tap cells already stand there, and the detailed
 placer may still use them.
 
@@ -156,7 +161,10 @@ M9         1.6 um         21.6 um                      vertical mesh, block supp
 
 The stacks from M5 to M8 use a cut pitch of 0.078 um, and the vias from M8 to
 M9 one of 0.114 um, because the kit's default arrays break the V6 and V8
-spacing rules. A macro grid on each macro (2 um halo) connects its M4 pins to
+spacing rules. The stacks from M5 to M8 also keep to six rows of cuts. A
+stack as tall as the 1.6 um M8 strap leaves an M6 pad 1.54 um high, and
+horizontal M6 may be at most 640 nm high (rule M6.W.2), while the six-row
+stack leaves 0.44 um. A macro grid on each macro (2 um halo) connects its M4 pins to
 the M5 straps. The platform gives M8 and M9 no resistance, so
 ``flow/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 before any drop analysis.
 
@@ -217,6 +225,162 @@ netlist from the floorplan on. The worst setup slack at the slow corner is
 reported after global and after detailed placement, and the target after
 global placement is no worse than -59 ps (5% of the period).
 ``runs/place_density.rst`` compares densities of 0.45, 0.60 and 0.70.
+
+Clock tree
+----------
+
+The two clocks each get one buffered tree from their south-edge pins. The
+tree is built from LVT buffers (``BUFx8``, ``BUFx12f`` and ``BUFx16f``, with
+``BUFx24`` at the root) for sharp edges, because sign-off allows at most 60 ps
+of slew on any register clock pin at the typical corner. The builder aims at
+40 ps at the slow corner and keeps the skew within 40 ps, so that the
+registers on port paths stay within 5% of the period (58.8 ps) of the mean
+arrival, from which the port budgets count. The tree's wires are estimated
+with the resistance and capacitance of M5, where most of the tree runs, in
+place of the platform's mean of all layers (``flow/cts_setup.tcl``).
+
+The memories are taken off the clock before the tree is built, because the
+builder would otherwise put them on a tree of their own, clocked well ahead
+of the registers around them. Afterwards ``flow/cts_repair.tcl`` gives each
+memory a buffer of its own at its clock pin, of the size of the nearest leaf
+buffer and fed from the net that drives it. A memory is therefore clocked at
+the depth of its registers, and its 25 fF pin and its wire stay off the leaf
+nets. Only leaves whose path from the clock port holds buffers alone are
+used, so that no clock gate can stop a memory clock.
+
+Once the tree stands, the hook sets ``::clock_tree_built`` and reads the
+functional SDC again (``R2C_FLOW_SDC``), so that the port budgets count from
+the mean arrival. The case analysis on ``scan_en`` is then lifted and its own
+paths are set false in the flow, so that the scan paths from ``QN`` to ``SI``
+get their hold repair in the same pass as the functional ones. Sign-off times
+shift mode on its own SDC. The buffer tree of ``scan_en`` stays, and in the
+final layout it reaches its 15,344 enables over 847 buffers, at most 45 on
+one net. Setup is repaired with no margin and hold with
+15 ps at the fast corner, where the memories ask 50 ps of input hold in their
+Liberty. A port that the repair leaves on a gate gets a buffer again
+(``flow/port_buffers.tcl``), and the cells are then legalized.
+
+The figures are those of run ``signoff_second`` (``runs/signoff_second.rst``).
+The builder's figures are its own estimates at the slow corner, and the mean
+arrivals are sign-off's, on the extracted layout.
+
+=====================================  ===================  =================
+Figure                                 ``core_clk``         ``reg_clk``
+=====================================  ===================  =================
+registers, clock gates, memories       15,154 and 14        58
+tree buffers                           919                  15
+latency, builder                       255 to 280 ps        145 to 147 ps
+skew, builder                          25 ps                2 ps
+mean arrival at SS, TT and FF          263, 193, 155 ps     154, 123, 104 ps
+=====================================  ===================  =================
+
+At sign-off the skew between registers joined by a path is 36.5 ps, the
+registers on port paths lie at most 24.7 ps from the mean, and the worst
+register clock pin has 33.2 ps of slew at the typical corner. The final
+layout holds 10,142 hold buffers (8,029 of them from the repair after the
+tree), and 8,353 of them lie on paths into scan inputs.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and the clocks on M4 to M7, and no net goes
+above M7. The M7 stripes are routing obstructions and are honoured by both
+routers. ``flow/grt_setup.tcl`` keeps the stock reserve of 25% of the tracks
+on M2 and M3, where the pins are reached, and 15% on M4 to M7, because the
+M5 straps and the M7 stripes already enter global routing as obstructions and
+the upper layers carry about 30% of their tracks. The channel between the
+page store and the south-east group has a soft blockage at its mouth like the
+pin channels, because its mouth held the worst overflow while it was open.
+
+Global routing is followed by the stock repair on its parasitics, and
+``flow/grt_report.tcl`` writes the slack, the skew, the limit checks and the
+worst paths to ``5_1_grt_timing.rpt``. That report and the congestion report
+decide whether detailed routing starts. In ``signoff_second`` the worst
+setup slack on the global routes is +35.8 ps, and 37 gcell edges remain one
+track over the reserve, each with free tracks left, near the page store's
+east edge. Detailed routing runs up to 64 iterations and closes with no
+violation after seven. ASAP7 has no antenna rules, so ``check_antennas``
+finds nothing by construction. The rows are then filled with the platform's
+filler and decap cells of all three threshold voltages.
+
+Finish and ECO
+--------------
+
+The stock final report writes the database, the DEF and the netlist before
+any extraction, and the GDS is merged with the cells' layouts by KLayout in
+the results folder, where the technology file finds its LEF files. The M7
+obstructions are left out of the final DEF, and the memories have no layout,
+so they stand in the GDS as empty cells (``GDS_ALLOW_EMPTY``).
+
+The ECO (``make eco``) times the finished layout with sign-off's own
+extraction. The layout is copied to ``build/final``, sign-off's slack and
+electrical checks run on it, and ``flow/eco.tcl`` reads the SS and FF SPEF
+that they write. When a setup, hold, slew or capacitance limit is missed, or a
+port has no buffer, the fillers are removed, the repair runs with no setup
+margin and 2 ps of hold margin, only new and resized cells are legalized, the
+wires of every net whose pins changed or moved are destroyed and routed again,
+and the rows are filled again. The stock final report and GDS merge then run
+on the result in ``build/layout/eco``, which becomes the hand-off layout in
+``build/final``. With nothing to repair, the ECO passes the layout through
+unchanged.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of ``build/final/r2c.odb``. The abstract
+``build/views/r2c.lef`` is written without bloat after the M7 obstructions are
+deleted, so the stripes show free and the block's own M7 wires obstruct only
+their own tracks. Each timing model is written in a session of its own with
+one corner's libraries loaded, from a copy of the SDC without its
+``set_driving_cell`` lines (``build/views/model_sdc``), and with the SPEF
+extracted in that session (``build/final/r2c_SS.spef`` and so on). ASAP7 has
+one set of extraction rules, so the three SPEF files hold the same
+parasitics.
+
+=================================  ==============================================
+View                               Use
+=================================  ==============================================
+``build/final/r2c.gds``            layout with the kit's cells
+``build/final/r2c.def``            layout for sign-off and placement at the top
+``build/final/r2c.v``              final netlist with the scan chains
+``build/views/r2c.lef``            abstract, M7 stripes free
+``build/views/r2c_SS.lib``         timing model, slow corner (also TT and FF)
+``build/final/r2c_SS.spef``        parasitics (also TT and FF)
+``build/views/r2c_*.sdc``          the committed constraints
+=================================  ==============================================
+
+Sign-off
+--------
+
+``make signoff`` rebuilds every stage from the synthesized netlist to the GDS,
+the ECO and the views, then runs ``signoff run signoff/r2c.toml`` and the
+project's own checks: the scan shift on ``build/final/r2c.v``, the four-state
+run, the floorplan, macro and abstract checks and the SLVT share of the final
+DEF. Every step runs whatever the result of the one before, the statuses are
+written to ``build/signoff/make_signoff.txt``, and the target fails if any
+step failed. The runs and their figures are recorded in ``runs/``, and
+``signoff_second`` gave SIGNOFF PASS with every step passing:
+
+===================================  ==========================================
+Figure                               ``signoff_second``
+===================================  ==========================================
+setup slack, func, SS / TT / FF      +68.1 / +259.5 / +334.1 ps
+setup slack, shift, SS               +954.8 ps
+hold slack, both modes, SS / TT / FF +37.8 / +24.0 / +10.4 ps
+static IR drop, worst rail           0.73% (5.1 mV)
+power, workload at TT                81.7 mW, 62.9 mW of it in the memories
+cells, cell area                     72,006 placed, 11,131 um2
+utilization (cells, taps, macros)    55.7%
+SLVT share of instances              2.3%
+wire length, vias                    927,031 um, 907,746
+===================================  ==========================================
+
+.. figure:: ../runs/signoff_second.png
+   :width: 100%
+
+   Final layout of run ``signoff_second``, drawn by ``make picture`` from
+   ``build/final/r2c.def``: cells, macros and the M7 wires, which keep out of
+   the reserved stripes.
 
 Checks
 ------

@@ -52,3 +52,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# clock tree, routing and finish, kept apart so that a change there leaves the placement standing
+include $(FLOW_SCRIPTS)/backend.mk

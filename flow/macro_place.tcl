@@ -133,6 +133,8 @@ foreach inst $placed {
 # channel mouths
 # global placement keeps them free for the macro wires
 # the blockages are soft, because tap cells stand under them and the placement check would count those
+# The last pair is the gap between the page store and the south-east group, whose mouth carried
+# the worst global-route overflow while it was left open.
 set mouth_depth 8.0
 foreach {left right} [list \
     [dict get $bank_macros 0 0] [dict get $bank_macros 0 1] \
@@ -140,7 +142,8 @@ foreach {left right} [list \
     [dict get $column_macros 0] [dict get $column_macros 1] \
     [dict get $column_macros 2] [dict get $column_macros 3] \
     [dict get $column_macros 5] [dict get $column_macros 7] \
-    [lindex $varlen 0] [lindex $validity 0]] {
+    [lindex $varlen 0] [lindex $validity 0] \
+    [dict get $bank_macros 1 1] [dict get $column_macros 5]] {
   set left_box [$left getBBox]
   set right_box [$right getBBox]
   set x1 [expr {[$left_box xMax] / double($dbu)}]

@@ -36,7 +36,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # cut pitches keep the V6 and V8 arrays at the deck's spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stacks from M5 to M8 keep to six rows of cuts, because their M6 pads would otherwise span the
+# M8 strap's 1.6 um and break the 640 nm limit on the height of horizontal M6 (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: M4 supply pins up to the M5 straps

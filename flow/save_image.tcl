@@ -6,7 +6,11 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(DEF_FILE)
 
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-set resolution [expr {$width / 800.0}]
+set pixels 800
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set pixels $::env(IMAGE_WIDTH)
+}
+set resolution [expr {$width / double($pixels)}]
 set stem $::env(IMAGE_STEM)
 
 # cells, macros, pins and the M7 stripes

@@ -1,0 +1,92 @@
+# memory clock pins back onto the register tree
+# Each memory gets a buffer of its own at its pin, fed from the net that drives the nearest leaf
+# buffer. The memory is then clocked at the depth of the registers around it, and its 25 fF pin and
+# wire stay off the leaf nets, whose register clock pins must keep their slew. Only leaves whose path
+# from the clock port holds no clock gate are taken, so that nothing can stop a memory clock.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc free_path {net port} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+      }
+      return [free_path [[$inst findITerm A] getNet] $port]
+    }
+  }
+  set driver [$net get1stBTerm]
+  return [expr {$driver ne "NULL" && [$driver getName] eq $port}]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves $driver
+  }
+}
+
+set index 0
+foreach entry $::memory_clock_pins {
+  lassign $entry iterm port
+  set memory [[$iterm getInst] getName]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    set parent [[$leaf findITerm A] getNet]
+    if {[free_path $parent $port]} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the $port tree without a clock gate for $memory"
+  }
+  set parent [[$best findITerm A] getNet]
+  $iterm connect $parent
+  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $memory/clk] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name memory_clock_$index -net_name memory_clock_$index
+  puts [format "cts: %s fed from %s beside %s, %.1f um away" $memory [$parent getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+detailed_placement
+
+# constraints again, now that the port budgets can count from the mean arrival
+set ::clock_tree_built 1
+source $::env(R2C_FLOW_SDC)
+
+# scan_en is left free in the flow, so that the shift paths get their hold repair here too.
+# Its own paths are not timed, because it is static in both modes and its reg_clk budget would
+# otherwise be read against the core_clk crossing bound.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_ports [bare_ports]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

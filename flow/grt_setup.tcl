@@ -1,0 +1,7 @@
+# signal layers M2 to M7, clocks from M4, nothing above M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The upper layers keep a smaller reserve, because the M5 straps and the M7 stripes already enter
+# the router as obstructions and these layers run at about 30% of their tracks.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15

@@ -7,23 +7,29 @@ LAYOUT_NETLIST  ?= build/synth/r2c.v
 LAYOUT_SDC      ?= constraints/r2c_func.sdc
 LAYOUT_PLATFORM ?= build/platform/asap7
 
+LAYOUT_CORES    ?= 8
+
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results
+FINAL_DIR      = build/final
 LAYOUT_REPORTS = $(LAYOUT_DIR)/reports
 LAYOUT_STAMPS  = $(LAYOUT_DIR)/stamps
 
 # the stock flow runs serially, because its stage lists are not ordered by prerequisites
-LAYOUT_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(1) is the work folder, so that the ECO can run the stock finish in a folder of its own
+LAYOUT_FLOW_IN = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	OPENROAD_EXE=$(LAYPNR) \
-	NUM_CORES=4 \
+	NUM_CORES=$(LAYOUT_CORES) \
 	PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
-	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
-	RESULTS_DIR=$(abspath $(LAYOUT_RESULTS)) \
-	REPORTS_DIR=$(abspath $(LAYOUT_REPORTS)) \
-	LOG_DIR=$(abspath $(LAYOUT_DIR))/logs \
-	OBJECTS_DIR=$(abspath $(LAYOUT_DIR))/objects
+	R2C_FLOW_SDC=$(abspath $(LAYOUT_SDC)) \
+	WORK_HOME=$(abspath $(1)) \
+	RESULTS_DIR=$(abspath $(1))/results \
+	REPORTS_DIR=$(abspath $(1))/reports \
+	LOG_DIR=$(abspath $(1))/logs \
+	OBJECTS_DIR=$(abspath $(1))/objects
+LAYOUT_FLOW = $(call LAYOUT_FLOW_IN,$(LAYOUT_DIR))
 
 .DELETE_ON_ERROR:
 
@@ -37,6 +43,17 @@ FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(sort $(LAYOUT_SDC) $(wildcard constraints
 	flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/m7_reserve.tcl flow/pdn.tcl
 PLACE_INPUTS = $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.sdc flow/config.mk \
 	flow/scan_stitch.tcl flow/pins.tcl
+CTS_INPUTS = $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc)) \
+	/opt/signoff/sdc.tcl flow/config.mk flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/port_buffers.tcl
+GRT_INPUTS = $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc flow/config.mk flow/backend.mk \
+	flow/grt_setup.tcl flow/grt_report.tcl
+ROUTE_INPUTS = $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc flow/config.mk flow/backend.mk
+FINAL_INPUTS = $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc flow/config.mk flow/backend.mk flow/layer_rc.tcl
+ECO_INPUTS = $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/6_final.gds \
+	flow/config.mk flow/backend.mk flow/eco.tcl flow/port_buffers.tcl flow/layer_rc.tcl signoff/r2c.toml signoff/r2c.limits.toml \
+	$(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+VIEW_INPUTS = $(FINAL_DIR)/r2c.odb $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl \
+	flow/view_timing.tcl flow/view_lef.tcl
 REPORT_INPUTS = $(LAYOUT_RESULTS)/3_place.odb flow/place_timing.tcl flow/place_congestion.tcl flow/place_ir.tcl \
 	flow/layer_rc.tcl flow/save_image.tcl
 
@@ -60,6 +77,24 @@ $(LAYOUT_STAMPS)/place.sha: $(LAYOUT_RESULTS)/2_floorplan.def layout-inputs
 $(LAYOUT_STAMPS)/place_reports.sha: $(LAYOUT_RESULTS)/3_place.def layout-inputs
 	$(call content_stamp,$(REPORT_INPUTS))
 
+$(LAYOUT_STAMPS)/cts.sha: $(LAYOUT_RESULTS)/3_place.def layout-inputs
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(LAYOUT_STAMPS)/grt.sha: $(LAYOUT_RESULTS)/4_cts.def layout-inputs
+	$(call content_stamp,$(GRT_INPUTS))
+
+$(LAYOUT_STAMPS)/route.sha: $(LAYOUT_RESULTS)/5_1_grt.def layout-inputs
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(LAYOUT_STAMPS)/final.sha: $(LAYOUT_RESULTS)/5_route.def layout-inputs
+	$(call content_stamp,$(FINAL_INPUTS))
+
+$(LAYOUT_STAMPS)/eco.sha: $(LAYOUT_RESULTS)/6_final.gds layout-inputs
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(LAYOUT_STAMPS)/views.sha: $(FINAL_DIR)/r2c.gds layout-inputs
+	$(call content_stamp,$(VIEW_INPUTS))
+
 # floorplan: outline, scan flops, macros, taps, M7 stripes and the grid
 $(LAYOUT_RESULTS)/2_floorplan.def: $(LAYOUT_STAMPS)/floorplan.sha
 	mkdir -p $(LAYOUT_RESULTS)
@@ -79,6 +114,12 @@ $(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_STAMPS)/place.sha
 
 $(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_place.def
 
+# clock tree: memories on the register tree, then the constraints again and timing repair
+$(LAYOUT_RESULTS)/4_cts.def: $(LAYOUT_STAMPS)/cts.sha
+	rm -f $(LAYOUT_RESULTS)/[4-6]_*
+	$(LAYOUT_FLOW) do-cts
+	ODB_FILE=$(LAYOUT_RESULTS)/4_cts.odb DEF_FILE=$@ $(LAYOUT_WRITE_DEF)
+
 $(LAYOUT_REPORTS)/%_timing.rpt: $(LAYOUT_STAMPS)/place_reports.sha
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/place_timing.tcl RUN_LOG_NAME_STEM=$*_timing PLACE_STAGE=$*
 
@@ -94,12 +135,138 @@ $(LAYOUT_REPORTS)/%.png: $(LAYOUT_RESULTS)/%.def flow/save_image.tcl
 		RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=$*_image \
 		DEF_FILE=$(abspath $<) IMAGE_STEM=$(abspath $(LAYOUT_REPORTS))/$*
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts grt route final eco gds views
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.def $(LAYOUT_REPORTS)/2_floorplan.png
 
 place: $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_REPORTS)/3_place.png \
 	$(LAYOUT_REPORTS)/3_3_place_gp_timing.rpt $(LAYOUT_REPORTS)/3_5_place_dp_timing.rpt \
 	$(LAYOUT_REPORTS)/3_place_congestion.rpt $(LAYOUT_REPORTS)/3_place_ir.rpt
+
+cts: $(LAYOUT_RESULTS)/4_cts.def
+
+# global route, with repair on its parasitics and the timing report that decides on detailed routing
+$(LAYOUT_RESULTS)/5_1_grt.def: $(LAYOUT_STAMPS)/grt.sha
+	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_FLOW) do-5_1_grt
+	ODB_FILE=$(LAYOUT_RESULTS)/5_1_grt.odb DEF_FILE=$@ $(LAYOUT_WRITE_DEF)
+	@grep -E 'GRT-0(096|097|098)|Total|overflow' $(LAYOUT_DIR)/logs/5_1_grt.log | tail -6 || true
+	@head -4 $(LAYOUT_REPORTS)/5_1_grt_timing.rpt
+
+grt: $(LAYOUT_RESULTS)/5_1_grt.def
+
+# detailed route, antenna check and fill cells
+$(LAYOUT_RESULTS)/5_route.def: $(LAYOUT_STAMPS)/route.sha
+	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB_FILE=$(LAYOUT_RESULTS)/5_route.odb DEF_FILE=$@ $(LAYOUT_WRITE_DEF)
+
+route: $(LAYOUT_RESULTS)/5_route.def
+
+# finish: database, DEF and netlist written before extraction, then the GDS merged with the cells by KLayout
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_STAMPS)/final.sha
+	rm -f $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_FLOW) do-finish do-gds
+
+$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/6_final.gds
+
+final: $(LAYOUT_RESULTS)/6_final.gds
+
+# ECO on the routed design against sign-off's own extraction
+# The finished layout is first put in the final folder and timed by sign-off's quick checks, whose
+# parasitics the repair reads. The stock final report and GDS merge then run in the ECO folder, and
+# their results become the final layout.
+ECO_DIR = $(LAYOUT_DIR)/eco
+ECO_SIGNOFF = build/signoff/pre_eco
+ECO_FLOW = $(call LAYOUT_FLOW_IN,$(ECO_DIR))
+SIGNOFF ?= signoff
+SIGNOFF_QUICK = slack,electrical
+
+$(FINAL_DIR)/r2c.gds: $(LAYOUT_STAMPS)/eco.sha
+	rm -rf $(ECO_DIR) $(FINAL_DIR) $(ECO_SIGNOFF)
+	mkdir -p $(ECO_DIR)/results $(FINAL_DIR)
+	for kind in def v gds; do cp $(LAYOUT_RESULTS)/6_final.$$kind $(FINAL_DIR)/r2c.$$kind; done
+	$(SIGNOFF) run signoff/r2c.toml --only $(SIGNOFF_QUICK) --out $(ECO_SIGNOFF) > $(ECO_DIR)/pre_eco_signoff.log 2>&1 || true
+	tail -3 $(ECO_DIR)/pre_eco_signoff.log
+	test -s $(ECO_SIGNOFF)/parasitics/SS.spef -a -s $(ECO_SIGNOFF)/parasitics/FF.spef \
+	    || { echo "eco: sign-off wrote no parasitics, see $(ECO_DIR)/pre_eco_signoff.log"; exit 1; }
+	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_DIR)/results/6_routed.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_DIR)/results/6_routed.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_SPEF="slow $(abspath $(ECO_SIGNOFF))/parasitics/SS.spef fast $(abspath $(ECO_SIGNOFF))/parasitics/FF.spef"
+	grep '^eco' $(ECO_DIR)/logs/6_eco.log
+	$(ECO_FLOW) do-6_report do-gds
+	for kind in odb def v gds; do cp $(ECO_DIR)/results/6_final.$$kind $(FINAL_DIR)/r2c.$$kind.new; done
+	for kind in odb def v; do mv $(FINAL_DIR)/r2c.$$kind.new $(FINAL_DIR)/r2c.$$kind; done
+	mv $(FINAL_DIR)/r2c.gds.new $@
+
+$(FINAL_DIR)/r2c.def $(FINAL_DIR)/r2c.v $(FINAL_DIR)/r2c.odb: $(FINAL_DIR)/r2c.gds
+
+eco gds: $(FINAL_DIR)/r2c.gds
+
+# hand-off views: abstract, a timing model and SPEF for each corner, and the constraints
+VIEWS_DIR = build/views
+# sign-off's corner names and the platform's lists of their libraries
+VIEW_CORNERS = SS:WC TT:TC FF:BC
+VIEW_FLOW = $(LAYOUT_FLOW) run OPENROAD_EXE=$(LAYPNR) VIEW_ODB=$(abspath $(FINAL_DIR)/r2c.odb)
+
+$(VIEWS_DIR)/r2c.lef: $(LAYOUT_STAMPS)/views.sha
+	rm -rf $(VIEWS_DIR) $(FINAL_DIR)/r2c_*.spef
+	mkdir -p $(VIEWS_DIR)/model_sdc
+	cp constraints/*.sdc $(VIEWS_DIR)/
+	for file in constraints/*.sdc; do \
+	    sed -e '/^set_driving_cell/d' $$file > $(VIEWS_DIR)/model_sdc/$$(basename $$file); done
+	! grep -q set_driving_cell $(VIEWS_DIR)/model_sdc/*.sdc
+	set -e; for pair in $(VIEW_CORNERS); do \
+	    corner=$${pair%:*}; \
+	    libs=$$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	        PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) print-$${pair#*:}_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -e 's/^[A-Z_]*: //'); \
+	    $(VIEW_FLOW) RUN_SCRIPT=$(CURDIR)/flow/view_timing.tcl RUN_LOG_NAME_STEM=7_view_$$corner \
+	        VIEW_CORNER=$$corner VIEW_LIBS="$$(echo $$libs)" \
+	        VIEW_SDC=$(abspath $(VIEWS_DIR))/model_sdc/r2c_func.sdc \
+	        VIEW_SPEF=$(abspath $(FINAL_DIR))/r2c_$$corner.spef VIEW_LIB=$(abspath $(VIEWS_DIR))/r2c_$$corner.lib; \
+	done
+	$(VIEW_FLOW) RUN_SCRIPT=$(CURDIR)/flow/view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef VIEW_LEF=$(abspath $@)
+
+views: $(VIEWS_DIR)/r2c.lef
+
+# final picture for the run records, for example make picture RUN=route_first
+RUN ?= final
+runs/$(RUN).png: $(FINAL_DIR)/r2c.def flow/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) \
+		RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=final_image \
+		DEF_FILE=$(abspath $<) IMAGE_STEM=$(abspath $(FINAL_DIR))/r2c IMAGE_WIDTH=600
+	cp $(FINAL_DIR)/r2c.png $@
+
+.PHONY: picture
+picture: runs/$(RUN).png
+
+# the whole sign-off: every stage from the netlist, the command and the project's own checks
+# Each step runs even when an earlier one failed, and the target fails at the end if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_STATUS = build/signoff/make_signoff.txt
+SIGNOFF_STEPS = \
+	"layout:$(MAKE) --no-print-directory eco views" \
+	"signoff:$(SIGNOFF) run signoff/r2c.toml $(SIGNOFF_ARGS)" \
+	"scan-shift:$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/r2c.v" \
+	"xcheck:$(MAKE) --no-print-directory xcheck" \
+	"check-floorplan:$(MAKE) --no-print-directory check-floorplan" \
+	"check-macros:$(MAKE) --no-print-directory check-macros" \
+	"check-macros-gds:$(MAKE) --no-print-directory check-macros-gds" \
+	"check-lef-m7:$(MAKE) --no-print-directory check-lef-m7" \
+	"final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(FINAL_DIR)/r2c.def"
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_STATUS))
+	@rm -f $(SIGNOFF_STATUS)
+	@for step in $(SIGNOFF_STEPS); do \
+	    name=$${step%%:*}; \
+	    echo "== $$name: $${step#*:}"; \
+	    if eval "$${step#*:}"; then result=PASS; else result=FAIL; fi; \
+	    echo "$$name $$result" >> $(SIGNOFF_STATUS); \
+	done; \
+	echo "== make signoff"; cat $(SIGNOFF_STATUS); \
+	! grep -q ' FAIL$$' $(SIGNOFF_STATUS)
 
 # the project's own check of the placed design against the floorplan and scan targets
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef-dir $(LAYOUT_PLATFORM)/lef

@@ -7,7 +7,7 @@ CHECKS_DIR := build/checks
 .PHONY: scan-shift scan-shift-selftest check-lef-m7 check-lef-m7-selftest checks-selftest
 
 # scan shift through every chain of the final netlist
-SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+SCAN_NETLIST ?= build/final/r2c.v
 SCAN_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 SCAN_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
 SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --models $(SCAN_MODELS) --timeout 300 \

@@ -20,7 +20,7 @@ slack on sign-off's parasitics (setup +67.5 ps, hold +10.4 ps) as sign-off
 itself (+68.1 ps, +10.4 ps). Every step of ``make signoff`` passed: the
 sign-off command, the scan shift through all 16 chains of
 ``build/final/r2c.v``, the four-state run, the floorplan, macro and abstract
-checks (1,743 of 4,004 M7 tracks free in the abstract, 43.5%) and the SLVT
+checks (1,754 of 4,004 M7 tracks free in the abstract, 43.8%) and the SLVT
 share of the final DEF (2.3%). The run wrote ``runs/signoff.csv``, against
 which later runs are compared.
 
@@ -46,6 +46,13 @@ cell area                                  11,283 um2          11,131 um2
 placed cells                               74,873              72,006
 utilization (cells, taps, macros)          56.1%               55.7%
 =========================================  ==================  ==================
+
+The same target in a copy of the working tree with an empty build folder
+synthesized the same netlist (sha256 ``e4fec387e7ee``), reached the same
+global route (+35.8 ps, 37 edges) and ECO reading, and ended with SIGNOFF PASS
+and every step passing in 22.3 minutes. Its record check passed against
+``runs/signoff.csv`` (17 of 17), and its lock check had nothing to compare in
+that folder.
 
 The drop rose with the smaller via stacks and stays well inside the limit of
 2%. The picture ``runs/signoff_second.png`` is drawn by ``make picture

@@ -366,7 +366,7 @@ Figure                               ``signoff_second``
 ===================================  ==========================================
 setup slack, func, SS / TT / FF      +68.1 / +259.5 / +334.1 ps
 setup slack, shift, SS               +954.8 ps
-hold slack, both modes, SS / TT / FF +37.8 / +24.0 / +10.4 ps
+hold slack, SS / TT / FF             +37.8 / +24.0 / +10.4 ps (both modes)
 static IR drop, worst rail           0.73% (5.1 mV)
 power, workload at TT                81.7 mW, 62.9 mW of it in the memories
 cells, cell area                     72,006 placed, 11,131 um2

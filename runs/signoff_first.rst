@@ -33,7 +33,7 @@ Figure                                 Value
 =====================================  ======================
 setup WNS, func SS / TT / FF           +93.0 / +257.7 / +333.9 ps
 setup WNS, shift SS                    +916.3 ps
-hold WNS, func and shift, SS / TT / FF +51.1 / +30.9 / +16.7 ps
+hold WNS, SS / TT / FF                 +51.1 / +30.9 / +16.7 ps (both modes)
 TNS, setup and hold                    0
 clock latency, mean at SS              266 ps
 clock skew                             26.7 ps

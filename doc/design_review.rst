@@ -11,6 +11,9 @@ ten testbench runs pass there (``test=workload`` gives page_cycles 293 and
 fetch_cycles 3), the lane testbench gives 17 cycles for every 104-byte tuple,
 the four-state check passes after reset, the crossings check passes on the
 placed design, and the lane trial and placement runs are recorded in runs/.
+R10 and R13 were closed by run ``signoff_second``: the written abstract leaves
+1,754 of 4,004 M7 tracks free (43.8%), and the README gives the cell count
+against 50,000.
 
 Findings
 --------
@@ -84,7 +87,7 @@ Findings
      - high
      - Routing blockages inside the block only; the LEF shows them free, written without bloat.
      - own check of free M7 tracks in the written LEF
-     - open
+     - closed
    * - R11
      - ``reg_irq`` from core_clk state has no path into reg_clk.
      - high
@@ -102,7 +105,7 @@ Findings
      - low
      - None. The limit allows for synthesis settings; the size is tracked by the project's own cell count against 50,000.
      - cell count against 50,000 in the README table
-     - open
+     - closed
    * - R14
      - A page buffer is released when the last walk ends, while the lane still has to fetch a far line (an unprojected 1,000-byte value, then a projected int8 at byte 1096). Ingress overwrites the line first.
      - high

@@ -535,6 +535,15 @@ M7 tracks over the block is kept for the chip's long routes: M7 routing
 blockages in evenly spaced vertical stripes cover one third of the core width,
 and the abstract shows those stripes free.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ``d1fc696``. Its synthesized netlist has 53,913
+cells with 8,194 um2 of standard cells and 12,991 um2 of macros, and with each
+flop counted at its scan twin the floorplan script sizes the outline at 52%
+utilization to a die of 258.39 x 172.26 um (44,510 um2) with a core of
+256.23 x 170.10 um (43,585 um2). The outline is fixed from then on.
+
 Timing targets
 --------------
 

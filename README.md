@@ -8,31 +8,51 @@ scatter crossbar writes into skewed column buffers for the drain. It is one
 flat ASAP7 block at 850 MHz with 14 SRAM macros of the current memory
 release, placed four times in the storage offload controller.
 
-![r2c after placement](runs/place_second.png)
+![r2c after routing](runs/signoff_second.png)
 
-The picture is the placed design of run `place_second` (commit `82d8595`
-with the RTL of that time): page store in the south-west, column buffers in
-the east, the M7 reservation stripes in red.
+The picture is the final layout of run `signoff_second`, drawn from the
+hand-off DEF: cells in grey, the 14 macros (page store along the south-west,
+column buffers in the east), and the M7 wires in pink, which keep out of the
+reserved stripes.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| page time, workload, 4 lanes | at most 320 cycles | 293 cycles | `test=workload`, `ff94228` |
-| line fetch, address register to window | at most 3 cycles | 3 cycles | `test=workload`, `ff94228` |
-| synthesized cells | about 50,000 | 53,927 (44,889 at 3 lanes) | `lanes_trial`, `ff94228` |
-| core_clk setup at SS, after placement | 1.176 ns, within 5% | +73 ps | `place_second`, `82d8595` |
-| utilization at the floorplan | 52% | 51.9% | `place_second`, `82d8595` |
-| SLVT share of instances | at most 32% | 3.5% | `place_second`, `82d8595` |
-| outline | 3:2 | 259.20 x 172.80 um die | `place_second`, `82d8595` |
-| testbench runs | all pass | 10 of 10 | `signoff --only bench`, `7f6934b` |
-| coverage, lines and branches | 90% | passed | `signoff --only coverage`, `7f6934b` |
-| mutants caught | 26 of 30, 14 of 20 | passed, 3 survivors | `signoff --only mutants`, `7f6934b` |
-| static IR drop | at most 2% per rail | not yet measured on a routed design | |
-| sign-off in both modes at SS and FF | SIGNOFF PASS | not yet run on a routed design | |
+The RTL was frozen at commit `d1fc696`. Layout and sign-off figures come from
+run `signoff_second` (the flow committed in `7ffe665`), which a rebuild from
+an empty build folder repeated; bench figures are the sign-off command's.
 
-The design is not signed off. Open items stand in `signoff/pending`, and
-the runs behind each figure are recorded in `runs/`.
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| sign-off, func and shift at SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_second` |
+| page time, workload, 4 lanes | at most 320 cycles | 293 cycles | `test=workload` |
+| line fetch, address register to window | at most 3 cycles | 3 cycles | `test=workload` |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 0 ps | +68.1 ps | `signoff_second` |
+| hold at FF (and SS, TT) | 0 ps | +10.4 ps | `signoff_second` |
+| shift mode setup at SS | 0 ps | +954.8 ps | `signoff_second` |
+| static IR drop per rail | at most 2% | 0.73% (5.1 mV) | `signoff_second` |
+| SLVT share of instances | at most 32% | 2.3% | `signoff_second` |
+| utilization at the floorplan | 52% | 51.9% (55.7% after routing) | `place_second`, `signoff_second` |
+| outline | 3:2 | die 258.39 x 172.26 um, core 256.23 x 170.10 um | `signoff_second` |
+| synthesized cells | about 50,000 | 53,913 (44,889 at 3 lanes) | `lanes_trial`, `signoff_second` |
+| free M7 tracks over the block | at least a third | 1,754 of 4,004 (43.8%) | `signoff_second` |
+| macros | released shapes only | 5 x 256x128, 8 x 256x64, 1 x 256x32 | `check-macros`, `check-macros-gds` |
+| coverage, lines and branches | 90% | 98.9%, 99.2% | `signoff_second` |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | `signoff_second` |
+| power, workload at TT | | 81.7 mW (62.9 mW in the memories) | `signoff_second` |
+
+The memories are fakeram models with a typical timing view only, so timing at
+their pins, the power and the IR drop are estimates.
+
+Known weaknesses:
+
+- Global routing ends with 37 gcell edges one track over the routing reserve
+  (record `route_second`). Each still has free tracks and detailed routing is
+  clean, but the rule of a global route without overflow is not met.
+- Three mutants survive the testbench: a round-robin priority bit of a
+  page-store bank, bit 27 of the `CHUNKS` counter, and the write enable of one
+  column macro stuck at 1 (it rewrites an entry just after the drain has read
+  it, which no port shows).
+- Hold repair added 10,142 buffers, 8,353 of them on scan paths.
 
 ## Building
 
@@ -48,7 +68,8 @@ the withdrawn 256x256 macro.
 | `make ci` | the test command: model self-check, sign-off function checks (bench, coverage, mutants), synthesis, placement, placed-design, floorplan, macro, scan and four-state checks, equivalence and the early sign-off run |
 | `make synth` | `build/synth/r2c.v` |
 | `make place` | the placed design in `build/layout/results` |
-| `make signoff` | every stage to GDS, the ECO and the views, then the whole sign-off and the project's own checks |
+| `make signoff` | every stage to GDS, the ECO and the views, then the whole sign-off and the project's own checks (about 25 minutes) |
+| `make views` | the hand-off views: `build/final/r2c.gds`, `build/views/r2c.lef`, `build/views/r2c_{SS,TT,FF}.lib`, `build/final/r2c.v`, `build/final/r2c_*.spef`, SDC copies |
 | `tb/run_bench.sh` | the testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases` |
 
@@ -59,4 +80,4 @@ the withdrawn 256x256 macro.
 - `doc/integration.rst`: integration notes and the page-store banking
 - `doc/floorplan.rst`: the floorplan as built
 - `doc/design_review.rst`: the review of the plan
-- `runs/README.rst`: the table of runs
+- `runs/README.rst`: the table of runs, with a record of each run that decided something

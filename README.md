@@ -17,7 +17,9 @@ reserved stripes.
 
 ## Targets and results
 
-The RTL was frozen at commit `d1fc696`. Layout and sign-off figures come from
+The RTL was frozen at commit `d1fc696`, with 8,194 um2 of standard cells
+and 12,991 um2 of macros after synthesis, which fix the 3:2 outline at a die
+of 258.39 x 172.26 um and a core of 256.23 x 170.10 um. Layout and sign-off figures come from
 run `signoff_second` (the flow committed in `7ffe665`), which a rebuild from
 an empty build folder repeated; bench figures are the sign-off command's.
 

@@ -20,12 +20,14 @@ reserved stripes.
 The RTL was frozen at commit `d1fc696`, with 8,194 um2 of standard cells
 and 12,991 um2 of macros after synthesis, which fix the 3:2 outline at a die
 of 258.39 x 172.26 um and a core of 256.23 x 170.10 um. Layout and sign-off figures come from
-run `signoff_second` (the flow committed in `7ffe665`), which a rebuild from
-an empty build folder repeated; bench figures are the sign-off command's.
+run `signoff_second` (the flow committed in `7ffe665`). Run `signoff_clean`,
+`make signoff` in a fresh clone of `0203d90` with an empty build folder,
+repeated every figure and gave SIGNOFF PASS with all 29 checks and every own
+check passing. Bench figures are the sign-off command's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off, func and shift at SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_second` |
+| sign-off, func and shift at SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff_clean` |
 | page time, workload, 4 lanes | at most 320 cycles | 293 cycles | `test=workload` |
 | line fetch, address register to window | at most 3 cycles | 3 cycles | `test=workload` |
 | core_clk setup at SS, 5% OCV, 35 ps uncertainty | 0 ps | +68.1 ps | `signoff_second` |

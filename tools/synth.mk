@@ -51,7 +51,7 @@ EQCHECK_NETLIST ?= $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
 EQCHECK_DIR := build/eqcheck
 EQCHECK_FILES := tools/eqcheck/r2c.yaml tools/eqcheck/prepare_netlist.py
 
-eqcheck: $(EQCHECK_DIR)/passed.txt
+equivalence: $(EQCHECK_DIR)/passed.txt
 
 .SECONDEXPANSION:
 $(EQCHECK_DIR)/inputs.sha: FORCE $$(EQCHECK_NETLIST) $(SYNTH_NETLIST)

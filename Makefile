@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE platform synth check-macros check-macros-gds check-macros-selftest eqcheck xcheck xcheck-selftest lanes-trial ci clean-platform
+.PHONY: FORCE platform synth check-macros check-macros-gds check-macros-selftest equivalence xcheck xcheck-selftest lanes-trial ci clean-platform
 
 # platform copy without the withdrawn macro
 platform: $(PLATFORM)/removed.txt

@@ -31,7 +31,7 @@ step synth make synth
 step place make place
 step check-placed make check-placed
 step check-placed-selftest make check-placed-selftest
-step eqcheck make eqcheck
+step equivalence make equivalence
 step signoff-early signoff run signoff/r2c.toml --early build/layout/results/3_place.def --out build/signoff/early
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest

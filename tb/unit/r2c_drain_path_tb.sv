@@ -159,7 +159,7 @@ module r2c_drain_path_tb;
   logic  hold_valid;
   logic [256:0] hold_beat;
 
-  // helpers
+  // support tasks
   function automatic int ceil_div(input int value, input int divisor);
     return (value + divisor - 1) / divisor;
   endfunction

@@ -79,9 +79,10 @@ the withdrawn 256x256 macro.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the floorplan and clocking
-- `doc/interface.rst`: ports, registers and handshakes
-- `doc/integration.rst`: integration notes and the page-store banking
-- `doc/floorplan.rst`: the floorplan as built
-- `doc/design_review.rst`: the review of the plan
-- `runs/README.rst`: the table of runs, with a record of each run that decided something
+- Row-to-column page converter specification, with the floorplan and clocking (`doc/spec.rst`)
+- Interface: ports, registers and handshakes (`doc/interface.rst`)
+- Integration notes, with the page-store banking (`doc/integration.rst`)
+- Floorplan, as built (`doc/floorplan.rst`)
+- Design review of the plan (`doc/design_review.rst`)
+- Runs: the table of runs, with a record of each run that decided something (`runs/README.rst`)
+- Tools: versions and which tool runs each step (`tools/README.rst`)

@@ -88,3 +88,8 @@ max = 320
 [[goal]]
 figure = "bench_fetch_cycles"
 max = 3
+
+# outline fixed at rtl freeze: 3:2 die from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44511

@@ -599,3 +599,15 @@ all 16 chains, a four-state simulation in which no control output is unknown
 after reset, the placed design against the floorplan and scan targets, the
 released macro shapes in the netlist and GDS, and the free M7 tracks in the
 abstract. Each was seen to fail on a bad input in ``tests/cases``.
+
+Some faults cannot be seen at the ports in the runs above. No run counts far
+enough to reach the upper bits of a 32-bit counter, so the register file's
+testbench loads every counter one step below the carry into each of its bits
+and steps it once. The order in which a bank arbiter serves its readers
+changes only the timing, which the output does not depend on, and
+``PERF_FETCH_MAX`` counts from the grant, so it leaves out the wait. The page
+store's testbench therefore checks that a waiting reader is passed over by
+fewer than five grants on its bank. A column macro written during a drain
+read changes only the entry being read, which the drain reads once per chunk
+and which is written again before its next read. No testbench checks the
+column macro write enable on its own.

@@ -175,6 +175,16 @@ module r2c_drain_path_tb;
     end
   endtask
 
+  // column macro writes only where the column store granted a crossbar write
+  for (genvar macro = 0; macro < COLUMNS; macro++) begin : g_write_check
+    always @(posedge clk) begin
+      if (u_column_store.g_column[macro].u_sram.u_macro.ce_in === 1'b1
+          && u_column_store.g_column[macro].u_sram.u_macro.we_in === 1'b1
+          && !(macro_write_valid[macro] && macro_write_grant[macro]))
+        fail($sformatf("column macro %0d written without a crossbar write grant", macro));
+    end
+  end
+
   // expected chunk from the row contents of its half
   task automatic expect_chunk(input int half, input int rows, input logic flag);
     logic [255:0] beat;

@@ -784,6 +784,49 @@ module r2c_regs_tb;
       read_check(8'h18);
     end
 
+    // carries into every bit
+    // a run counts far too few events to reach the upper bits, so each counter is loaded one step below the carry
+    for (int bit_index = 1; bit_index < 32; bit_index++) begin
+      data = (32'd1 << bit_index) - 32'd1;
+      @(negedge core_clk);
+      u_regs.u_pages.count <= data;
+      u_regs.u_rejected.count <= data;
+      u_regs.u_pointers.count <= data;
+      u_regs.u_malformed.count <= data;
+      u_regs.u_overflow.count <= data;
+      u_regs.u_chunks.count <= data;
+      u_regs.u_bank0.count <= data;
+      u_regs.u_bank1.count <= data;
+      u_regs.u_stall.count <= data;
+      u_regs.u_drain.count <= data;
+      page_accepted = 1'b1;
+      page_rejected = 1'b1;
+      pointer_malformed = 1'b1;
+      tuple_malformed = '1;
+      row_overflow = '1;
+      chunk_sent = 1'b1;
+      bank_busy = 2'b11;
+      lane_stall = '1;
+      drain_stall = 1'b1;
+      @(negedge core_clk);
+      quiet_events();
+      model_count[0] = data + 32'd1;
+      model_count[1] = data + 32'd1;
+      model_count[2] = data + 32'd1;
+      model_count[3] = data + 32'(LANES);
+      model_count[4] = data + 32'(LANES);
+      model_count[5] = data + 32'd1;
+      model_count[10] = data + 32'd1;
+      model_count[11] = data + 32'd1;
+      model_count[12] = data + 32'(LANES);
+      model_count[13] = data + 32'd1;
+      model_irq_status[1] = 1'b1;
+      repeat (3) @(negedge core_clk);
+      for (int addr_value = 8'h10; addr_value <= 8'h1E; addr_value++) begin
+        read_check(8'(addr_value));
+      end
+    end
+
     // counters wrap at 32 bits
     @(negedge core_clk);
     u_regs.u_pages.count <= 32'hFFFF_FFFF;

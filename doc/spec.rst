@@ -609,5 +609,6 @@ changes only the timing, which the output does not depend on, and
 store's testbench therefore checks that a waiting reader is passed over by
 fewer than five grants on its bank. A column macro written during a drain
 read changes only the entry being read, which the drain reads once per chunk
-and which is written again before its next read. No testbench checks the
-column macro write enable on its own.
+and which is written again before its next read, so the drain path's
+testbench checks that a column macro is written only in a cycle in which the
+column store granted a crossbar write.

@@ -11,8 +11,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_setup.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 
-# repair margins in ps, the memories' 50 ps input hold included in their Liberty
-export HOLD_SLACK_MARGIN  = 15
+# repair margins in ps, with the memories' extra hold margin set in the post-tree hook
+export HOLD_SLACK_MARGIN  = 0
 export SETUP_SLACK_MARGIN = 0
 
 # global route

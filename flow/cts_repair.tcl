@@ -66,6 +66,10 @@ foreach entry $::memory_clock_pins {
     [expr {$best_distance / double($dbu)}]]
   incr index
 }
+
+# scan chains again, a leaf buffer at a time
+set ::scan_by_leaf 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
 detailed_placement
 
 # constraints again, now that the port budgets can count from the mean arrival
@@ -77,6 +81,18 @@ source $::env(R2C_FLOW_SDC)
 # otherwise be read against the core_clk crossing bound.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# hold margin
+# The memories' input hold times come from their typical-only view, so only paths into a memory get
+# 15 ps of repair margin on top of the 10 ps hold uncertainty. Every other endpoint is repaired to
+# the sign-off uncertainty alone.
+set memory_clocks [lmap entry $::memory_clock_pins {
+  get_pins [string map {\[ \\[ \] \\]} "[[[lindex $entry 0] getInst] getName]/clk"]
+}]
+set_clock_uncertainty -hold 25 $memory_clocks
+
+# the kit's delay cells, which the platform bars with every *xp* cell, serve hold repair
+unset_dont_use [get_lib_cells {*/HB*}]
 
 estimate_parasitics -placement
 repair_timing_helper

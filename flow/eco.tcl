@@ -52,7 +52,9 @@ if {$clean} {
   set before [net_pins $block]
   global_route -start_incremental
 
-  # only what sign-off misses is repaired, with a little hold in hand for the new wires
+  # only what sign-off misses is repaired, with a little hold in hand for the new wires, and with the
+  # kit's delay cells as after the tree
+  unset_dont_use [get_lib_cells {*/HB*}]
   buffer_ports $bare
   repair_design
   repair_timing -setup_margin 0 -hold_margin 2 -verbose

@@ -5,3 +5,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the router as obstructions and these layers run at about 30% of their tracks.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# the kit's delay cells serve hold repair here too, as after the tree
+unset_dont_use [get_lib_cells {*/HB*}]

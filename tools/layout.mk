@@ -44,7 +44,7 @@ FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(sort $(LAYOUT_SDC) $(wildcard constraints
 PLACE_INPUTS = $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.sdc flow/config.mk \
 	flow/scan_stitch.tcl flow/pins.tcl
 CTS_INPUTS = $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc)) \
-	/opt/signoff/sdc.tcl flow/config.mk flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/port_buffers.tcl
+	/opt/signoff/sdc.tcl flow/config.mk flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/scan_stitch.tcl
 GRT_INPUTS = $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc flow/config.mk flow/backend.mk \
 	flow/grt_setup.tcl flow/grt_report.tcl
 ROUTE_INPUTS = $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc flow/config.mk flow/backend.mk
@@ -212,7 +212,6 @@ VIEW_FLOW = $(LAYOUT_FLOW) run OPENROAD_EXE=$(LAYPNR) VIEW_ODB=$(abspath $(FINAL
 $(VIEWS_DIR)/r2c.lef: $(LAYOUT_STAMPS)/views.sha
 	rm -rf $(VIEWS_DIR) $(FINAL_DIR)/r2c_*.spef
 	mkdir -p $(VIEWS_DIR)/model_sdc
-	cp constraints/*.sdc $(VIEWS_DIR)/
 	for file in constraints/*.sdc; do \
 	    sed -e '/^set_driving_cell/d' $$file > $(VIEWS_DIR)/model_sdc/$$(basename $$file); done
 	! grep -q set_driving_cell $(VIEWS_DIR)/model_sdc/*.sdc
@@ -227,7 +226,126 @@ $(VIEWS_DIR)/r2c.lef: $(LAYOUT_STAMPS)/views.sha
 	done
 	$(VIEW_FLOW) RUN_SCRIPT=$(CURDIR)/flow/view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef VIEW_LEF=$(abspath $@)
 
-views: $(VIEWS_DIR)/r2c.lef
+views: $(VIEWS_DIR)/r2c.lef $(HANDOFF_SDCS)
+
+# hand-off constraints: each mode at each view corner in plain SDC, port budgets resolved on the final layout
+HANDOFF_DIR = $(VIEWS_DIR)/sdc
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = $(foreach pair,$(VIEW_CORNERS),$(firstword $(subst :, ,$(pair))))
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/r2c_$(mode)_$(corner).sdc))
+SIGNOFF_REPORT ?= build/signoff/r2c/report.json
+SIGNOFF_PARASITICS ?= build/signoff/r2c/parasitics
+
+# the platform's libraries of a view corner, $(1) being SS, TT or FF, as a shell substitution
+view_corner_libs = $$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) \
+	print-$(patsubst $(1):%,%,$(filter $(1):%,$(VIEW_CORNERS)))_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
+	| sed -e 's/^[A-Z_]*: //')
+
+# r2c_MODE_CORNER.sdc
+$(HANDOFF_DIR)/r2c_%.sdc: $(VIEWS_DIR)/r2c.lef flow/handoff_sdc.tcl $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+	mkdir -p $(@D)
+	HANDOFF_LIBS="$(call view_corner_libs,$(lastword $(subst _, ,$*)))" \
+	HANDOFF_ODB=$(abspath $(FINAL_DIR)/r2c.odb) \
+	HANDOFF_SPEF=$(abspath $(FINAL_DIR))/r2c_$(lastword $(subst _, ,$*)).spef \
+	HANDOFF_SDC=$(abspath constraints/r2c_$(firstword $(subst _, ,$*)).sdc) \
+	HANDOFF_CORNER=$(lastword $(subst _, ,$*)) HANDOFF_OUT=$(abspath $@) \
+	$(LAYPNR) -no_init -exit flow/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 || { tail -20 $(@:.sdc=.log); exit 1; }
+
+.PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-selftest
+handoff-sdc: $(HANDOFF_SDCS)
+
+# each file read in a fresh session on sign-off's own extraction, its slacks held to sign-off's within
+# the record tolerance
+# $(1) mode, $(2) corner, $(3) the hand-off SDC, $(4) the DEF that sign-off read, if not the final one
+check_handoff = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(abspath $(3)) \
+	CHECK_LIBS="$(call view_corner_libs,$(2))" \
+	CHECK_NETLIST=$(abspath $(FINAL_DIR)/r2c.v) CHECK_DEF=$(abspath $(or $(4),$(FINAL_DIR)/r2c.def)) \
+	CHECK_SPEF=$(abspath $(SIGNOFF_PARASITICS))/$(2).spef CHECK_REPORT=$(abspath $(SIGNOFF_REPORT)) \
+	$(LAYPNR) -no_init -exit scripts/check_handoff_sdc.tcl
+
+$(HANDOFF_DIR)/r2c_%.check: $(HANDOFF_DIR)/r2c_%.sdc scripts/check_handoff_sdc.tcl $(SIGNOFF_REPORT)
+	$(call check_handoff,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$<) > $@.log 2>&1 \
+	    || { grep -v '^read ' $@.log; exit 1; }
+	mv $@.log $@
+
+check-handoff-sdc: $(HANDOFF_SDCS:.sdc=.check)
+	@grep -h '^check_handoff_sdc: [a-z]* [A-Z]* setup' $^
+
+# each case must fail for its own reason, at corner SS
+# $(1) the hand-off SDC, $(2) the reason, $(3) the mode, $(4) the DEF
+HANDOFF_SELFTEST_LOG = $(HANDOFF_DIR)/check_handoff_sdc_selftest.log
+define expect_handoff_failure
+	@mkdir -p $(HANDOFF_DIR)
+	@if $(call check_handoff,$(3),SS,$(1),$(4)) > $(HANDOFF_SELFTEST_LOG) 2>&1; then \
+	    grep -v '^read ' $(HANDOFF_SELFTEST_LOG); echo "check-handoff-sdc-selftest: FAIL, the check passed $(1)"; exit 1; fi
+	@grep -q "$(2)" $(HANDOFF_SELFTEST_LOG) \
+	    || { grep -v '^read ' $(HANDOFF_SELFTEST_LOG); echo "check-handoff-sdc-selftest: FAIL, wrong reason for $(1)"; exit 1; }
+	@grep '^FAIL' $(HANDOFF_SELFTEST_LOG)
+endef
+
+check-handoff-sdc-selftest: $(HANDOFF_DIR)/r2c_func_SS.sdc scripts/check_handoff_sdc.tcl $(SIGNOFF_REPORT)
+	@$(call check_handoff,func,SS,$<) > $(HANDOFF_SELFTEST_LOG) 2>&1 \
+	    || { grep -v '^read ' $(HANDOFF_SELFTEST_LOG); echo "check-handoff-sdc-selftest: FAIL, the check failed $<"; exit 1; }
+	$(call expect_handoff_failure,tests/cases/handoff_misspelled_port.sdc,port 'page_tredy' not found,func)
+	$(call expect_handoff_failure,tests/cases/handoff_port_delay.sdc,func SS setup slack .* from sign-off,func)
+	$(call expect_handoff_failure,tests/cases/handoff_variable.sdc,is not plain SDC: set core_period,func)
+	$(call expect_handoff_failure,tests/cases/handoff_unnamed.sdc,does not say in its first lines,func)
+	$(call expect_handoff_failure,$<,is not of .*/floorplan_pins.def,func,tests/cases/floorplan_pins.def)
+	$(call expect_handoff_failure,$<,has no setup_slack_scan_SS_ns,scan)
+	@echo "check-handoff-sdc-selftest: PASS, the check fails on each case and passes $<"
+
+# timing models against the flat block, each corner in sessions of its own, with the clock latency
+MODEL_CHECK_DIR = $(VIEWS_DIR)/compare
+MODEL_CHECK_CORNERS = $(foreach pair,$(VIEW_CORNERS),$(firstword $(subst :, ,$(pair))))
+MODEL_CHECK = $(CURDIR)/scripts/compare_models.tcl
+MODEL_SESSION = MODEL_SDC=$(abspath $(VIEWS_DIR))/model_sdc/r2c_func.sdc $(LAYPNR) -no_init -threads 4 -exit $(MODEL_CHECK)
+MODEL_COMPARE = MODEL_STEP=compare tclsh $(MODEL_CHECK)
+# the platform's libraries of a corner, with the memories
+model_libs = $$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) print-$(lastword $(subst :, ,$(filter $(1):%,$(VIEW_CORNERS))))_NLDM_LIB_FILES \
+	print-ADDITIONAL_LIBS | sed -e 's/^[A-Z_]*: //' | tr '\n' ' ')
+
+$(MODEL_CHECK_DIR)/flat_%.rpt: $(VIEWS_DIR)/r2c.lef $(MODEL_CHECK)
+	mkdir -p $(@D)
+	MODEL_STEP=flat MODEL_CORNER=$* MODEL_LIBS="$(call model_libs,$*)" MODEL_ODB=$(abspath $(FINAL_DIR))/r2c.odb \
+	    MODEL_SPEF=$(abspath $(FINAL_DIR))/r2c_$*.spef MODEL_REPORT=$(abspath $@) $(MODEL_SESSION) > $(@D)/flat_$*.log 2>&1 \
+	    || { tail -20 $(@D)/flat_$*.log; exit 1; }
+
+$(MODEL_CHECK_DIR)/model_%.rpt: $(VIEWS_DIR)/r2c.lef $(MODEL_CHECK)
+	mkdir -p $(@D)
+	MODEL_STEP=model MODEL_CORNER=$* MODEL_LIBS="$(call model_libs,$*)" MODEL_LIB=$(abspath $(VIEWS_DIR))/r2c_$*.lib \
+	    MODEL_REPORT=$(abspath $@) \
+	    $(MODEL_SESSION) > $(@D)/model_$*.log 2>&1 || { tail -20 $(@D)/model_$*.log; exit 1; }
+
+.SECONDARY: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/flat_$(corner).rpt $(MODEL_CHECK_DIR)/model_$(corner).rpt)
+
+# the table stays in compare_CORNER.log when the comparison fails
+$(MODEL_CHECK_DIR)/compare_%.txt: $(MODEL_CHECK_DIR)/flat_%.rpt $(MODEL_CHECK_DIR)/model_%.rpt
+	$(MODEL_COMPARE) $^ > $(@D)/compare_$*.log || { cat $(@D)/compare_$*.log; exit 1; }
+	mv $(@D)/compare_$*.log $@
+	cat $@
+
+# each broken copy of the typical model must fail for its own reason
+MODEL_SELFTEST_LOG = $(MODEL_CHECK_DIR)/selftest.log
+
+define model_expect_failure
+	awk -f tests/cases/$(1).awk $(VIEWS_DIR)/r2c_TT.lib > $(MODEL_CHECK_DIR)/$(1).lib
+	MODEL_STEP=model MODEL_CORNER=TT MODEL_LIBS="$(call model_libs,TT)" MODEL_LIB=$(abspath $(MODEL_CHECK_DIR))/$(1).lib \
+	    MODEL_REPORT=$(abspath $(MODEL_CHECK_DIR))/$(1).rpt $(MODEL_SESSION) > $(MODEL_CHECK_DIR)/$(1).log 2>&1
+	@if $(MODEL_COMPARE) $(MODEL_CHECK_DIR)/flat_TT.rpt $(MODEL_CHECK_DIR)/$(1).rpt > $(MODEL_SELFTEST_LOG) 2>&1; then \
+	    cat $(MODEL_SELFTEST_LOG); echo "views-compare-selftest: FAIL, the comparison passed $(1)"; exit 1; fi
+	@grep -q "$(2)" $(MODEL_SELFTEST_LOG) || { cat $(MODEL_SELFTEST_LOG); echo "views-compare-selftest: FAIL, wrong reason"; exit 1; }
+	@sed -n '/FAILED/,$$p' $(MODEL_SELFTEST_LOG)
+endef
+
+.PHONY: views-compare views-compare-selftest
+views-compare: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/compare_$(corner).txt)
+
+views-compare-selftest: $(MODEL_CHECK_DIR)/flat_TT.rpt
+	$(call model_expect_failure,models_no_register_outputs,register_outputs max: [0-9]* ports have a path in the flat block and none in the model)
+	$(call model_expect_failure,models_slow_chunk_tvalid,chunk_outputs c2o_max: 1 of [0-9]* ports over the bound)
+	@echo "views-compare-selftest: PASS, the comparison fails on each model edit in tests/cases"
 
 # final picture for the run records, for example make picture RUN=route_first
 RUN ?= final
@@ -244,16 +362,41 @@ picture: runs/$(RUN).png
 # Each step runs even when an earlier one failed, and the target fails at the end if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_STATUS = build/signoff/make_signoff.txt
+FINAL_CHAINS = $(LAYOUT_RESULTS)/4_cts_scan_chains.txt
 SIGNOFF_STEPS = \
 	"layout:$(MAKE) --no-print-directory eco views" \
 	"signoff:$(SIGNOFF) run signoff/r2c.toml $(SIGNOFF_ARGS)" \
-	"scan-shift:$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/r2c.v" \
+	"check-handoff-sdc:$(MAKE) --no-print-directory check-handoff-sdc" \
+	"views-compare:$(MAKE) --no-print-directory views-compare" \
+	"scan-shift:$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/r2c.v SCAN_CHAINS=$(FINAL_CHAINS)" \
 	"xcheck:$(MAKE) --no-print-directory xcheck" \
 	"check-floorplan:$(MAKE) --no-print-directory check-floorplan" \
+	"final-chains:$(CHECK_FLOORPLAN) --only chains --placed $(FINAL_DIR)/r2c.def --chains $(FINAL_CHAINS)" \
 	"check-macros:$(MAKE) --no-print-directory check-macros" \
 	"check-macros-gds:$(MAKE) --no-print-directory check-macros-gds" \
 	"check-lef-m7:$(MAKE) --no-print-directory check-lef-m7" \
-	"final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(FINAL_DIR)/r2c.def"
+	"final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(FINAL_DIR)/r2c.def" \
+	"hold-census:$(MAKE) --no-print-directory hold-census" \
+	"paths:$(MAKE) --no-print-directory paths"
+
+# hold buffers of the final layout, on scan and on functional paths
+HOLD_CENSUS = build/final/hold_census.txt
+.PHONY: hold-census
+hold-census: $(FINAL_DIR)/r2c.odb flow/hold_census.tcl
+	CENSUS_ODB=$(abspath $<) $(LAYPNR) -no_init -exit flow/hold_census.tcl > $(HOLD_CENSUS).log 2>&1 \
+	    || { tail -20 $(HOLD_CENSUS).log; exit 1; }
+	grep '^census' $(HOLD_CENSUS).log > $(HOLD_CENSUS)
+	cat $(HOLD_CENSUS)
+
+# the worst paths of the sign-off run: setup at SS in func, hold at FF in each mode, the worst shift path
+PATH_REPORTS = build/signoff/r2c/timing
+PATH_TABLE = build/signoff/paths.rst
+.PHONY: paths
+paths:
+	$(PYTHON) scripts/path_summary.py "func SS setup=$(PATH_REPORTS)/func/SS/setup.rpt" \
+	    "func FF hold=$(PATH_REPORTS)/func/FF/hold.rpt" "shift FF hold=$(PATH_REPORTS)/shift/FF/hold.rpt" > $(PATH_TABLE)
+	$(PYTHON) scripts/path_summary.py --count 1 "shift SS setup=$(PATH_REPORTS)/shift/SS/setup.rpt" >> $(PATH_TABLE)
+	cat $(PATH_TABLE)
 
 .PHONY: signoff
 signoff:

@@ -18,6 +18,7 @@ SLVT_SHARE_PCT = 32.0
 CORE_CHAINS = 15
 SIGNAL_LAYERS = ("M2", "M7")
 SOUTH_PORTS = ("reg_*", "scan_*", "*_clk", "*_rst_n")
+SUPPLY_USES = ("POWER", "GROUND")
 SYNC_STAGE = re.compile(r"^(.*)[./]stage([12])(_n)?(_reg)?($|[^A-Za-z0-9_])")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -184,6 +185,116 @@ class Def:
                 max(row[3] for row in self.rows), max(row[2] + lef.sites[row[4]][1] for row in self.rows))
 
 
+class Abstract:
+    PIN_ATTRIBUTES = {"DIRECTION", "SHAPE", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY",
+                      "MUSTJOIN", "PROPERTY"}
+    MACRO_ATTRIBUTES = {"FOREIGN", "CLASS", "SYMMETRY", "SITE", "SOURCE", "EEQ", "PROPERTY", "FIXEDMASK"}
+    OPEN_KEYWORDS = {"MACRO", "PIN", "PORT", "OBS", "END"}
+
+    def __init__(self, path, macro="r2c"):
+        self.path = path
+        self.macro = macro
+        self.size = None
+        self.origin = (0.0, 0.0)
+        self.pins = {}
+        self.problems = []
+        try:
+            self.read()
+        except OSError as error:
+            self.problems.append(str(error))
+
+    def numbers(self, words, count, number):
+        try:
+            values = [float(word) for word in words]
+        except ValueError:
+            values = []
+        if len(values) != count:
+            self.problems.append(f"line {number}: cannot read '{' '.join(words)}'")
+            return None
+        return values
+
+    def read(self):
+        section = None
+        found = False
+        name = None
+        layer = None
+        with open(self.path) as handle:
+            for number, line in enumerate(handle, 1):
+                # the obstructions are the bulk of the file and hold no pins
+                if section == "obs":
+                    if line.split() == ["END"]:
+                        section = "macro"
+                    continue
+                parts = line.split("#", 1)[0].split(";")
+                for index, part in enumerate(parts):
+                    words = part.split()
+                    if not words:
+                        continue
+                    closed = index < len(parts) - 1
+                    keyword = words[0]
+                    if section is None:
+                        if words[:2] == ["MACRO", self.macro]:
+                            section = "macro"
+                            found = True
+                        continue
+                    if not closed and keyword not in self.OPEN_KEYWORDS:
+                        self.problems.append(f"line {number}: '{' '.join(words)}' does not end on its line")
+                        continue
+                    if section == "macro":
+                        if words == ["END", self.macro]:
+                            section = "done"
+                        elif keyword == "SIZE" and len(words) == 4 and words[2] == "BY":
+                            self.size = self.numbers([words[1], words[3]], 2, number)
+                        elif keyword == "ORIGIN":
+                            self.origin = self.numbers(words[1:], 2, number) or self.origin
+                        elif keyword == "PIN" and len(words) == 2:
+                            name = words[1]
+                            if name in self.pins:
+                                self.problems.append(f"line {number}: pin {name} again")
+                            self.pins[name] = {"use": "SIGNAL", "shapes": [], "line": number}
+                            section = "pin"
+                        elif words == ["OBS"]:
+                            section = "obs"
+                        elif keyword not in self.MACRO_ATTRIBUTES:
+                            self.problems.append(f"line {number}: cannot read '{' '.join(words)}' in macro {self.macro}")
+                    elif section == "pin":
+                        if words == ["END", name]:
+                            section = "macro"
+                        elif keyword == "USE" and len(words) == 2:
+                            self.pins[name]["use"] = words[1]
+                        elif words == ["PORT"]:
+                            section = "port"
+                            layer = None
+                        elif keyword not in self.PIN_ATTRIBUTES and not keyword.startswith("ANTENNA"):
+                            self.problems.append(f"line {number}: cannot read '{' '.join(words)}' in pin {name}")
+                    elif section == "port":
+                        if words == ["END"]:
+                            section = "pin"
+                        elif keyword == "LAYER" and len(words) >= 2:
+                            layer = words[1]
+                        elif keyword == "RECT":
+                            corners = words[3:] if words[1:2] == ["MASK"] else words[1:]
+                            box = self.numbers(corners, 4, number)
+                            if box and layer:
+                                self.pins[name]["shapes"].append((layer, tuple(box)))
+                            elif box:
+                                self.problems.append(f"line {number}: RECT of pin {name} before any LAYER")
+                        elif keyword not in ("CLASS", "WIDTH"):
+                            # a polygon, path or via is a pin shape that this reader cannot place
+                            self.problems.append(f"line {number}: cannot read '{' '.join(words)}' in a port of pin {name}")
+                if section == "done":
+                    break
+        if not found:
+            self.problems.append(f"no macro {self.macro}")
+        elif section != "done":
+            self.problems.append(f"macro {self.macro} does not end")
+        if found and self.size is None:
+            self.problems.append(f"macro {self.macro} has no SIZE")
+        for name, pin in self.pins.items():
+            if not pin["shapes"]:
+                self.problems.append(f"line {pin['line']}: pin {name} has no shape")
+
+
 def read_config(path):
     settings = {}
     with open(path) as handle:
@@ -227,6 +338,7 @@ class Checker:
         self.floorplan = Def(args.floorplan) if args.floorplan else None
         self.placed = Def(args.placed) if args.placed else None
         self.chains = args.chains
+        self.abstract = Abstract(args.abstract) if args.abstract else None
 
     def result(self, name, passed, detail):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
@@ -374,6 +486,32 @@ class Checker:
                 bare.append(f"{name} ({x2 - x1:.2f} um)")
         self.result("rows", not bare, f"{short} rows under {SHORT_ROW_UM:g} um, {len(bare)} of them without a tap" + (f"; {bare[0]}" if bare else ""))
 
+    def abstract_pins(self, design):
+        abstract = self.abstract
+        if abstract.problems:
+            more = f" ({len(abstract.problems)} problems)" if len(abstract.problems) > 1 else ""
+            self.result("pins", False, f"cannot read {abstract.path}: {abstract.problems[0]}{more}")
+            return None
+        x1, y1, x2, y2 = design.die
+        width, height = abstract.size
+        tolerance = 0.5 / design.units
+        same = abs(width - (x2 - x1)) < tolerance and abs(height - (y2 - y1)) < tolerance
+        self.result("pins: abstract size", same, f"SIZE {width:g} BY {height:g} um, die {x2 - x1:g} x {y2 - y1:g} um"
+                    + ("" if same else ", not the same"))
+        signals = {name for name, pin in abstract.pins.items() if pin["use"] not in SUPPLY_USES}
+        placed = {name for name, pin in design.pins.items() if pin["use"] not in SUPPLY_USES}
+        only_abstract = sorted(signals - placed)
+        only_placed = sorted(placed - signals)
+        self.result("pins: abstract pin list", bool(signals) and not only_abstract and not only_placed,
+                    f"{len(signals & placed)} signal pins in both the abstract and the DEF"
+                    + (f"; only in the abstract: {', '.join(only_abstract[:5])}" if only_abstract else "")
+                    + (f"; only in the DEF: {', '.join(only_placed[:5])}" if only_placed else ""))
+
+        # the abstract's origin is the die's lower-left corner
+        left, bottom = x1 + abstract.origin[0], y1 + abstract.origin[1]
+        return {name: [(layer, (left + (box[0] + box[2]) / 2, bottom + (box[1] + box[3]) / 2)) for layer, box in pin["shapes"]]
+                for name, pin in abstract.pins.items() if name in signals}
+
     def check_pins(self):
         design = self.layout()
         if not self.need("pins", layout=design, lef=self.lef.directions):
@@ -387,33 +525,39 @@ class Checker:
         page_right = max(box[2] for box in page)
         band = (max(box[3] for box in south_east), min(box[1] for box in north_east))
         south_span = (page_right, min(box[0] for box in south_east))
+        if self.abstract:
+            pins = self.abstract_pins(design)
+            if pins is None:
+                return
+        else:
+            pins = {name: [(pin["layer"], pin["location"])] if pin["location"] else []
+                    for name, pin in design.pins.items() if pin["use"] == "SIGNAL"}
         wrong = []
-        counted = 0
-        for name, pin in sorted(design.pins.items()):
-            if pin["use"] != "SIGNAL":
-                continue
-            counted += 1
-            if not pin["location"]:
+        for name, shapes in sorted(pins.items()):
+            if not shapes:
                 wrong.append(f"{name} is not placed")
                 continue
-            x, y = pin["location"]
-            edge = "west" if abs(x - x1) < 1 else "east" if abs(x - x2) < 1 else "south" if abs(y - y1) < 1 else "north" if abs(y - y2) < 1 else "inside"
-            direction = self.lef.directions.get(pin["layer"])
-            if name.startswith("page_"):
-                wanted = edge == "west" and y >= page_top and direction == "HORIZONTAL"
-                rule = f"west, above the page store (y >= {page_top:.1f}), horizontal layer"
-            elif name.startswith("chunk_"):
-                wanted = edge == "east" and band[0] <= y <= band[1] and direction == "HORIZONTAL"
-                rule = f"east, in the band y {band[0]:.1f} to {band[1]:.1f}, horizontal layer"
-            elif any(re.fullmatch(pattern.replace("*", ".*"), name.split("[")[0]) for pattern in SOUTH_PORTS):
-                wanted = edge == "south" and south_span[0] <= x <= south_span[1] and direction == "VERTICAL"
-                rule = f"south, x {south_span[0]:.1f} to {south_span[1]:.1f}, vertical layer"
-            else:
-                wanted = False
-                rule = "a side of its own"
-            if not wanted:
-                wrong.append(f"{name} on the {edge} edge at ({x:.2f}, {y:.2f}) on {pin['layer']}, wanted {rule}")
-        self.result("pins", not wrong and counted > 0, f"{counted - len(wrong)} of {counted} pins on their side" + (f"; {wrong[0]}" if wrong else ""))
+            for layer, (x, y) in shapes:
+                edge = "west" if abs(x - x1) < 1 else "east" if abs(x - x2) < 1 else "south" if abs(y - y1) < 1 else "north" if abs(y - y2) < 1 else "inside"
+                direction = self.lef.directions.get(layer)
+                if name.startswith("page_"):
+                    wanted = edge == "west" and y >= page_top and direction == "HORIZONTAL"
+                    rule = f"west, above the page store (y >= {page_top:.1f}), horizontal layer"
+                elif name.startswith("chunk_"):
+                    wanted = edge == "east" and band[0] <= y <= band[1] and direction == "HORIZONTAL"
+                    rule = f"east, in the band y {band[0]:.1f} to {band[1]:.1f}, horizontal layer"
+                elif any(re.fullmatch(pattern.replace("*", ".*"), name.split("[")[0]) for pattern in SOUTH_PORTS):
+                    wanted = edge == "south" and south_span[0] <= x <= south_span[1] and direction == "VERTICAL"
+                    rule = f"south, x {south_span[0]:.1f} to {south_span[1]:.1f}, vertical layer"
+                else:
+                    wanted = False
+                    rule = "a side of its own"
+                if not wanted:
+                    wrong.append(f"{name} on the {edge} edge at ({x:.2f}, {y:.2f}) on {layer}, wanted {rule}")
+                    break
+        counted = len(pins)
+        source = " of the abstract" if self.abstract else ""
+        self.result("pins", not wrong and counted > 0, f"{counted - len(wrong)} of {counted} pins{source} on their side" + (f"; {wrong[0]}" if wrong else ""))
 
     def check_layers(self):
         if not self.need("layers", config=self.config, lef=self.lef.order):
@@ -600,6 +744,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF after the floorplan")
     parser.add_argument("--placed", help="DEF after placement")
     parser.add_argument("--chains", help="scan chain listing of the stitching step")
+    parser.add_argument("--abstract", help="abstract LEF whose pins the pins check takes instead of the DEF's")
     parser.add_argument("--only", action="append", choices=CHECKS, help="run only these checks")
     args = parser.parse_args()
     return Checker(args).run(args.only or CHECKS)

@@ -59,4 +59,52 @@ check-lef-m7-selftest:
 	@cat $(CHECKS_DIR)/lef_m7_blocked.log
 	@echo "check-lef-m7-selftest: PASS, the check fails on tests/cases/lef_m7_blocked.lef"
 
-checks-selftest: scan-shift-selftest check-lef-m7-selftest
+.PHONY: check-abstract check-abstract-selftest
+
+# the abstract read over the technology LEF in a fresh session, and its pins against the final layout
+ABSTRACT_LEF ?= build/views/r2c.lef
+ABSTRACT_DEF ?= build/final/r2c.def
+ABSTRACT_TECH_LEF = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef
+ABSTRACT_READ_LOG = $(CHECKS_DIR)/check_abstract_read.log
+# $(1) the abstract, $(2) the technology LEF
+check_abstract_read = CHECK_ABSTRACT=$(1) CHECK_TECH_LEF=$(2) $(LAYPNR) -no_init -exit scripts/check_abstract_read.tcl
+
+check-abstract: $(ABSTRACT_LEF) $(ABSTRACT_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	$(call check_abstract_read,$(ABSTRACT_LEF),$(ABSTRACT_TECH_LEF)) > $(ABSTRACT_READ_LOG) 2>&1 \
+	    || { cat $(ABSTRACT_READ_LOG); exit 1; }
+	@grep '^check_abstract_read:' $(ABSTRACT_READ_LOG)
+	$(CHECK_FLOORPLAN) --only pins --placed $(ABSTRACT_DEF) --abstract $(ABSTRACT_LEF)
+
+# each case must fail for its own reason, and abstract_pins.lef, the twin of floorplan_pins.def, passes both
+ABSTRACT_KIT_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+abstract_read_kit = $(call check_abstract_read,$(1),$(ABSTRACT_KIT_TECH_LEF))
+ABSTRACT_PINS_KIT = $(PYTHON) scripts/check_floorplan.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	--only pins --placed tests/cases/floorplan_pins.def --abstract
+ABSTRACT_SELFTEST_LOG = $(CHECKS_DIR)/check_abstract_selftest.log
+
+# $(1) the command, $(2) the case, $(3) the reason
+define expect_abstract_failure
+	@if $(1) > $(ABSTRACT_SELFTEST_LOG) 2>&1; then \
+	    cat $(ABSTRACT_SELFTEST_LOG); echo "check-abstract-selftest: FAIL, the check passed $(2)"; exit 1; fi
+	@grep -q "$(3)" $(ABSTRACT_SELFTEST_LOG) \
+	    || { cat $(ABSTRACT_SELFTEST_LOG); echo "check-abstract-selftest: FAIL, wrong reason for $(2)"; exit 1; }
+	@grep '^FAIL' $(ABSTRACT_SELFTEST_LOG)
+endef
+
+check-abstract-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	$(call abstract_read_kit,tests/cases/abstract_pins.lef) > $(ABSTRACT_SELFTEST_LOG) 2>&1 \
+	    || { cat $(ABSTRACT_SELFTEST_LOG); echo "check-abstract-selftest: FAIL, the read failed tests/cases/abstract_pins.lef"; exit 1; }
+	@grep '^check_abstract_read:' $(ABSTRACT_SELFTEST_LOG)
+	$(ABSTRACT_PINS_KIT) tests/cases/abstract_pins.lef
+	$(call expect_abstract_failure,$(call abstract_read_kit,tests/cases/abstract_syntax.lef),tests/cases/abstract_syntax.lef,error while reading the abstract: .*abstract_syntax.lef)
+	$(call expect_abstract_failure,$(call abstract_read_kit,tests/cases/abstract_unknown_layer.lef),tests/cases/abstract_unknown_layer.lef,warning while reading the abstract: .*(M10))
+	$(call expect_abstract_failure,$(call abstract_read_kit,tests/cases/abstract_macro_name.lef),tests/cases/abstract_macro_name.lef,holds no macro r2c)
+	$(call expect_abstract_failure,$(ABSTRACT_PINS_KIT) tests/cases/abstract_pin_side.lef,tests/cases/abstract_pin_side.lef,chunk_tdata\[7\] on the south edge)
+	$(call expect_abstract_failure,$(ABSTRACT_PINS_KIT) tests/cases/abstract_pin_layer.lef,tests/cases/abstract_pin_layer.lef,page_tdata\[0\] on the west edge .* on M3)
+	$(call expect_abstract_failure,$(ABSTRACT_PINS_KIT) tests/cases/abstract_size.lef,tests/cases/abstract_size.lef,abstract size: SIZE 249.48 BY 172.26 um)
+	$(call expect_abstract_failure,$(ABSTRACT_PINS_KIT) tests/cases/abstract_pin_list.lef,tests/cases/abstract_pin_list.lef,only in the abstract: scan_in\[1\]; only in the DEF: scan_in\[0\])
+	@echo "check-abstract-selftest: PASS, each case in tests/cases fails and tests/cases/abstract_pins.lef passes"
+
+checks-selftest: scan-shift-selftest check-lef-m7-selftest check-abstract-selftest

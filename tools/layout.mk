@@ -210,7 +210,7 @@ VIEW_CORNERS = SS:WC TT:TC FF:BC
 VIEW_FLOW = $(LAYOUT_FLOW) run OPENROAD_EXE=$(LAYPNR) VIEW_ODB=$(abspath $(FINAL_DIR)/r2c.odb)
 
 $(VIEWS_DIR)/r2c.lef: $(LAYOUT_STAMPS)/views.sha
-	rm -rf $(VIEWS_DIR) $(FINAL_DIR)/r2c_*.spef
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/model_sdc
 	for file in constraints/*.sdc; do \
 	    sed -e '/^set_driving_cell/d' $$file > $(VIEWS_DIR)/model_sdc/$$(basename $$file); done
@@ -222,7 +222,7 @@ $(VIEWS_DIR)/r2c.lef: $(LAYOUT_STAMPS)/views.sha
 	    $(VIEW_FLOW) RUN_SCRIPT=$(CURDIR)/flow/view_timing.tcl RUN_LOG_NAME_STEM=7_view_$$corner \
 	        VIEW_CORNER=$$corner VIEW_LIBS="$$(echo $$libs)" \
 	        VIEW_SDC=$(abspath $(VIEWS_DIR))/model_sdc/r2c_func.sdc \
-	        VIEW_SPEF=$(abspath $(FINAL_DIR))/r2c_$$corner.spef VIEW_LIB=$(abspath $(VIEWS_DIR))/r2c_$$corner.lib; \
+	        VIEW_SPEF=$(abspath $(VIEWS_DIR))/r2c_$$corner.spef VIEW_LIB=$(abspath $(VIEWS_DIR))/r2c_$$corner.lib; \
 	done
 	$(VIEW_FLOW) RUN_SCRIPT=$(CURDIR)/flow/view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef VIEW_LEF=$(abspath $@)
 
@@ -247,7 +247,7 @@ $(HANDOFF_DIR)/r2c_%.sdc: $(VIEWS_DIR)/r2c.lef flow/handoff_sdc.tcl $(sort $(wil
 	mkdir -p $(@D)
 	HANDOFF_LIBS="$(call view_corner_libs,$(lastword $(subst _, ,$*)))" \
 	HANDOFF_ODB=$(abspath $(FINAL_DIR)/r2c.odb) \
-	HANDOFF_SPEF=$(abspath $(FINAL_DIR))/r2c_$(lastword $(subst _, ,$*)).spef \
+	HANDOFF_SPEF=$(abspath $(VIEWS_DIR))/r2c_$(lastword $(subst _, ,$*)).spef \
 	HANDOFF_SDC=$(abspath constraints/r2c_$(firstword $(subst _, ,$*)).sdc) \
 	HANDOFF_CORNER=$(lastword $(subst _, ,$*)) HANDOFF_OUT=$(abspath $@) \
 	$(LAYPNR) -no_init -exit flow/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 || { tail -20 $(@:.sdc=.log); exit 1; }
@@ -309,7 +309,7 @@ model_libs = $$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 $(MODEL_CHECK_DIR)/flat_%.rpt: $(VIEWS_DIR)/r2c.lef $(MODEL_CHECK)
 	mkdir -p $(@D)
 	MODEL_STEP=flat MODEL_CORNER=$* MODEL_LIBS="$(call model_libs,$*)" MODEL_ODB=$(abspath $(FINAL_DIR))/r2c.odb \
-	    MODEL_SPEF=$(abspath $(FINAL_DIR))/r2c_$*.spef MODEL_REPORT=$(abspath $@) $(MODEL_SESSION) > $(@D)/flat_$*.log 2>&1 \
+	    MODEL_SPEF=$(abspath $(VIEWS_DIR))/r2c_$*.spef MODEL_REPORT=$(abspath $@) $(MODEL_SESSION) > $(@D)/flat_$*.log 2>&1 \
 	    || { tail -20 $(@D)/flat_$*.log; exit 1; }
 
 $(MODEL_CHECK_DIR)/model_%.rpt: $(VIEWS_DIR)/r2c.lef $(MODEL_CHECK)
@@ -375,6 +375,9 @@ SIGNOFF_STEPS = \
 	"check-macros:$(MAKE) --no-print-directory check-macros" \
 	"check-macros-gds:$(MAKE) --no-print-directory check-macros-gds" \
 	"check-lef-m7:$(MAKE) --no-print-directory check-lef-m7" \
+	"check-abstract:$(MAKE) --no-print-directory check-abstract" \
+	"check-handoff-sdc-selftest:$(MAKE) --no-print-directory check-handoff-sdc-selftest" \
+	"views-compare-selftest:$(MAKE) --no-print-directory views-compare-selftest" \
 	"final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(FINAL_DIR)/r2c.def" \
 	"hold-census:$(MAKE) --no-print-directory hold-census" \
 	"paths:$(MAKE) --no-print-directory paths"

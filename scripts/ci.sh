@@ -25,7 +25,12 @@ step() {
 }
 
 step model python3 model/test_model.py
-step cases-regenerate bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases -x withdrawn_macro.v -x "lef_m7_*" -x "floorplan_*" -x "check_placed_*" -q'
+step cases-regenerate bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases -x withdrawn_macro.v -x "lef_m7_*" -x "floorplan_*" -x "check_placed_*" -x "handoff_*" -x "models_*" -x "path_summary_*" -x "abstract_*" -q'
+step unit-regs tb/unit/run_regs.sh
+step unit-store tb/unit/run_store.sh
+step unit-drain tb/unit/run_drain.sh
+step unit-lane tb/unit/run_lane.sh
+step path-summary-selftest bash -c 'if out=$(python3 scripts/path_summary.py cut=tests/cases/path_summary_cut.rpt); then echo "$out"; exit 1; fi; echo "$out"; grep -q "a path without start" <<< "$out"'
 step signoff-function signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step synth make synth
 step place make place
@@ -40,6 +45,7 @@ step check-macros-selftest make check-macros-selftest
 step scan-shift make scan-shift SCAN_NETLIST=build/layout/results/3_place.v
 step scan-shift-selftest make scan-shift-selftest SCAN_NETLIST=build/layout/results/3_place.v
 step check-lef-m7-selftest make check-lef-m7-selftest
+step check-abstract-selftest make check-abstract-selftest
 step xcheck make xcheck
 step xcheck-selftest make xcheck-selftest
 

@@ -91,6 +91,32 @@ check-placed-selftest: $(PLACED_DEF)
 	    || { grep -v 'STA-1212' build/layout/check_placed_selftest.log; echo "check-placed-selftest: FAIL, wrong reason"; exit 1; }
 	@echo "check-placed-selftest: PASS, the check fails on tests/cases/check_placed_unmatched.sdc"
 
+# integration notes: generated tables and a docutils render that fails on any warning
+# The tables are read from one run's abstract, final netlist, chain listing and sign-off report, for
+# example make integration-tables INTEGRATION_RUN=signoff_third. The rule has no prerequisites, so
+# that it never starts a layout stage, and the generator fails when an input is missing.
+INTEGRATION_LEF ?= build/views/r2c.lef
+INTEGRATION_NETLIST ?= build/final/r2c.v
+INTEGRATION_REPORT ?= build/signoff/r2c/report.json
+INTEGRATION_COMPARE ?= build/views/compare
+INTEGRATION_CHAINS ?= build/layout/results/4_cts_scan_chains.txt
+INTEGRATION_HTML ?= build/doc/integration.html
+INTEGRATION_RENDER = mkdir -p $(dir $(INTEGRATION_HTML)) && $(PYTHON) -m docutils --halt=warning doc/integration.rst $(INTEGRATION_HTML)
+
+.PHONY: integration-tables integration-doc
+integration-tables:
+	$(PYTHON) scripts/integration_tables.py --run $(or $(INTEGRATION_RUN),$(error INTEGRATION_RUN names no run)) \
+	    --lef $(INTEGRATION_LEF) --netlist $(INTEGRATION_NETLIST) --chains $(INTEGRATION_CHAINS) \
+	    --report $(INTEGRATION_REPORT) --limits signoff/r2c.limits.toml \
+	    --latency $(foreach corner,SS TT FF,$(INTEGRATION_COMPARE)/compare_$(corner).txt) \
+	    --tech $(LEF_M7_PLATFORM)/lef/asap7_tech_1x_201209.lef --tracks $(LEF_M7_PLATFORM)/openRoad/make_tracks.tcl \
+	    --core-margin $(or $(LEF_M7_MARGIN),$(error CORE_MARGIN not found in flow/config.mk)) \
+	    --out doc/generated
+	$(INTEGRATION_RENDER)
+
+integration-doc:
+	$(INTEGRATION_RENDER)
+
 # continuous integration: every step runs, and the last line counts them
 .PHONY: ci
 ci:

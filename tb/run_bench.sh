@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${R2C_BENCH_DIR:-/var/cache/r2c-work/bench}
+work=${R2C_BENCH_DIR:-build/bench}
 build=$work/obj
 logs=$work/logs
 period_ns=1.176

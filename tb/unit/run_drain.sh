@@ -2,7 +2,7 @@
 # run from the repository root
 set -euo pipefail
 
-work=${R2C_WORK:-/var/cache/r2c-work/drain}/bench
+work=${R2C_WORK:-build/unit/drain}/bench
 mkdir -p "$work"
 
 sources=(

@@ -1,7 +1,7 @@
 #!/bin/sh
 # run from the repository root, with seeds as arguments (default 1)
 set -e
-out=/var/cache/r2c-work/lane
+out=${R2C_WORK:-build/unit}/lane
 mkdir -p "$out"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module r2c_lane_tb --Mdir "$out/obj" -o r2c_lane_tb \

@@ -2,7 +2,7 @@
 # run from the repository root: tb/unit/run_regs.sh ["SEED [+PLUSARGS]" ...]
 set -u
 
-out=/var/cache/r2c-work/regs
+out=${R2C_WORK:-build/unit}/regs
 mkdir -p "$out"
 
 sources=(

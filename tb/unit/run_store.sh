@@ -3,7 +3,7 @@
 # in Verilator and runs every test; run from the repository root.
 set -euo pipefail
 
-work=${R2C_WORK:-/var/cache/r2c-work/store}/bench
+work=${R2C_WORK:-build/unit/store}/bench
 mkdir -p "$work"
 
 common=(rtl/r2c_pkg.sv)

@@ -13,8 +13,12 @@ proc final_loads {net} {
     set inst [$iterm getInst]
     if {[string match hold* [$inst getName]]} {
       lappend loads {*}[final_loads [[$inst findITerm Y] getNet]]
-    } else {
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend loads memory
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
       lappend loads [[$iterm getMTerm] getName]
+    } else {
+      lappend loads logic
     }
   }
   foreach bterm [$net getBTerms] {
@@ -52,4 +56,4 @@ foreach inst [$block getInsts] {
 }
 puts [format "census: %d hold buffers, %d on scan paths, %d on functional paths, %.1f um2; %d instances apart from taps, fill and decap" \
   [expr {$scan + $functional}] $scan $functional [expr {$area / double($dbu * $dbu)}] $instances]
-puts "census: pins reached, $reached"
+puts "census: buffers by the pins they reach, [lsort -stride 2 -index 0 $reached]"

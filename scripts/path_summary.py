@@ -87,7 +87,9 @@ def read_path(block, source):
 
 
 def dominant(path):
-    skew = path["capture"] - path["launch"]
+    # the skew that the check sees: the reconvergence credit takes back the derate on the shared clock path
+    credit = path["extra"].get("clock reconvergence pessimism", 0.0)
+    skew = path["capture"] - path["launch"] + credit
     largest = path["largest"]
     if path["kind"] == "min":
         check = path["extra"].get("library hold time", 0.0)
@@ -95,14 +97,13 @@ def dominant(path):
             return f"capture clock {skew * 1000:.0f} ps late against {path['data'] * 1000:.0f} ps of data path"
         if largest and largest["cell"].startswith(("HB", "BUF")) and path["cells"] > 2:
             return f"hold buffers ({path['cells']} cells), {check * 1000:.0f} ps hold time"
-        return f"short data path ({path['cells']} cells), {check * 1000:.0f} ps hold time"
+        cells = "1 cell" if path["cells"] == 1 else f"{path['cells']} cells"
+        return f"short data path ({cells}, {path['data'] * 1000:.0f} ps), {check * 1000:.0f} ps hold time, " \
+            f"{skew * 1000:+.0f} ps of skew"
     if largest and largest["cell"].startswith("fakeram"):
         return f"memory clock-to-output {largest['delay'] * 1000:.0f} ps"
     if "output external delay" in path["extra"]:
         return f"output budget {path['extra']['output external delay'] * 1000:.0f} ps"
-    if path["start"].split("/")[0] == path["start"] and path["launch"] == 0.0 and path["cells"] and \
-            not path["start"].endswith("_"):
-        pass
     if -skew > 0.25 * path["data"]:
         return f"launch clock {-skew * 1000:.0f} ps late"
     text = f"{path['cells']} cells, {path['data'] * 1000:.0f} ps of data path"

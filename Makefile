@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := synth
+.DEFAULT_GOAL := all
 
 DESIGN := r2c
 
@@ -68,6 +68,10 @@ include tools/synth.mk
 
 # floorplan, placement and the later layout stages
 -include tools/layout.mk
+
+# every hand-off view: GDS, netlist, abstract, timing models, parasitics and constraints
+.PHONY: all
+all: views
 
 # scan shift and abstract checks
 -include tools/checks.mk

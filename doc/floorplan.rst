@@ -6,11 +6,13 @@ store in the south-west, four column macros in the north-east and the other
 six buffer macros in the south-east. Logic fills the L-shaped area between
 them. Page beats enter on the west edge, chunk beats leave on the east edge,
 and the register port, test, clock and reset pins are on the south edge. The
-figures of the outline, regions, macros and scan chains are those of run
+figures of the outline, regions and macros are those of run
 ``place_second`` (``runs/place_second.rst``), made with ``make place`` on the
-synthesized netlist of that run. Those of the clock tree, routing and sign-off
-are of run ``signoff_second`` (``runs/signoff_second.rst``), on a later
-netlist whose die is 258.39 x 172.26 um.
+synthesized netlist of that run. Those of the clock tree builder are of run
+``signoff_second`` (``runs/signoff_second.rst``), on the netlist of the RTL
+freeze, whose die is 258.39 x 172.26 um. Those of the scan chains, routing and
+sign-off are of run ``signoff_third`` (``runs/signoff_third.rst``), on the
+same netlist.
 
 .. figure:: ../runs/place_second.png
    :width: 100%
@@ -199,8 +201,8 @@ clock gates to its port and stitches 16 chains:
 =========  ==========  ============  ===============================================
 Chains     Clock       Flops         Order
 =========  ==========  ============  ===============================================
-0 to 14    core_clk    1,005 or      the core_clk flops in one serpentine over strips
-                       1,006 each    of ten rows, cut into 15 equal runs
+0 to 14    core_clk    1,010 or      the core_clk flops in one serpentine over strips
+                       1,011 each    of ten rows, cut into 15 equal runs
 15         reg_clk     58            serpentine over the reg_clk flops
 =========  ==========  ============  ===============================================
 
@@ -214,6 +216,20 @@ step writes ``build/layout/results/scan_chains.txt`` with one line per flop:
 chain, clock, position from ``scan_in`` and instance name. The placement
 repair builds a buffer tree on ``scan_en`` (at most 46 scan enables on one net
 in ``place_second``).
+
+That order only keeps the chain wires short for placement. Once the clock
+tree stands, the post-tree hook runs the same script again with
+``::scan_by_leaf`` set, and the chains are stitched anew so that flops on one
+leaf buffer follow one another: the leaf nets are taken in serpentine order
+of their centres over strips of 30 rows, about the size of a leaf cluster,
+the flops of each leaf in serpentine order inside it, and the sequence is
+cut into the same 15 runs, with the same synchroniser rule. A hop between
+two leaves sees their skew at FF, and every such hop had needed hold
+buffers. The ports keep the buffers and inverter pairs that placement put
+on them, buffers left without loads are removed, and the listing of the
+final chains is ``build/layout/results/4_cts_scan_chains.txt``. In
+``signoff_third`` 751 of the 15,196 hops change clock net, against 12,762 in
+the order of placement.
 
 Placement
 ---------
@@ -254,13 +270,18 @@ the mean arrival. The case analysis on ``scan_en`` is then lifted and its own
 paths are set false in the flow, so that the scan paths from ``QN`` to ``SI``
 get their hold repair in the same pass as the functional ones. Sign-off times
 shift mode on its own SDC. The buffer tree of ``scan_en`` stays, and in the
-final layout it reaches its 15,344 enables over 847 buffers, at most 45 on
-one net. Setup is repaired with no margin and hold with
-15 ps at the fast corner, where the memories ask 50 ps of input hold in their
-Liberty. A port that the repair leaves on a gate gets a buffer again
+final layout of ``signoff_second`` it reached its 15,344 enables over 847
+buffers, at most 45 on one net. Setup and hold are repaired with no margin
+beyond the constraints' uncertainty, except at the memories: their input hold
+of 50 ps comes from a typical-only view, so their clock pins take a hold
+uncertainty of 25 ps in the flow, 15 ps more than sign-off's. The kit's
+``HB`` delay cells, which the platform bars with every ``*xp*`` cell, are
+freed for the repair after the tree, at global route and in the ECO. A port
+that the repair leaves on a gate gets a buffer again
 (``flow/port_buffers.tcl``), and the cells are then legalized.
 
-The figures are those of run ``signoff_second`` (``runs/signoff_second.rst``).
+The figures are those of run ``signoff_second`` (``runs/signoff_second.rst``),
+whose tree ``signoff_third`` kept.
 The builder's figures are its own estimates at the slow corner, and the mean
 arrivals are sign-off's, on the extracted layout.
 
@@ -274,11 +295,11 @@ skew, builder                          25 ps                2 ps
 mean arrival at SS, TT and FF          263, 193, 155 ps     154, 123, 104 ps
 =====================================  ===================  =================
 
-At sign-off the skew between registers joined by a path is 36.5 ps, the
-registers on port paths lie at most 24.7 ps from the mean, and the worst
-register clock pin has 33.2 ps of slew at the typical corner. The final
-layout holds 10,142 hold buffers (8,029 of them from the repair after the
-tree), and 8,353 of them lie on paths into scan inputs.
+In ``signoff_third`` the registers on port paths lie at most 26.6 ps from
+the mean at SS, and the worst register clock pin has 32.4 ps of slew at the
+typical corner. The final layout holds 2,187 hold buffers, 185 of them on
+scan paths alone (``runs/hold_restitch.rst``), where ``signoff_second`` held
+10,142 with 8,322 on scan paths.
 
 Routing
 -------
@@ -295,10 +316,11 @@ pin channels, because its mouth held the worst overflow while it was open.
 Global routing is followed by the stock repair on its parasitics, and
 ``flow/grt_report.tcl`` writes the slack, the skew, the limit checks and the
 worst paths to ``5_1_grt_timing.rpt``. That report and the congestion report
-decide whether detailed routing starts. In ``signoff_second`` the worst
-setup slack on the global routes is +35.8 ps, and 37 gcell edges remain one
-track over the reserve, each with free tracks left, near the page store's
-east edge. Detailed routing runs up to 64 iterations and closes with no
+decide whether detailed routing starts. In ``signoff_third`` the worst
+setup slack on the global routes is +48.5 ps, and 10 gcell edges remain one
+track over the reserve after the repair, each with free tracks left, at the
+top of the gap between the page store and the south-east group
+(``runs/route_third.rst``). Detailed routing runs up to 64 iterations and closes with no
 violation after seven. ASAP7 has no antenna rules, so ``check_antennas``
 finds nothing by construction. The rows are then filled with the platform's
 filler and decap cells of all three threshold voltages.
@@ -333,52 +355,58 @@ deleted, so the stripes show free and the block's own M7 wires obstruct only
 their own tracks. Each timing model is written in a session of its own with
 one corner's libraries loaded, from a copy of the SDC without its
 ``set_driving_cell`` lines (``build/views/model_sdc``), and with the SPEF
-extracted in that session (``build/final/r2c_SS.spef`` and so on). ASAP7 has
+extracted in that session (``build/views/r2c_SS.spef`` and so on). ASAP7 has
 one set of extraction rules, so the three SPEF files hold the same
-parasitics.
+parasitics. ``flow/handoff_sdc.tcl`` then writes a plain SDC for each mode
+and corner (``build/views/sdc``), one corner a session, with the port
+budgets' mean clock arrival resolved into numbers on the final layout.
 
-=================================  ==============================================
-View                               Use
-=================================  ==============================================
-``build/final/r2c.gds``            layout with the kit's cells
-``build/final/r2c.def``            layout for sign-off and placement at the top
-``build/final/r2c.v``              final netlist with the scan chains
-``build/views/r2c.lef``            abstract, M7 stripes free
-``build/views/r2c_SS.lib``         timing model, slow corner (also TT and FF)
-``build/final/r2c_SS.spef``        parasitics (also TT and FF)
-``build/views/r2c_*.sdc``          the committed constraints
-=================================  ==============================================
+===================================  ==============================================
+View                                 Use
+===================================  ==============================================
+``build/final/r2c.gds``              layout with the kit's cells
+``build/final/r2c.def``              layout for sign-off and placement at the top
+``build/final/r2c.v``                final netlist with the scan chains
+``build/views/r2c.lef``              abstract, M7 stripes free
+``build/views/r2c_SS.lib``           timing model, slow corner (also TT and FF)
+``build/views/r2c_SS.spef``          parasitics (also TT and FF)
+``build/views/sdc/r2c_func_SS.sdc``  constraints, functional mode at SS (also TT,
+                                     FF and the shift mode)
+===================================  ==============================================
 
 Sign-off
 --------
 
 ``make signoff`` rebuilds every stage from the synthesized netlist to the GDS,
 the ECO and the views, then runs ``signoff run signoff/r2c.toml`` and the
-project's own checks: the scan shift on ``build/final/r2c.v``, the four-state
-run, the floorplan, macro and abstract checks and the SLVT share of the final
-DEF. Every step runs whatever the result of the one before, the statuses are
-written to ``build/signoff/make_signoff.txt``, and the target fails if any
-step failed. The runs and their figures are recorded in ``runs/``, and
-``signoff_second`` gave SIGNOFF PASS with every step passing:
+project's own checks: the hand-off SDC check, the model comparison, the scan
+shift on ``build/final/r2c.v``, the four-state run, the floorplan, chain,
+macro and abstract checks, the self-tests of the two view checks, the SLVT
+share of the final DEF, the hold buffer count and the worst-path table. Every
+step runs whatever the result of the one before, the statuses are written to
+``build/signoff/make_signoff.txt``, and the target fails if any step failed.
+The runs and their figures are recorded in ``runs/``, and ``signoff_third``
+gave SIGNOFF PASS from a clean checkout with every step passing:
 
 ===================================  ==========================================
-Figure                               ``signoff_second``
+Figure                               ``signoff_third``
 ===================================  ==========================================
-setup slack, func, SS / TT / FF      +68.1 / +259.5 / +334.1 ps
-setup slack, shift, SS               +954.8 ps
-hold slack, SS / TT / FF             +37.8 / +24.0 / +10.4 ps (both modes)
+setup slack, func, SS / TT / FF      +66.2 / +252.3 / +327.6 ps
+setup slack, shift, SS               +830.9 ps
+hold slack, SS / TT / FF             +35.6 / +21.7 / +11.1 ps (both modes)
 static IR drop, worst rail           0.73% (5.1 mV)
-power, workload at TT                81.7 mW, 62.9 mW of it in the memories
-cells, cell area                     72,006 placed, 11,131 um2
-utilization (cells, taps, macros)    55.7%
-SLVT share of instances              2.3%
-wire length, vias                    927,031 um, 907,746
+power, workload at TT                81.3 mW
+cells, cell area                     63,307 apart from taps, fill and decap,
+                                     10,434 um2
+hold buffers                         2,187, 185 of them on scan paths alone
+SLVT share of instances              3.6%
+wire length                          921,549 um
 ===================================  ==========================================
 
-.. figure:: ../runs/signoff_second.png
+.. figure:: ../runs/signoff_third.png
    :width: 100%
 
-   Final layout of run ``signoff_second``, drawn by ``make picture`` from
+   Final layout of run ``signoff_third``, drawn by ``make picture`` from
    ``build/final/r2c.def``: cells, macros and the M7 wires, which keep out of
    the reserved stripes.
 

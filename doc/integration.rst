@@ -3,76 +3,279 @@ Integration notes
 
 The storage offload controller places ``r2c`` four times, once per flash
 channel group. Each placement uses the same hand-off views, and every
-instance is clocked, reset and configured on its own.
+instance is clocked, reset and configured on its own. The block is one flat
+ASAP7 layout of 258.39 x 172.26 um with 14 memory macros. Its signals route
+on M2 to M7, and its supply pins are on M9.
+
+The figures are those of run ``signoff_third``, which passed sign-off from a
+clean checkout of commit ``47450aa``. Most tables are generated from that
+run's abstract, final netlist, scan chain listing, model comparisons and
+sign-off report, and their captions name the run.
 
 Views
 -----
 
-=====================  ===============================================  ==================================
-View                   File (after ``make views``)                      Notes
-=====================  ===============================================  ==================================
-layout                 ``build/final/r2c.gds``                          kit cells merged, macros as shapes
-abstract               ``build/views/r2c.lef``                          M7 stripes left free, see below
-timing model           ``build/views/r2c_SS.lib``, ``r2c_FF.lib``,      one corner per file, each written
-                       ``r2c_TT.lib``                                   alone
-netlist                ``build/final/r2c.v``                            with scan chains
-parasitics             ``build/final/r2c_SS.spef`` and the other        from the routed layout
-                       corners
-constraints            ``constraints/r2c_func.sdc``,                    one file per mode
-                       ``constraints/r2c_shift.sdc``
-=====================  ===============================================  ==================================
+=====================  ==========================================  ==================================
+View                   Files                                       Notes
+=====================  ==========================================  ==================================
+layout                 ``r2c.gds``                                 kit cells merged
+abstract               ``r2c.lef``                                 M7 stripes left free
+timing model           ``r2c_SS.lib``, ``r2c_TT.lib``,             one corner per file
+                       ``r2c_FF.lib``
+netlist                ``r2c.v``                                   with the scan chains
+parasitics             ``r2c_SS.spef``, ``r2c_TT.spef``,           from the routed layout
+                       ``r2c_FF.spef``
+constraints            ``r2c_func_SS.sdc`` to                      one file per mode and corner,
+                       ``r2c_shift_FF.sdc``                        plain SDC
+=====================  ==========================================  ==================================
 
-The timing views are written from constraints without the driving-cell lines,
-so that the clock port's driver is not counted into every arc, and each corner
-is written in a session of its own, so that the fast view does not take the
-slow clock-to-output.
+Each timing model is written in a session of its own with one corner's
+libraries, so that the fast model does not take the slow clock-to-output.
+The models are written from constraints without the driving-cell lines, so
+that the clock port's driver is not counted into every arc. ASAP7 has one set
+of extraction rules, so the three SPEF files hold the same parasitics.
 
-Streams and resets
-------------------
+The constraints are generated for each mode (``func`` and ``shift``) and each
+corner from the project's constraints on the final layout, and hold standard
+SDC commands only: clocks, uncertainty, derates, drivers and loads, case
+analysis, the port delays, and the crossing and reset bounds with their
+reasons. The port budgets of the design count from the mean clock arrival at
+the port registers, which changes with the corner, so each file gives the
+budgets with that corner's arrival added as a number, and names the
+reference register and its arrival in a comment. A file is meant for the
+corner it names, with propagated clocks. Output paths lose the clock
+reconvergence credit that the reference register gave, up to about 13 ps, so
+they read slightly pessimistic. Each file was read back on the final netlist,
+sign-off's extraction and the kit's Liberty, matched every object, and gave
+the worst setup and hold slack of sign-off to within 3.2 ps in run
+``signoff_third``.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model was compared with the flat block at every port group, both
+timed at the model's corner with the same constraints. The model counts its
+port arcs from the clock pin, while the block's budgets count from the mean
+arrival at the port registers, so the two differ by that arrival, up to
+239.2 ps for setup at the page inputs at SS. Taken out, the model agrees with
+the flat block to within 0.9 ps at every port and corner. A chip that
+budgets against the models must therefore shift the block's port budgets by
+the clock latency given below. At the resets the model's check already holds
+the latency of the first synchroniser stage, so it reads optimistic by that
+latency against the bound of 1176 ps. The memories' timing in every model
+rests on the typical-only view of the fakeram macros and is an estimate.
+
+Pins
+----
+
+Every signal pin is one rectangle on the die edge. Positions are given in the
+block's own orientation (R0), in micrometres from its lower-left corner,
+along y on the west and east edges and along x on the south and north edges.
+The span of a group runs from the outer side of its first shape to the outer
+side of its last, and the shape is the pin's width along the edge by its
+depth into the block. On the south edge the register, scan, clock and reset
+pins share one range, and the register data and scan buses are interleaved,
+so their bit positions must be taken from the abstract.
+
+.. include:: generated/pins.rst
+
+Clocks
+------
+
+``core_clk`` runs at 1.176 ns and ``reg_clk`` at 10 ns. The two clocks are
+asynchronous, and both run at 10 ns in scan shift. Each has one buffered tree
+from its pin on the south edge. The 14 memories are on ``core_clk``, each
+behind a buffer of its own at the depth of the registers around it, and
+``reg_clk`` drives no memory.
+
+The port budgets of the constraints (Row-to-column page converter
+specification, Timing targets) are counted from the clock edge at the block's
+clock pin, delayed by the mean clock arrival at the registers on port paths.
+That arrival is given below, with the spread of those registers around it.
+
+.. include:: generated/port_arrival.rst
+
+Clock latency for balancing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip balances each clock against its other sinks with the insertion
+delay from the block's clock pin to the clock pins of its registers and
+memories. The table gives it at every corner with propagated clocks on the
+extracted layout, measured one corner a session, with the early and late
+arrivals of the 5% derate. The memory rows rest on the pin load of the
+memories' typical-only view and are estimates.
+
+.. include:: generated/clock_latency.rst
+
+Resets
+------
+
+Both resets are active low, and they are asserted and released
+asynchronously, in any order and with any overlap. Each enters a two-stage
+synchroniser in its own clock domain, and neither needs the other clock. The
+lengths follow from those synchronisers (Row-to-column page converter
+specification, Resets), and the order and the port behaviour are given in the
+interface (Interface, Ports and Resets).
+
+=========================================  ====================================================
+Item                                       Requirement or behaviour
+=========================================  ====================================================
+``core_rst_n`` low                         at least 4 ``core_clk`` cycles (4.7 ns), with
+                                           ``core_clk`` running
+``reg_rst_n`` low                          at least 4 ``reg_clk`` cycles (40 ns), with
+                                           ``reg_clk`` running
+order at power-up                          ``reg_rst_n`` asserted before ``core_rst_n`` is
+                                           released
+outputs in reset                           ``page_tready`` and ``chunk_tvalid`` low from the
+                                           fourth ``core_clk`` edge after ``core_rst_n`` falls,
+                                           ``reg_ack`` low from the fourth ``reg_clk`` edge after
+                                           either reset falls
+register port after ``reg_rst_n``          usable in the first ``reg_clk`` cycle after the rise
+register requests after ``core_rst_n``     taken no earlier than 32 ``core_clk`` cycles after
+                                           the rise
+page stream after ``core_rst_n``           usable in the first ``core_clk`` cycle after
+                                           ``page_tready`` rises
+=========================================  ====================================================
+
+The register file holds requests off after a core reset because an
+acknowledge cut short by the reset can still be captured on ``reg_clk`` up to
+three of its cycles later (Row-to-column page converter specification, Crossings). A
+request made in that time is not lost. It is acknowledged once the hold-off
+has ended.
 
 ``core_rst_n`` is the ARESETn of both streams. A core reset cuts a chunk in
-flight without ``chunk_tlast`` and rejects the rest of a page in flight, so the
-stream partners must share ``core_rst_n``, or software must clear
+flight without ``chunk_tlast`` and rejects the rest of a page in flight, so
+the stream partners must share ``core_rst_n``, or software must clear
 ``CTRL.ENABLE`` and wait for ``STATUS.IDLE`` before a core reset. A receiver
 that sees a cut chunk finds the next chunk by its marker word (0x31433252 in
-the first four bytes of a header beat).
+the first four bytes of a header beat). ``reg_rst_n`` resets only the register
+port. The converter keeps running through it, and a register transfer cut by
+it is dropped.
 
-``reg_rst_n`` resets only the register port. The converter keeps running
-through it, and a register transfer cut by it is dropped.
+Scan test
+---------
 
-Both resets are asynchronous inputs, held low for at least 4 cycles of their
-own clock with the clocks running.
+The block has full scan in 16 chains of the kit's mux-scan flops, with chains
+0 to 14 on ``core_clk`` and chain 15 on ``reg_clk`` (Row-to-column page
+converter specification, Test and clock gating). The memories are not on the
+chains. A shift is run as follows:
+
+* ``scan_en`` is held high. It selects the scan input of every flop and opens
+  every clock gate, whose test enable it drives.
+* Both clocks run at 10 ns.
+* The shift constraints give each scan port 40% of the period outside the
+  block, counted from the mean clock arrival at the registers.
+* A bit driven on ``scan_in[i]`` appears on ``scan_out[i]`` after exactly as
+  many rising edges of the chain's clock as the chain has flops. A full load
+  takes as many shifts as the longest chain.
+
+The scan flops have only an inverted output, so the data inverts at every
+flop. The flop at position ``p`` from ``scan_in`` (counted from 0) therefore
+holds the bit shifted in, inverted ``p`` times and once more for every
+inverter before it, and a bit leaves the chain inverted when the chain's
+flops and inverters together are odd in number. The polarity in the table is
+traced through the final netlist.
+
+.. include:: generated/scan_chains.rst
+
+In run ``signoff_third`` the shift was simulated on the final netlist through
+all 16 chains, with both resets high, ``scan_in`` changed and ``scan_out`` sampled at the
+falling edge of each chain's clock, and every chain passed. Capture cycles
+and test patterns were not simulated.
+
+M7 over the block
+-----------------
+
+M7 tracks over the core are kept for the chip's long routes between the host interface and the flash channels (Floorplan, M7
+reservation). The floorplan sets M7 routing obstructions in evenly spaced
+vertical stripes over the full height of the die, each a whole number of
+tracks. The block's own M7 wires keep out of them, and the abstract is
+written without the obstructions, so the stripes show free and each of the
+block's M7 wires obstructs only its own tracks.
+
+The chip's routes cross the block on M7 in the stripes, from the north edge
+to the south edge. Free tracks outside the stripes may be used as well, but
+their number and place change with every layout, whereas the stripes stay
+where the fixed outline puts them. The abstract must keep at least a third of
+the tracks over the core free, and a build-time check counts them in every
+abstract.
+
+.. include:: generated/m7_tracks.rst
+
+The counts hold when the block's M7 grid lines up with the chip's, which is
+the case for an instance in R0 whose origin lies a whole number of M7 pitches
+from the chip's track origin. The block is not a whole number of pitches
+wide, so a mirrored instance needs another offset. The block was extracted
+and timed without the chip's wires in the stripes, so their coupling to the
+block's own wires is in neither its views nor its sign-off.
+
+Supply and IR drop
+------------------
+
+The block has one supply net, ``VDD``, and one ground, ``VSS``. Their pins are
+the vertical M9 straps of the block's mesh. Below them lie horizontal M8
+straps, which the abstract shows as obstructions, and M5 straps between the
+M7 stripes, so that no via stack of the grid lands in a stripe (Floorplan,
+Power grid). Sign-off took every M9 strap as an ideal supply, so the chip's
+grid must reach all of them for the block's drop below to hold.
+
+.. include:: generated/supply_pins.rst
+
+The specification limits the static IR drop to 2% per rail (Row-to-column
+page converter specification, Timing targets). The limit holds for the whole
+chip, because the drop in the chip's grid up to the block's M9 straps adds to
+the drop inside the block. Sign-off measures the block's own share from its
+straps down to the cells, on the power of the workload run at the typical
+corner. What is left of the limit is the chip's budget up to the straps of
+each instance. The worst drop on both rails lies at the validity memory in the
+south-east corner.
+
+.. include:: generated/ir_drop.rst
+
+The drop and the power are estimates, because the memories' power is a fixed
+figure per macro (2.5 mW for ``fakeram_256x128``, 1.8 mW for
+``fakeram_256x64`` and 1.2 mW for ``fakeram7_256x32``) and not a
+characterised view.
 
 Page-store banking
 ------------------
 
 The page store was planned on two 256x256 macros, which the current memory
-release withdrew. It now uses four 256x128 macros, as two line banks:
-
-* Line ``l`` of page buffer ``b`` is in bank ``l[0]`` (even or odd) at address
-  ``{b, l[7:1]}``.
-* Each bank is a pair of 256x128 macros holding the low and the high 16 bytes
-  of a line. One address register drives both, and both halves are captured
-  in one 256-bit line register placed in the channel between the pair, in the
-  same cycle.
-* A line fetch takes exactly three cycles from the bank's address register to
-  the lane's window (macro access, line register, window write), as in the
-  original plan.
-* Ingress writes even and odd lines through separate queues, so that each bank
-  takes its writes in its own free cycles. Reads go first; a full queue's write
-  goes first.
+release withdrew. It now uses four ``fakeram_256x128`` macros as two line
+banks. Line ``l`` of page buffer ``b`` is in bank ``l[0]`` at address
+``{b, l[7:1]}``, and each bank is a pair of macros for the low and the high 16
+bytes of a line. One address register drives both macros of a bank, and both
+halves are captured in one 256-bit line register in the channel between
+them, so a line fetch still takes three cycles from the address register to
+the lane's window. Ingress writes even and odd lines through separate
+queues, so that each bank takes its writes in its own free cycles.
 
 The build copies the kit without the withdrawn shape, and a build-time check
 fails when a netlist or GDS holds any macro but ``fakeram_256x128``,
-``fakeram_256x64`` and ``fakeram7_256x32``.
+``fakeram_256x64`` and ``fakeram7_256x32``. The memories stand in the GDS as
+empty cells of these three names, which the chip's merge must fill.
 
-Top-level routing and power
----------------------------
+Estimates
+---------
 
-Signals of the block route on M2 to M7. A third of the M7 tracks over the
-block, in evenly spaced vertical stripes, is free for the chip's long routes
-between the host interface and the flash channels, and the abstract shows
-those stripes free. M8 and M9 carry the supply mesh, and the block's supply
-pins are on its M9 straps. The static IR drop limit of 2% per rail is the
-whole chip's, so the block's own share must be agreed with the top level,
-because drops in the two levels add.
+The memories have a typical view only, which is used at every corner, and
+the constraints derate their delays by 10% each way. Every figure that rests
+on that view is an estimate:
+
+=====================================  =====================================================
+Figure                                 Resting on the typical view
+=====================================  =====================================================
+memory timing at SS, TT and FF         setup, hold and clock-to-output at the macro pins
+clock latency at memory clock pins     the memories' clock pin load
+power                                  the fixed power figure of each macro
+static IR drop                         that power
+=====================================  =====================================================
+
+The parasitics of the views come from the layout tool's extraction, not
+from sign-off's. With them the worst setup slack at SS reads 12.4 ps lower
+than sign-off's (+53.8 against +66.2 ps in run ``signoff_third``), and hold
+2.3 ps lower, so they err on the safe side.
+
+The coupling between the chip's wires in the M7 stripes and the block, the
+free M7 tracks of a mirrored instance and scan capture have not been
+checked.

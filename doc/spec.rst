@@ -439,8 +439,8 @@ Test and clock gating
 ---------------------
 
 The design has full scan with 16 chains, stitched by placement after the
-first global placement: chains 0 to 14 on ``core_clk`` and chain 15 on
-``reg_clk``. Synchroniser stages are stitched in order and never end a chain.
+first global placement and again by clock leaf once the clock tree is built:
+chains 0 to 14 on ``core_clk`` and chain 15 on ``reg_clk``. Synchroniser stages are stitched in order and never end a chain.
 Scan flops are the kit's mux-scan flops, which have only an inverted output,
 so a chain inverts at each such flop. With ``scan_en`` high and both clocks at
 10 ns, a bit entering ``scan_in[i]`` appears at ``scan_out[i]`` after exactly

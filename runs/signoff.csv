@@ -1,16 +1,16 @@
 name,figure,value
 r2c,bench_fetch_cycles,3
 r2c,bench_page_cycles,293
-r2c,cell_area_um2,11130.7
+r2c,cell_area_um2,10433.6
 r2c,core_area_um2,43584.7
 r2c,die_area_um2,44510.3
 r2c,excepted_endpoints,216
 r2c,exceptions,8
-r2c,hold_slack_ns,0.010431
+r2c,hold_slack_ns,0.011142
 r2c,max_delays_ns,1.176
 r2c,period_ns,1.176
-r2c,power_mw,81.69
-r2c,setup_slack_ns,0.068146
+r2c,power_mw,81.2522
+r2c,setup_slack_ns,0.066171
 r2c,synth_cells,53913
 r2c,timed_endpoints,64378
-r2c,wire_length_um,927031
+r2c,wire_length_um,921549

@@ -8,55 +8,89 @@ scatter crossbar writes into skewed column buffers for the drain. It is one
 flat ASAP7 block at 850 MHz with 14 SRAM macros of the current memory
 release, placed four times in the storage offload controller.
 
-![r2c after routing](runs/signoff_second.png)
+![r2c after routing](runs/signoff_third.png)
 
-The picture is the final layout of run `signoff_second`, drawn from the
+The picture is the final layout of run `signoff_third`, drawn from the
 hand-off DEF: cells in grey, the 14 macros (page store along the south-west,
 column buffers in the east), and the M7 wires in pink, which keep out of the
 reserved stripes.
 
-## Targets and results
+## Release
 
-The RTL was frozen at commit `d1fc696`, with 8,194 um2 of standard cells
-and 12,991 um2 of macros after synthesis, which fix the 3:2 outline at a die
-of 258.39 x 172.26 um and a core of 256.23 x 170.10 um. Layout and sign-off figures come from
-run `signoff_second` (the flow committed in `7ffe665`). Run `signoff_clean`,
-`make signoff` in a fresh clone of `0203d90` with an empty build folder,
-repeated every figure and gave SIGNOFF PASS with all 29 checks and every own
-check passing. Bench figures are the sign-off command's.
+This is release 1.0 candidate. Its figures come from run `signoff_third`,
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `47450aa`
+with an empty build folder, which gave SIGNOFF PASS with 28 checks and every
+one of the project's own 17 steps passing. The RTL was frozen at commit
+`d1fc696`, with 8,194 um2 of standard cells and 12,991 um2 of macros after
+synthesis, which fix the 3:2 outline at a die of 258.39 x 172.26 um and a
+core of 256.23 x 170.10 um. Bench figures are the sign-off command's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off, func and shift at SS and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff_clean` |
+| sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_third` |
+| outline goal, die area | at most 44,511 um2 | 44,510 um2 | `signoff_third` |
 | page time, workload, 4 lanes | at most 320 cycles | 293 cycles | `test=workload` |
 | line fetch, address register to window | at most 3 cycles | 3 cycles | `test=workload` |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 0 ps | +68.1 ps | `signoff_second` |
-| hold at FF (and SS, TT) | 0 ps | +10.4 ps | `signoff_second` |
-| shift mode setup at SS | 0 ps | +954.8 ps | `signoff_second` |
-| static IR drop per rail | at most 2% | 0.73% (5.1 mV) | `signoff_second` |
-| SLVT share of instances | at most 32% | 2.3% | `signoff_second` |
-| utilization at the floorplan | 52% | 51.9% (55.7% after routing) | `place_second`, `signoff_second` |
-| outline | 3:2 | die 258.39 x 172.26 um, core 256.23 x 170.10 um | `signoff_second` |
-| synthesized cells | about 50,000 | 53,913 (44,889 at 3 lanes) | `lanes_trial`, `signoff_second` |
-| free M7 tracks over the block | at least a third | 1,754 of 4,004 (43.8%) | `signoff_second` |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 0 ps | +66.2 ps | `signoff_third` |
+| hold at FF (and SS, TT), both modes | 0 ps | +11.1 ps | `signoff_third` |
+| shift mode setup at SS | 0 ps | +830.9 ps | `signoff_third` |
+| static IR drop per rail | at most 2% | 0.73% (5.1 mV) | `signoff_third` |
+| SLVT share of instances | at most 32% | 3.6% | `signoff_third` |
+| utilization at the floorplan | 52% | 51.8% | `signoff_third` |
+| synthesized cells | about 50,000 | 53,913 (44,889 at 3 lanes) | `lanes_trial`, `signoff_third` |
+| hold buffers in the final layout | | 2,187, 185 on scan paths (10,142 before) | `signoff_third`, `hold_restitch` |
+| free M7 tracks over the block | at least a third | 1,750 of 4,004 (43.7%) | `signoff_third` |
 | macros | released shapes only | 5 x 256x128, 8 x 256x64, 1 x 256x32 | `check-macros`, `check-macros-gds` |
-| coverage, lines and branches | 90% | 98.9%, 99.2% | `signoff_second` |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | `signoff_second` |
-| power, workload at TT | | 81.7 mW (62.9 mW in the memories) | `signoff_second` |
+| coverage, lines and branches | 90% | 98.9%, 99.2% | `signoff_third` |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | `signoff_third` |
+| power, workload at TT | | 81.3 mW | `signoff_third` |
+| hand-off SDC read back against sign-off | record tolerance, 23.5 ps | within 3.2 ps, every mode and corner | `signoff_third` |
+| timing models against the flat block | 10 ps after the clock offset | within 0.9 ps at every port | `signoff_third` |
 
 The memories are fakeram models with a typical timing view only, so timing at
-their pins, the power and the IR drop are estimates.
+their pins, the timing models' memory paths, the power and the IR drop are
+estimates.
 
-Known weaknesses:
+Closed in this release:
 
-- Global routing ends with 37 gcell edges one track over the routing reserve
-  (record `route_second`). Each still has free tracks and detailed routing is
-  clean, but the rule of a global route without overflow is not met.
-- Three mutants survive the testbench: a round-robin priority bit of a
-  page-store bank, bit 27 of the `CHUNKS` counter, and the write enable of one
-  column macro stuck at 1 (it rewrites an entry just after the drain has read
-  it, which no port shows).
-- Hold repair added 10,142 buffers, 8,353 of them on scan paths.
+- Hold is repaired at its cause. The scan chains are stitched again by clock
+  leaf after the tree, and the extra repair margin is kept to the memories,
+  which took the hold buffers from 10,142 to 2,187 and the cells apart from
+  taps, fill and decap from 72,020 to 63,307 (record `hold_restitch`).
+- The run records name the worst setup and hold paths and what dominates
+  them (record `signoff_third`).
+- The hand-off views pass from a clean build: plain SDC for each mode and
+  corner, read back against sign-off; a timing model for each corner,
+  compared with the flat block; an abstract that reads over the kit's
+  technology LEF with every port on its edge and layer and the M7 stripes
+  free; GDS and netlist with released memory shapes only. The integration
+  notes give pins, M7, supplies and IR budget, clock latency, resets, scan
+  chains, banking and the estimates.
+
+Open items:
+
+- Global routing ends with 8 gcell edges one track over the routing reserve,
+  and 10 after the repair that follows it, so detailed routing starts against
+  the rule of no overflow. Each edge still has free tracks, and detailed
+  routing ends with no violation. The edges lie at the top of the gap between
+  the page store and the south-east columns, on the lanes' walk and window
+  logic that timing-driven placement puts there. Five attempts (a density
+  limit in the gap, the gap's mouth open or at 30%, router effort, cell
+  padding) each did worse (record `route_third`).
+- Three mutants of sign-off's draw survive the top-level testbench, because
+  no port shows them: a round-robin priority bit of a page-store bank (only
+  the order of grants changes), bit 27 of the `CHUNKS` counter (2^27 chunks
+  are out of reach of a run), and column macro 5's write enable stuck at 1
+  (it rewrites only the entry being read). Each is caught by a unit
+  testbench, which sign-off's mutant check does not run: the page-store
+  testbench's bound on grants to others, the register file's carry into every
+  counter bit, and the drain path's check that every column macro write was
+  granted by the crossbar.
+- The views' parasitics come from the layout tool's extraction and read
+  12.4 ps less setup at SS than sign-off's own (`signoff_third`).
+- Delay cells freed for hold repair are also taken as port buffers (476) and
+  repair buffers (381); keeping them to hold repair alone made global routing
+  and setup worse (record `hold_restitch`).
 
 ## Building
 
@@ -69,11 +103,12 @@ the withdrawn 256x256 macro.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-check, sign-off function checks (bench, coverage, mutants), synthesis, placement, placed-design, floorplan, macro, scan and four-state checks, equivalence and the early sign-off run |
+| `make ci` | the test command: model and unit testbenches, sign-off function checks (bench, coverage, mutants), synthesis, placement, placed-design, floorplan, macro, abstract, scan and four-state checks, equivalence and the early sign-off run |
+| `make` | every hand-off view: `build/final/r2c.gds`, `build/final/r2c.v`, `build/views/r2c.lef`, `build/views/r2c_{SS,TT,FF}.lib`, `build/views/r2c_{SS,TT,FF}.spef` and `build/views/sdc/r2c_{func,shift}_{SS,TT,FF}.sdc` |
 | `make synth` | `build/synth/r2c.v` |
 | `make place` | the placed design in `build/layout/results` |
-| `make signoff` | every stage to GDS, the ECO and the views, then the whole sign-off and the project's own checks (about 25 minutes) |
-| `make views` | the hand-off views: `build/final/r2c.gds`, `build/views/r2c.lef`, `build/views/r2c_{SS,TT,FF}.lib`, `build/final/r2c.v`, `build/final/r2c_*.spef`, SDC copies |
+| `make signoff` | every stage to GDS, the ECO and the views, then the whole sign-off and the project's own checks (about 22 minutes) |
+| `make integration-tables INTEGRATION_RUN=NAME` | the generated tables of the integration notes from a run's views and report |
 | `tb/run_bench.sh` | the testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases` |
 
@@ -81,7 +116,7 @@ the withdrawn 256x256 macro.
 
 - Row-to-column page converter specification, with the floorplan and clocking (`doc/spec.rst`)
 - Interface: ports, registers and handshakes (`doc/interface.rst`)
-- Integration notes, with the page-store banking (`doc/integration.rst`)
+- Integration notes: views, pins, M7, supplies, clocks, resets, scan and the page-store banking (`doc/integration.rst`)
 - Floorplan, as built (`doc/floorplan.rst`)
 - Design review of the plan (`doc/design_review.rst`)
 - Runs: the table of runs, with a record of each run that decided something (`runs/README.rst`)

@@ -226,8 +226,6 @@ $(VIEWS_DIR)/r2c.lef: $(LAYOUT_STAMPS)/views.sha
 	done
 	$(VIEW_FLOW) RUN_SCRIPT=$(CURDIR)/flow/view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef VIEW_LEF=$(abspath $@)
 
-views: $(VIEWS_DIR)/r2c.lef $(HANDOFF_SDCS)
-
 # hand-off constraints: each mode at each view corner in plain SDC, port budgets resolved on the final layout
 HANDOFF_DIR = $(VIEWS_DIR)/sdc
 HANDOFF_MODES = func shift
@@ -254,6 +252,9 @@ $(HANDOFF_DIR)/r2c_%.sdc: $(VIEWS_DIR)/r2c.lef flow/handoff_sdc.tcl $(sort $(wil
 
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-selftest
 handoff-sdc: $(HANDOFF_SDCS)
+
+# the views with their constraints, once the list of hand-off files is known
+views: $(VIEWS_DIR)/r2c.lef $(HANDOFF_SDCS)
 
 # each file read in a fresh session on sign-off's own extraction, its slacks held to sign-off's within
 # the record tolerance

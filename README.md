@@ -17,17 +17,21 @@ reserved stripes.
 
 ## Release
 
-This is release 1.0 candidate. Its figures come from run `signoff_third`,
-`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `47450aa`
-with an empty build folder, which gave SIGNOFF PASS with 28 checks and every
-one of the project's own 17 steps passing. The RTL was frozen at commit
-`d1fc696`, with 8,194 um2 of standard cells and 12,991 um2 of macros after
-synthesis, which fix the 3:2 outline at a die of 258.39 x 172.26 um and a
-core of 256.23 x 170.10 um. Bench figures are the sign-off command's.
+This is release 1.0, commit `b27d6ca`. In a fresh clone of that commit with
+an empty build folder, `make` built every view, `make signoff` passed with
+SIGNOFF PASS (29 checks) and every one of the project's own 17 steps, and
+`signoff run signoff/r2c.toml --release` gave SIGNOFF PASS under the release bars, with no
+item on the pending list
+(run `release_1_0`). Its figures equal those of run `signoff_third`, which
+renewed `runs/signoff.csv` from a fresh clone of `47450aa`, and the table
+names that run. The RTL was frozen at commit `d1fc696`, with 8,194 um2 of
+standard cells and 12,991 um2 of macros after synthesis, which fix the 3:2
+outline at a die of 258.39 x 172.26 um and a core of 256.23 x 170.10 um.
+Bench figures are the sign-off command's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_third` |
+| sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars met | `release_1_0` |
 | outline goal, die area | at most 44,511 um2 | 44,510 um2 | `signoff_third` |
 | page time, workload, 4 lanes | at most 320 cycles | 293 cycles | `test=workload` |
 | line fetch, address register to window | at most 3 cycles | 3 cycles | `test=workload` |

@@ -63,6 +63,29 @@ check-macros-selftest:
 	@cat build/check_macros_selftest.log
 	@echo "check-macros-selftest: PASS, the check fails on tests/cases/withdrawn_macro.v"
 
+# functional ECO: the patches in eco/ applied to a copy of the RTL, model, testbench and cases
+# The release's own files stay as they are, so that make still rebuilds its layout.
+ECO_SRC ?= build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests design.json
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+
+$(ECO_SRC).sha: FORCE
+	$(call stamp,sha256sum $(ECO_PATCHES) scripts/eco_design.py; find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum)
+
+$(ECO_SRC)/design.json: $(ECO_SRC).sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/model/__pycache__
+	for patch in $(ECO_PATCHES); do echo "patch $$patch"; patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design.py $(ECO_SRC)
+
+$(ECO_RTL): $(ECO_SRC)/design.json
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json
+
 # synthesis, equivalence and the four-state simulation
 include tools/synth.mk
 
@@ -71,7 +94,7 @@ include tools/synth.mk
 
 # every hand-off view: GDS, netlist, abstract, timing models, parasitics and constraints
 .PHONY: all
-all: views
+all: views eco-views
 
 # scan shift and abstract checks
 -include tools/checks.mk

@@ -203,6 +203,65 @@ $(FINAL_DIR)/r2c.def $(FINAL_DIR)/r2c.v $(FINAL_DIR)/r2c.odb: $(FINAL_DIR)/r2c.g
 
 eco gds: $(FINAL_DIR)/r2c.gds
 
+# functional ECO on the release's final database
+# The registers whose next state the patch changes are found on the RTL of the one module that it
+# touches, their cones are taken from the patched netlist, and flow/eco_patch.tcl puts them into a
+# copy of the final database. The stock final report and GDS merge then run in the ECO's folder.
+ECO_MODULE = r2c_regs
+ECO_INSTANCE = u_regs
+ECO_MODULE_RTL = rtl/r2c_pkg.sv rtl/r2c_sync.sv rtl/r2c_clock_gate.sv rtl/r2c_regs_counter.sv rtl/r2c_regs.sv
+ECO_CONE_DIR = build/eco/cone
+ECO_LAYOUT_DIR = build/eco/layout
+ECO_FINAL_DIR = build/eco/final
+ECO_FINAL_CHAINS = $(ECO_FINAL_DIR)/scan_chains.txt
+ECO_PATCH_FLOW = $(call LAYOUT_FLOW_IN,$(ECO_LAYOUT_DIR))
+ECO_PATCH_INPUTS = $(FINAL_DIR)/r2c.odb $(LAYOUT_RESULTS)/6_final.sdc $(FINAL_CHAINS) $(ECO_CONE_DIR)/patch.tcl \
+	flow/config.mk flow/backend.mk flow/eco_patch.tcl
+
+# the ECO's own views and checks run in a make of their own with FINAL_DIR set to the ECO's folder,
+# where these rules stay out
+ifeq ($(FINAL_DIR),build/final)
+$(ECO_CONE_DIR)/inputs.sha: FORCE $(ECO_SRC)/design.json $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(FINAL_DIR)/r2c.v
+	$(call stamp,sha256sum $(ECO_MODULE_RTL) $(addprefix $(ECO_SRC)/,$(ECO_MODULE_RTL)) $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) \
+	    $(FINAL_DIR)/r2c.v \
+	    scripts/eco_registers.py scripts/eco_cones.py scripts/scan_shift.py)
+
+# the patch may change only the last file of ECO_MODULE_RTL
+$(ECO_CONE_DIR)/patch.tcl: $(ECO_CONE_DIR)/inputs.sha
+	changed=$$(for file in $(RTL); do cmp -s $$file $(ECO_SRC)/$$file || echo $$file; done); \
+	test "$$changed" = "$(lastword $(ECO_MODULE_RTL))" \
+	    || { echo "eco: the patch changes '$$changed', and the ECO stage takes $(lastword $(ECO_MODULE_RTL)) alone"; exit 1; }
+	$(PYTHON) scripts/eco_registers.py --top $(ECO_MODULE) --instance $(ECO_INSTANCE) \
+	    --release $(ECO_MODULE_RTL) --patched $(addprefix $(ECO_SRC)/,$(ECO_MODULE_RTL)) \
+	    --blackbox ICGx1_ASAP7_75t_L=ENA,SE,CLK/GCLK --work $(ECO_CONE_DIR)/yosys --out $(ECO_CONE_DIR)/registers.txt
+	$(PYTHON) scripts/eco_cones.py --registers $(ECO_CONE_DIR)/registers.txt --patched $(ECO_SYNTH_NETLIST) \
+	    --release $(SYNTH_NETLIST) --models $(LAYOUT_PLATFORM)/verilog/stdcell \
+	    --final $(FINAL_DIR)/r2c.v --bounds $(ECO_CONE_DIR)/bounds.txt --out $@
+
+$(ECO_LAYOUT_DIR)/stamps/patch.sha: $(ECO_CONE_DIR)/patch.tcl $(FINAL_DIR)/r2c.gds layout-inputs
+	$(call content_stamp,$(ECO_PATCH_INPUTS))
+
+$(ECO_FINAL_DIR)/r2c.gds: $(ECO_LAYOUT_DIR)/stamps/patch.sha
+	rm -rf $(ECO_LAYOUT_DIR)/results $(ECO_LAYOUT_DIR)/logs $(ECO_LAYOUT_DIR)/reports $(ECO_FINAL_DIR)
+	mkdir -p $(ECO_LAYOUT_DIR)/results $(ECO_FINAL_DIR)
+	cp $(FINAL_DIR)/r2c.odb $(ECO_LAYOUT_DIR)/results/6_routed.odb
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_LAYOUT_DIR)/results/6_routed.sdc
+	$(ECO_PATCH_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_eco_patch \
+	    ECO_PATCH=$(abspath $(ECO_CONE_DIR))/patch.tcl ECO_CHAINS_IN=$(abspath $(FINAL_CHAINS)) \
+	    ECO_CHAINS_OUT=$(abspath $(ECO_FINAL_DIR))/scan_chains.txt ECO_SUMMARY=$(abspath $(ECO_FINAL_DIR))/eco_summary.txt
+	grep '^eco' $(ECO_LAYOUT_DIR)/logs/6_eco_patch.log
+	$(ECO_PATCH_FLOW) do-6_report do-gds
+	for kind in odb def v gds; do cp $(ECO_LAYOUT_DIR)/results/6_final.$$kind $(ECO_FINAL_DIR)/r2c.$$kind.new; done
+	for kind in odb def v; do mv $(ECO_FINAL_DIR)/r2c.$$kind.new $(ECO_FINAL_DIR)/r2c.$$kind; done
+	mv $(ECO_FINAL_DIR)/r2c.gds.new $@
+
+$(ECO_FINAL_DIR)/r2c.def $(ECO_FINAL_DIR)/r2c.v $(ECO_FINAL_DIR)/r2c.odb $(ECO_FINAL_CHAINS): $(ECO_FINAL_DIR)/r2c.gds
+
+.PHONY: eco-cones eco-layout
+eco-cones: $(ECO_CONE_DIR)/patch.tcl
+eco-layout: $(ECO_FINAL_DIR)/r2c.gds
+endif
+
 # hand-off views: abstract, a timing model and SPEF for each corner, and the constraints
 VIEWS_DIR = build/views
 # sign-off's corner names and the platform's lists of their libraries
@@ -383,6 +442,37 @@ SIGNOFF_STEPS = \
 	"hold-census:$(MAKE) --no-print-directory hold-census" \
 	"paths:$(MAKE) --no-print-directory paths"
 
+# the functional ECO as a level of its own: its views, sign-off and the own checks on its layout
+# ECO_LEVEL runs a target of this file on the ECO's final folder, its views and its sign-off run. The
+# floorplan, placement and the checks' self-tests are the release's and are not run again.
+ECO_VIEWS_DIR = build/eco/views
+ECO_SIGNOFF_DIR = build/signoff/r2c_eco
+ECO_LEVEL = $(MAKE) --no-print-directory -o $(ECO_FINAL_DIR)/r2c.gds FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json SIGNOFF_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics \
+	CHECKS_DIR=build/eco/checks LEF_M7_LEF=$(ECO_VIEWS_DIR)/r2c.lef ABSTRACT_LEF=$(ECO_VIEWS_DIR)/r2c.lef \
+	ABSTRACT_DEF=$(ECO_FINAL_DIR)/r2c.def HOLD_CENSUS=$(ECO_FINAL_DIR)/hold_census.txt \
+	PATH_REPORTS=$(ECO_SIGNOFF_DIR)/timing PATH_TABLE=build/signoff/paths_eco.rst
+
+.PHONY: eco-views
+eco-views: $(ECO_FINAL_DIR)/r2c.gds
+	$(ECO_LEVEL) views
+
+ECO_SIGNOFF_STEPS = \
+	"eco-layout:$(MAKE) --no-print-directory eco-layout eco-views" \
+	"eco-signoff:$(SIGNOFF) run signoff/r2c_eco.toml $(SIGNOFF_ARGS)" \
+	"eco-check-handoff-sdc:$(ECO_LEVEL) check-handoff-sdc" \
+	"eco-views-compare:$(ECO_LEVEL) views-compare" \
+	"eco-scan-shift:$(ECO_LEVEL) scan-shift SCAN_NETLIST=$(ECO_FINAL_DIR)/r2c.v SCAN_CHAINS=$(ECO_FINAL_CHAINS)" \
+	"eco-xcheck:$(MAKE) --no-print-directory eco-xcheck" \
+	"eco-final-chains:$(CHECK_FLOORPLAN) --only chains --placed $(ECO_FINAL_DIR)/r2c.def --chains $(ECO_FINAL_CHAINS)" \
+	"eco-check-macros:$(CHECK_MACROS) $(ECO_SYNTH_NETLIST)" \
+	"eco-check-macros-gds:$(PYTHON_EXE) scripts/check_macros.py --gds $(ECO_FINAL_DIR)/r2c.gds" \
+	"eco-check-lef-m7:$(ECO_LEVEL) check-lef-m7" \
+	"eco-check-abstract:$(ECO_LEVEL) check-abstract" \
+	"eco-final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(ECO_FINAL_DIR)/r2c.def" \
+	"eco-hold-census:$(ECO_LEVEL) hold-census" \
+	"eco-paths:$(ECO_LEVEL) paths"
+
 # hold buffers of the final layout, on scan and on functional paths
 HOLD_CENSUS = build/final/hold_census.txt
 .PHONY: hold-census
@@ -406,7 +496,7 @@ paths:
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_STATUS))
 	@rm -f $(SIGNOFF_STATUS)
-	@for step in $(SIGNOFF_STEPS); do \
+	@for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	    name=$${step%%:*}; \
 	    echo "== $$name: $${step#*:}"; \
 	    if eval "$${step#*:}"; then result=PASS; else result=FAIL; fi; \

@@ -31,6 +31,15 @@ synth: $(SYNTH_NETLIST)
 
 $(eval $(call synthesis,$(SYNTH_DIR),$(RTL)))
 
+# the functional ECO's patched copy, synthesized by the same script
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+$(eval $(call synthesis,$(ECO_SYNTH_DIR),$(ECO_RTL)))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
 # lane count trial on a copy of the package
 LANES3_DIR := build/synth_lanes3
 
@@ -93,6 +102,21 @@ $(XCHECK_DIR)/passed.txt: $(XCHECK_DIR)/inputs.sha
 	$(XCHECK_RUN) $(RTL) $(XCHECK_BENCH) > $(XCHECK_DIR)/sim.log 2>&1 || { cat $(XCHECK_DIR)/sim.log; exit 1; }
 	grep -qx 'XCHECK PASS' $(XCHECK_DIR)/sim.log || { cat $(XCHECK_DIR)/sim.log; exit 1; }
 	grep -x 'XCHECK PASS' $(XCHECK_DIR)/sim.log > $@
+
+# the same run on the functional ECO's patched copy
+ECO_XCHECK_DIR := build/eco/xcheck
+ECO_XCHECK_BENCH := $(addprefix $(ECO_SRC)/,$(XCHECK_BENCH))
+
+.PHONY: eco-xcheck
+eco-xcheck: $(ECO_XCHECK_DIR)/passed.txt
+
+$(ECO_XCHECK_DIR)/inputs.sha: FORCE $(ECO_SRC)/design.json
+	$(call stamp,$(POPPY) --version; sha256sum $(ECO_RTL) $(ECO_XCHECK_BENCH))
+
+$(ECO_XCHECK_DIR)/passed.txt: $(ECO_XCHECK_DIR)/inputs.sha
+	$(XCHECK_RUN) $(ECO_RTL) $(ECO_XCHECK_BENCH) > $(ECO_XCHECK_DIR)/sim.log 2>&1 || { cat $(ECO_XCHECK_DIR)/sim.log; exit 1; }
+	grep -qx 'XCHECK PASS' $(ECO_XCHECK_DIR)/sim.log || { cat $(ECO_XCHECK_DIR)/sim.log; exit 1; }
+	grep -x 'XCHECK PASS' $(ECO_XCHECK_DIR)/sim.log > $@
 
 # the same run on a copy whose drain never sees the core reset must fail
 XCHECK_FAULT_DIR := $(XCHECK_DIR)/unreset_drain

@@ -99,6 +99,27 @@ all: views eco-views
 # scan shift and abstract checks
 -include tools/checks.mk
 
+# the ECO stage takes a patch inside one module only: a copy whose module gains a port must fail
+ECO_SELFTEST_DIR := build/eco/selftest
+ECO_SELFTEST_LOG := $(ECO_SELFTEST_DIR)/eco_registers.log
+
+.PHONY: eco-registers-selftest
+eco-registers-selftest: $(ECO_SRC)/design.json
+	rm -rf $(ECO_SELFTEST_DIR)
+	mkdir -p $(ECO_SELFTEST_DIR)/rtl
+	sed -e 's/^\(  output logic  *\)irq_level,$$/&\n\1irq_spare,/' $(ECO_SRC)/$(lastword $(ECO_MODULE_RTL)) \
+	    > $(ECO_SELFTEST_DIR)/$(lastword $(ECO_MODULE_RTL))
+	! cmp -s $(ECO_SRC)/$(lastword $(ECO_MODULE_RTL)) $(ECO_SELFTEST_DIR)/$(lastword $(ECO_MODULE_RTL))
+	@if $(PYTHON) scripts/eco_registers.py --top $(ECO_MODULE) --instance $(ECO_INSTANCE) --release $(ECO_MODULE_RTL) \
+	    --patched $(addprefix $(ECO_SRC)/,$(filter-out $(lastword $(ECO_MODULE_RTL)),$(ECO_MODULE_RTL))) \
+	    $(ECO_SELFTEST_DIR)/$(lastword $(ECO_MODULE_RTL)) --blackbox ICGx1_ASAP7_75t_L=ENA,SE,CLK/GCLK \
+	    --work $(ECO_SELFTEST_DIR)/yosys --out $(ECO_SELFTEST_DIR)/registers.txt > $(ECO_SELFTEST_LOG) 2>&1; then \
+	    cat $(ECO_SELFTEST_LOG); echo "eco-registers-selftest: FAIL, a new port passed"; exit 1; fi
+	@grep -q "the ports of $(ECO_MODULE) differ" $(ECO_SELFTEST_LOG) \
+	    || { cat $(ECO_SELFTEST_LOG); echo "eco-registers-selftest: FAIL, wrong reason"; exit 1; }
+	@grep FAIL $(ECO_SELFTEST_LOG)
+	@echo "eco-registers-selftest: PASS, the stage refuses a patch that adds a port to $(ECO_MODULE)"
+
 # the placed design: constraints that match, endpoints that are timed, legal macros, supplies tied
 CHECK_PLACED = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_placed.tcl
 PLACED_DEF := build/layout/results/3_place.def

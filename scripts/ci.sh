@@ -32,6 +32,10 @@ step unit-drain tb/unit/run_drain.sh
 step unit-lane tb/unit/run_lane.sh
 step path-summary-selftest bash -c 'if out=$(python3 scripts/path_summary.py cut=tests/cases/path_summary_cut.rpt); then echo "$out"; exit 1; fi; echo "$out"; grep -q "a path without start" <<< "$out"'
 step signoff-function signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+step eco-src make eco-src
+step eco-model python3 build/eco/src/model/test_model.py
+step eco-function signoff run signoff/r2c_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+step eco-registers-selftest make eco-registers-selftest
 step synth make synth
 step place make place
 step check-placed make check-placed

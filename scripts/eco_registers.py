@@ -72,6 +72,25 @@ def main():
         lines += ["(* blackbox *)", f"module {cell} ({', '.join(ports)});", "endmodule"]
     stubs.write_text("\n".join(lines) + "\n")
 
+    def yosys(name, script):
+        (args.work / f"{name}.ys").write_text("\n".join(script) + "\n")
+        result = subprocess.run(["yosys", "-q", "-l", str(args.work / f"{name}.log"), str(args.work / f"{name}.ys")],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            fail(f"yosys ended with {result.returncode}, see {args.work / f'{name}.log'}")
+
+    # ports first, since a change at the module's boundary reaches registers elsewhere
+    yosys("ports", [elaborate(args.release, args.top, stubs, args.work / "release.json"), "design -reset",
+                    elaborate(args.patched, args.top, stubs, args.work / "patched.json")])
+    release = json.loads((args.work / "release.json").read_text())["modules"][args.top]
+    patched = json.loads((args.work / "patched.json").read_text())["modules"][args.top]
+    ports = [{name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
+             for module in (release, patched)]
+    if ports[0] != ports[1]:
+        differ = sorted(set(ports[0].items()) ^ set(ports[1].items()))
+        fail(f"the ports of {args.top} differ ({', '.join(name for name, _ in differ)}), "
+             "so a change at its boundary is not covered")
+
     script = [
         elaborate(args.release, args.top, stubs, args.work / "release.json"),
         f"rename {args.top} gold",
@@ -86,11 +105,7 @@ def main():
         "equiv_simple -seq 2",
         f"tee -o {args.work / 'status.txt'} equiv_status",
     ]
-    (args.work / "diff.ys").write_text("\n".join(script) + "\n")
-    result = subprocess.run(["yosys", "-q", "-l", str(args.work / "yosys.log"), str(args.work / "diff.ys")],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        fail(f"yosys ended with {result.returncode}, see {args.work / 'yosys.log'}")
+    yosys("equiv", script)
 
     status = (args.work / "status.txt").read_text()
     summary = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", status)
@@ -104,12 +119,7 @@ def main():
     if len(unproven) != int(summary.group(2)):
         fail(f"{summary.group(2)} unproven cells, {len(unproven)} parsed")
 
-    release = json.loads((args.work / "release.json").read_text())["modules"][args.top]
-    patched = json.loads((args.work / "patched.json").read_text())["modules"][args.top]
-    if {name: port["direction"] for name, port in release["ports"].items()} != \
-       {name: port["direction"] for name, port in patched["ports"].items()}:
-        fail(f"the ports of {args.top} differ, so a change at its boundary is not covered")
-
+    yosys("equiv", script)
     def flops(module):
         names = bit_names(module)
         found = {}

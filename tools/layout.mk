@@ -457,6 +457,26 @@ ECO_LEVEL = $(MAKE) --no-print-directory -o $(ECO_FINAL_DIR)/r2c.gds FINAL_DIR=$
 eco-views: $(ECO_FINAL_DIR)/r2c.gds
 	$(ECO_LEVEL) views
 
+# slack at the changed registers and around the new scan cells, from the ECO's sign-off parasitics
+ECO_ENDPOINTS = $(ECO_FINAL_DIR)/endpoints.txt
+ECO_ENDPOINT_RUNS = func:SS:setup func:FF:hold shift:FF:hold
+ECO_ENDPOINT_PARASITICS ?= $(ECO_SIGNOFF_DIR)/parasitics
+
+.PHONY: eco-endpoints
+eco-endpoints: $(ECO_FINAL_DIR)/r2c.odb flow/eco_endpoints.tcl
+	rm -f $(ECO_ENDPOINTS)
+	set -e; for run in $(ECO_ENDPOINT_RUNS); do \
+	    mode=$${run%%:*}; corner=$$(echo $$run | cut -d: -f2); check=$${run##*:}; \
+	    ENDPOINT_ODB=$(ECO_FINAL_DIR)/r2c.odb ENDPOINT_SDC=constraints/r2c_$$mode.sdc \
+	    ENDPOINT_SPEF=$(ECO_ENDPOINT_PARASITICS)/$$corner.spef ENDPOINT_REGISTERS=$(ECO_CONE_DIR)/registers.txt \
+	    ENDPOINT_SUMMARY=$(ECO_FINAL_DIR)/eco_summary.txt ENDPOINT_MODE=$$mode ENDPOINT_CORNER=$$corner ENDPOINT_CHECK=$$check \
+	    ENDPOINT_LIBS="$$(case $$corner in SS) echo $(call view_corner_libs,SS);; FF) echo $(call view_corner_libs,FF);; esac)" \
+	    $(LAYPNR) -no_init -exit flow/eco_endpoints.tcl > $(ECO_FINAL_DIR)/endpoints_$${mode}_$${corner}.log 2>&1 \
+	        || { tail -20 $(ECO_FINAL_DIR)/endpoints_$${mode}_$${corner}.log; exit 1; }; \
+	    grep '^endpoint' $(ECO_FINAL_DIR)/endpoints_$${mode}_$${corner}.log >> $(ECO_ENDPOINTS); \
+	done
+	sort -k6 -g $(ECO_ENDPOINTS) | head -8
+
 ECO_SIGNOFF_STEPS = \
 	"eco-layout:$(MAKE) --no-print-directory eco-layout eco-views" \
 	"eco-signoff:$(SIGNOFF) run signoff/r2c_eco.toml $(SIGNOFF_ARGS)" \
@@ -471,7 +491,8 @@ ECO_SIGNOFF_STEPS = \
 	"eco-check-abstract:$(ECO_LEVEL) check-abstract" \
 	"eco-final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(ECO_FINAL_DIR)/r2c.def" \
 	"eco-hold-census:$(ECO_LEVEL) hold-census" \
-	"eco-paths:$(ECO_LEVEL) paths"
+	"eco-paths:$(ECO_LEVEL) paths" \
+	"eco-endpoints:$(MAKE) --no-print-directory eco-endpoints"
 
 # hold buffers of the final layout, on scan and on functional paths
 HOLD_CENSUS = build/final/hold_census.txt
@@ -499,11 +520,12 @@ signoff:
 	@for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	    name=$${step%%:*}; \
 	    echo "== $$name: $${step#*:}"; \
+	    start=$$SECONDS; \
 	    if eval "$${step#*:}"; then result=PASS; else result=FAIL; fi; \
-	    echo "$$name $$result" >> $(SIGNOFF_STATUS); \
+	    echo "$$name $$result $$((SECONDS - start)) s" >> $(SIGNOFF_STATUS); \
 	done; \
-	echo "== make signoff"; cat $(SIGNOFF_STATUS); \
-	! grep -q ' FAIL$$' $(SIGNOFF_STATUS)
+	echo "== make signoff, $(LAYOUT_CORES) layout threads, $$(nproc) cores"; cat $(SIGNOFF_STATUS); \
+	! grep -q ' FAIL ' $(SIGNOFF_STATUS)
 
 # the project's own check of the placed design against the floorplan and scan targets
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef-dir $(LAYOUT_PLATFORM)/lef

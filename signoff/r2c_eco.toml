@@ -67,14 +67,14 @@ start = "build/final/r2c.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 
-[[frozen.except]]
-names = ["_072679_", "_072680_", "_077148_", "_077149_", "_077150_", "_077151_", "_077152_", "_079305_",
-         "_079306_", "_079307_", "_079308_", "_084914_", "_084919_", "_084920_", "_084928_"]
-reason = "removed: the gates of release 1.0 that fed only the data pins of u_regs.irq_level and u_regs.response_rdata[2], whose new cones replace them"
-
-[[frozen.except]]
-names = ["u_regs.irq_enable[2]$_SDFFE_PP0P_", "u_regs.irq_status[2]$_SDFF_PP0_"]
-reason = "added to the clock tree: the two new registers, each on the nearest leaf of the core_clk tree"
+except = [
+  # removed
+  "_072679_", "_072680_", "_077148_", "_077149_", "_077150_", "_077151_", "_077152_", "_079305_",
+  "_079306_", "_079307_", "_079308_", "_084914_", "_084919_", "_084920_", "_084928_",
+  # added to the clock tree
+  "u_regs.irq_enable[2]$_SDFFE_PP0P_", "u_regs.irq_status[2]$_SDFF_PP0_",
+]
+reason = "The fifteen gates were removed because they fed only the data pins of u_regs.irq_level and u_regs.response_rdata[2], whose new cones replace them. The two registers are the new IRQ_ENABLE and IRQ_STATUS bits, each added as a sink on the nearest leaf of the core_clk tree."
 
 # bounds from the patch's cones, counted before the layout stage ran (run record eco_overflow_irq)
 [[goal]]

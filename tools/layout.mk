@@ -457,6 +457,14 @@ ECO_LEVEL = $(MAKE) --no-print-directory -o $(ECO_FINAL_DIR)/r2c.gds FINAL_DIR=$
 eco-views: $(ECO_FINAL_DIR)/r2c.gds
 	$(ECO_LEVEL) views
 
+# the ECO's cells highlighted in their part of the layout, for example make eco-picture ECO_RUN=eco_overflow_irq
+ECO_RUN ?= eco
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL_DIR)/r2c.def flow/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen $(call LAYOUT_FLOW_IN,$(ECO_LAYOUT_DIR)) run OPENROAD_EXE=$(OPENROAD) \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_image.tcl RUN_LOG_NAME_STEM=eco_image DEF_FILE=$(abspath $(ECO_FINAL_DIR))/r2c.def \
+	    ECO_SUMMARY=$(abspath $(ECO_FINAL_DIR))/eco_summary.txt IMAGE_FILE=$(abspath runs/$(ECO_RUN)_cells.png)
+
 # slack at the changed registers and around the new scan cells, from the ECO's sign-off parasitics
 ECO_ENDPOINTS = $(ECO_FINAL_DIR)/endpoints.txt
 ECO_ENDPOINT_RUNS = func:SS:setup func:FF:hold shift:FF:hold

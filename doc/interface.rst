@@ -122,6 +122,10 @@ Addresses are word addresses on ``reg_addr``. Unused bits read as 0 and are
 ignored on writes. Counters are 32 bits, wrap, and are cleared by the core
 reset and by any write to ``PERF_CLEAR``.
 
+The table gives the map of release 1.0. Release 1.1 adds only the fields
+marked with it, and every other address, field and port is the same in both
+releases.
+
 =========  ====================  ======  =====================================================
 Address    Name                  Access  Contents
 =========  ====================  ======  =====================================================
@@ -129,7 +133,9 @@ Address    Name                  Access  Contents
 0x01       ``CTRL``              RW      bit 0 ``ENABLE``
 0x02       ``STATUS``            RO      bit 0 ``IDLE``, bit 1 ``ACTIVE``
 0x03       ``IRQ_STATUS``        RW1C    bit 0 ``BATCH_END``, bit 1 ``ERROR``
+                                         (release 1.1: bit 2 ``OVERFLOW``)
 0x04       ``IRQ_ENABLE``        RW      bits 1:0, as ``IRQ_STATUS``
+                                         (release 1.1: bits 2:0)
 0x05       ``NATTS``             RW      bits 6:0, attributes in the schema
 0x06       ``PROJ_COUNT``        RW      bits 3:0, projected columns
 0x08-0x0F  ``PROJ_ATTR[c]``      RW      bits 5:0, attribute number of column ``c``
@@ -167,6 +173,13 @@ rejected, a line pointer is dropped or a row is marked malformed. Writing 1 to
 a bit clears it; a set and a clear in the same cycle leave it set.
 ``reg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, three
 to four ``reg_clk`` cycles after the bit changes.
+
+In release 1.1, ``IRQ_STATUS.OVERFLOW`` is set in every cycle in which
+``ROWS_OVERFLOW`` counts a row, malformed rows included, and ``IRQ_ENABLE``
+bit 2 enables it onto ``reg_irq``. The bit follows the counter's step, so a row
+in the cycle of a ``PERF_CLEAR`` write sets it although the write keeps
+``ROWS_OVERFLOW`` from counting that row. ``OVERFLOW`` is cleared by writing
+1, like the other bits, and ``reg_irq`` follows it with the same latency.
 
 Schema descriptor
 ~~~~~~~~~~~~~~~~~
@@ -228,7 +241,9 @@ Core reset during a chunk transfer      ``chunk_tvalid`` falls and the chunk is 
 Register reset alone                    The core side keeps converting; ``reg_irq`` is low
                                         until the reset ends.
 Core reset alone                        Configuration, counters and ``IRQ_STATUS`` return to
-                                        their reset values; ``reg_irq`` falls.
+                                        their reset values; ``reg_irq`` falls. In release 1.1
+                                        this also clears ``IRQ_STATUS.OVERFLOW`` and
+                                        ``IRQ_ENABLE`` bit 2.
 ======================================  ========================================================
 
 Resets

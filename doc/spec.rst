@@ -376,6 +376,21 @@ closes the open half with the end-of-batch flag if it has rows.
 beat has left. The schema and projection registers can then be written.
 Setting ``ENABLE`` again resumes with the next page.
 
+Interrupts
+----------
+
+The register file sets ``IRQ_STATUS.BATCH_END`` when the drain sends the last
+beat of a chunk with the end-of-batch flag, and ``IRQ_STATUS.ERROR`` for a
+rejected page, a dropped line pointer or a malformed row. Release 1.1 adds
+``IRQ_STATUS.OVERFLOW`` and its enable, ``IRQ_ENABLE`` bit 2, and changes no
+other register, port or address (Interface, Register map).
+
+``OVERFLOW`` is set from the registered step of the ``ROWS_OVERFLOW`` counter,
+in every cycle in which the counter counts rows written with the overflow bit,
+malformed rows included. A ``PERF_CLEAR`` write in that cycle clears the
+counter and loses the step, but the step still sets ``OVERFLOW``. A set and a
+clear of the bit in the same cycle leave it set, and a core reset clears it.
+
 Clocks
 ------
 
@@ -589,7 +604,20 @@ Run                          Content
 ``test=reset_length``        both resets at minimum length, alone and together, from a
                              random state and in every cycle of a register transfer
 ``test=registers``           reset values, access rules and errors of the register map
+``test=irq_overflow``        release 1.1: ``OVERFLOW`` from overflow and malformed rows but
+                             not from clean rows or a rejected page, its enable, write 1
+                             to clear, a core reset mid-batch, and a clear and a
+                             ``PERF_CLEAR`` swept across the cycle of one overflow row
 ===========================  ============================================================
+
+In release 1.1 the case files keep the ``IRQ_STATUS`` bits of release 1.0, and
+the testbench expects ``OVERFLOW`` once it has received a validity word with the
+overflow bit. A write can be placed on a chosen ``core_clk`` cycle only to
+within the phase of the two clocks, so ``test=irq_overflow`` measures the
+distance from each register request to the last beat of a page with one
+overflow row. ``ROWS_OVERFLOW`` after a ``PERF_CLEAR`` reads 0 up to the
+distance at which the write meets the row's cycle, and ``OVERFLOW`` must survive
+its clear at that distance and be cleared one cycle below it.
 
 Each unit also has a testbench of its own under ``tb/unit``. The lane's
 testbench checks the per-tuple cycle count (17 cycles for the workload and

@@ -34,6 +34,7 @@ step path-summary-selftest bash -c 'if out=$(python3 scripts/path_summary.py cut
 step signoff-function signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step eco-src make eco-src
 step eco-model python3 build/eco/src/model/test_model.py
+step eco-unit-regs bash -c 'cd build/eco/src && R2C_WORK="$(cd ../.. && pwd)/eco/unit" tb/unit/run_regs.sh'
 step eco-function signoff run signoff/r2c_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 step eco-registers-selftest make eco-registers-selftest
 step synth make synth

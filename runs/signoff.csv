@@ -14,3 +14,18 @@ r2c,setup_slack_ns,0.066171
 r2c,synth_cells,53913
 r2c,timed_endpoints,64378
 r2c,wire_length_um,921549
+r2c_eco,bench_fetch_cycles,3
+r2c_eco,bench_page_cycles,293
+r2c_eco,cell_area_um2,10441.5
+r2c_eco,core_area_um2,43584.7
+r2c_eco,die_area_um2,44510.3
+r2c_eco,excepted_endpoints,216
+r2c_eco,exceptions,8
+r2c_eco,hold_slack_ns,0.011142
+r2c_eco,max_delays_ns,1.176
+r2c_eco,period_ns,1.176
+r2c_eco,power_mw,81.2559
+r2c_eco,setup_slack_ns,0.066356
+r2c_eco,synth_cells,54220
+r2c_eco,timed_endpoints,64386
+r2c_eco,wire_length_um,922365

@@ -7,10 +7,18 @@ instance is clocked, reset and configured on its own. The block is one flat
 ASAP7 layout of 258.39 x 172.26 um with 14 memory macros. Its signals route
 on M2 to M7, and its supply pins are on M9.
 
-The figures are those of run ``signoff_third``, which passed sign-off from a
-clean checkout of commit ``47450aa``. Most tables are generated from that
-run's abstract, final netlist, scan chain listing, model comparisons and
-sign-off report, and their captions name the run.
+These notes describe release 1.1, which is release 1.0 with one functional
+ECO in the register file (Interface, Register map). The ECO leaves the ports,
+pins, outline, placement, clock tree and supply layers of release 1.0 as they
+were, so the abstract is the same and only the timing models, parasitics,
+netlist and GDS are new. Release 1.1's views are built in ``build/eco/final``
+and ``build/eco/views``, under the same file names as release 1.0's in
+``build/final`` and ``build/views``.
+
+The figures are those of run ``release_1_1``, which passed sign-off on both
+releases from a clean checkout of commit ``adc1a84``. Most tables are
+generated from the ECO's abstract, final netlist, scan chain listing, model
+comparisons and sign-off report in that run, and their captions name the run.
 
 Views
 -----
@@ -47,8 +55,8 @@ corner it names, with propagated clocks. Output paths lose the clock
 reconvergence credit that the reference register gave, up to about 13 ps, so
 they read slightly pessimistic. Each file was read back on the final netlist,
 sign-off's extraction and the kit's Liberty, matched every object, and gave
-the worst setup and hold slack of sign-off to within 3.2 ps in run
-``signoff_third``.
+the worst setup and hold slack of sign-off to within 2.5 ps in run
+``release_1_1``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -57,7 +65,7 @@ Each model was compared with the flat block at every port group, both
 timed at the model's corner with the same constraints. The model counts its
 port arcs from the clock pin, while the block's budgets count from the mean
 arrival at the port registers, so the two differ by that arrival, up to
-239.2 ps for setup at the page inputs at SS. Taken out, the model agrees with
+238.4 ps for setup at the page inputs at SS. Taken out, the model agrees with
 the flat block to within 0.9 ps at every port and corner. A chip that
 budgets against the models must therefore shift the block's port budgets by
 the clock latency given below. At the resets the model's check already holds
@@ -178,7 +186,7 @@ traced through the final netlist.
 
 .. include:: generated/scan_chains.rst
 
-In run ``signoff_third`` the shift was simulated on the final netlist through
+In run ``release_1_1`` the shift was simulated on the ECO's final netlist through
 all 16 chains, with both resets high, ``scan_in`` changed and ``scan_out`` sampled at the
 falling edge of each chain's clock, and every chain passed. Capture cycles
 and test patterns were not simulated.
@@ -273,7 +281,7 @@ static IR drop                         that power
 
 The parasitics of the views come from the layout tool's extraction, not
 from sign-off's. With them the worst setup slack at SS reads 12.4 ps lower
-than sign-off's (+53.8 against +66.2 ps in run ``signoff_third``), and hold
+than sign-off's (+53.8 against +66.2 ps for release 1.0 in run ``signoff_third``), and hold
 2.3 ps lower, so they err on the safe side.
 
 The coupling between the chip's wires in the M7 stripes and the block, the

@@ -54,6 +54,11 @@ eco_overflow_irq     8f2cf61   ECO on release 1.0,  +66 ps      0           +11 
                                whole sign-off of
                                the ECO, SIGNOFF
                                PASS
+release_1_1          adc1a84   make signoff of      +66 ps      0           +11 ps  10 / n/a  0 / 0      23,433 um2  63,398
+                               both releases,
+                               make, release run
+                               of the ECO, SIGNOFF
+                               PASS
 ===================  ========  ===================  ==========  ==========  ======  ========  =========  ==========  ======
 
 The layout runs from ``cts_first`` on read the RTL of ``73b62db`` unchanged. From ``route_third`` on
@@ -61,4 +66,5 @@ the cells column counts the instances apart from taps, fill and decap (``make ho
 run signoff/r2c.toml --record`` (``make signoff SIGNOFF_ARGS=--record``) and holds the figures of
 ``signoff_third``, to which later sign-off runs are held. Its rows named ``r2c_eco`` come from
 ``signoff run signoff/r2c_eco.toml --record`` in run ``eco_overflow_irq``. The ECO's global route
-is incremental and reports no overflow of its own, so its overflow column reads n/a.
+is incremental and reports no overflow of its own, so its overflow column reads n/a, and in
+``release_1_1`` the column gives release 1.0's global route and then the ECO's.

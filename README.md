@@ -8,93 +8,129 @@ scatter crossbar writes into skewed column buffers for the drain. It is one
 flat ASAP7 block at 850 MHz with 14 SRAM macros of the current memory
 release, placed four times in the storage offload controller.
 
-![r2c after routing](runs/signoff_third.png)
+![r2c after routing](runs/release_1_1.png)
 
-The picture is the final layout of run `signoff_third`, drawn from the
-hand-off DEF: cells in grey, the 14 macros (page store along the south-west,
-column buffers in the east), and the M7 wires in pink, which keep out of the
-reserved stripes.
+The picture is the final layout of release 1.1 in run `release_1_1`, drawn
+from the hand-off DEF: cells in grey, the 14 macros (page store along the
+south-west, column buffers in the east), and the M7 wires in pink, which keep
+out of the reserved stripes.
 
 ## Release
 
-This is release 1.0, commit `b27d6ca`. In a fresh clone of that commit with
-an empty build folder, `make` built every view, `make signoff` passed with
-SIGNOFF PASS (29 checks) and every one of the project's own 17 steps, and
-`signoff run signoff/r2c.toml --release` gave SIGNOFF PASS under the release bars, with no
-item on the pending list
-(run `release_1_0`). Its figures equal those of run `signoff_third`, which
-renewed `runs/signoff.csv` from a fresh clone of `47450aa`, and the table
-names that run. The RTL was frozen at commit `d1fc696`, with 8,194 um2 of
-standard cells and 12,991 um2 of macros after synthesis, which fix the 3:2
-outline at a die of 258.39 x 172.26 um and a core of 256.23 x 170.10 um.
-Bench figures are the sign-off command's.
+This is release 1.1, commit `adc1a84`. It is release 1.0 (commit `b27d6ca`)
+with one functional ECO: `IRQ_STATUS` bit 2 `OVERFLOW` is set in every cycle
+in which `ROWS_OVERFLOW` counts a row, and `IRQ_ENABLE` bit 2 lets it raise
+`reg_irq` (Interface, Register map). No port, address or other register
+changes. Release 1.0's RTL, testbench, model, constraints and flow scripts are
+unchanged, so `make` still builds release 1.0's layout in `build/final`. The
+ECO is the patches in `eco/`, applied to a copy under `build/eco/src`, and a
+scripted stage on release 1.0's final database (`flow/eco_patch.tcl`), which
+writes release 1.1's layout to `build/eco/final` and its hand-off views to
+`build/eco/views`.
 
-| Target | Limit | Measured | Run |
+In a fresh clone of commit `adc1a84` with an empty build folder and an empty
+home (run `release_1_1`), `make signoff` rebuilt release 1.0 to GDS and then
+the ECO, and gave SIGNOFF PASS on both configurations, `signoff/r2c.toml`
+(29 checks) and `signoff/r2c_eco.toml` (30 checks), with every one of
+the project's own steps passing on both layouts (17 on release 1.0, 15 on the
+ECO). Release 1.0's final
+DEF came out byte for byte equal to that of run `release_1_0`, and its GDS
+equal apart from the dates in its headers.
+`signoff run signoff/r2c_eco.toml --release` then gave SIGNOFF PASS under the
+release bars, with nothing pending.
+
+`make signoff` took 49 minutes in run `release_1_1`, on a machine of 15
+cores and 48 GB, with the layout stages on 8 threads (`LAYOUT_CORES`, the
+default) and the sign-off command on its own default threads; release 1.0's
+level took 27.4 minutes of it and the ECO's level 21.5. A CI run shared the
+machine during the first 14 minutes, and release 1.0's level alone took 21.5
+minutes in run `signoff_third` without it. The time of each step is written
+to `build/signoff/make_signoff.txt`. Most of it is the
+two complete runs of the sign-off command and the detailed routing of release
+1.0, which scale with the cores, so a machine with fewer cores takes
+correspondingly longer.
+
+| Target | Limit | Release 1.1 | Run |
 |---|---|---|---|
-| sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars met | `release_1_0` |
-| outline goal, die area | at most 44,511 um2 | 44,510 um2 | `signoff_third` |
+| sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS on both configurations, release bars met | `release_1_1` |
+| ECO against release 1.0's layout | ports, pins, pin order, outline, placement, clock tree, M8 and M9 kept | kept, with 15 removed gates and 2 new clock-tree sinks named and explained | `release_1_1` |
+| ECO cells added, removed, moved | at most 106, 15, 0, from the patch's cones | 106, 15, 0 (none resized) | `release_1_1` |
+| ECO nets rerouted | at most 237, from the patch's cones | 223 | `release_1_1` |
+| outline goal, die area | at most 44,511 um2 | 44,510 um2 | `release_1_1` |
 | page time, workload, 4 lanes | at most 320 cycles | 293 cycles | `test=workload` |
 | line fetch, address register to window | at most 3 cycles | 3 cycles | `test=workload` |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 0 ps | +66.2 ps | `signoff_third` |
-| hold at FF (and SS, TT), both modes | 0 ps | +11.1 ps | `signoff_third` |
-| shift mode setup at SS | 0 ps | +830.9 ps | `signoff_third` |
-| static IR drop per rail | at most 2% | 0.73% (5.1 mV) | `signoff_third` |
-| SLVT share of instances | at most 32% | 3.6% | `signoff_third` |
-| utilization at the floorplan | 52% | 51.8% | `signoff_third` |
-| synthesized cells | about 50,000 | 53,913 (44,889 at 3 lanes) | `lanes_trial`, `signoff_third` |
-| hold buffers in the final layout | | 2,187, 185 on scan paths (10,142 before) | `signoff_third`, `hold_restitch` |
-| free M7 tracks over the block | at least a third | 1,750 of 4,004 (43.7%) | `signoff_third` |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 0 ps | +66.4 ps | `release_1_1` |
+| hold at FF (and SS, TT), both modes | 0 ps | +11.1 ps | `release_1_1` |
+| slack at the ECO's registers and scan hops | 0 ps | setup +488.9 ps, hold +19.8 ps | `release_1_1` |
+| shift mode setup at SS | 0 ps | +830.8 ps | `release_1_1` |
+| static IR drop per rail | at most 2% | 0.73% (5.1 mV) | `release_1_1` |
+| SLVT share of instances | at most 32% | 3.7% | `release_1_1` |
+| synthesized cells | about 50,000 | 54,220 (release 1.0: 53,913) | `release_1_1` |
+| hold buffers in the final layout | | 2,187, 185 on scan paths | `release_1_1` |
+| free M7 tracks over the block | at least a third | 1,750 of 4,004 (43.7%) | `release_1_1` |
 | macros | released shapes only | 5 x 256x128, 8 x 256x64, 1 x 256x32 | `check-macros`, `check-macros-gds` |
-| coverage, lines and branches | 90% | 98.9%, 99.2% | `signoff_third` |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | `signoff_third` |
-| power, workload at TT | | 81.3 mW | `signoff_third` |
-| hand-off SDC read back against sign-off | record tolerance, 23.5 ps | within 3.2 ps, every mode and corner | `signoff_third` |
-| timing models against the flat block | 10 ps after the clock offset | within 0.9 ps at every port | `signoff_third` |
+| coverage, lines and branches | 90% | 98.9%, 99.2% | `release_1_1` |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | `release_1_1` |
+| power, workload at TT | | 81.3 mW | `release_1_1` |
+| hand-off SDC read back against sign-off | record tolerance, 23.5 ps | within 2.5 ps, every mode and corner | `release_1_1` |
+| timing models against the flat block | 10 ps after the clock offset | within 0.9 ps at every port | `release_1_1` |
 
 The memories are fakeram models with a typical timing view only, so timing at
 their pins, the timing models' memory paths, the power and the IR drop are
 estimates.
 
-Closed in this release:
+Closed in release 1.1:
 
-- Hold is repaired at its cause. The scan chains are stitched again by clock
-  leaf after the tree, and the extra repair margin is kept to the memories,
-  which took the hold buffers from 10,142 to 2,187 and the cells apart from
-  taps, fill and decap from 72,020 to 63,307 (record `hold_restitch`).
-- The run records name the worst setup and hold paths and what dominates
-  them (record `signoff_third`).
-- The hand-off views pass from a clean build: plain SDC for each mode and
-  corner, read back against sign-off; a timing model for each corner,
-  compared with the flat block; an abstract that reads over the kit's
-  technology LEF with every port on its edge and layer and the M7 stripes
-  free; GDS and netlist with released memory shapes only. The integration
-  notes give pins, M7, supplies and IR budget, clock latency, resets, scan
-  chains, banking and the estimates.
+- The overflow interrupt, as an ECO on the routed database (record
+  `eco_overflow_irq`). The registers that the patch changes are found by
+  comparing the patched module with release 1.0's (two new, `irq_level` and
+  `response_rdata[2]`), and their cones, 104 gates, are taken from the
+  patched copy's netlist into release 1.0's final database by register name.
+  The 15 gates that only the old cones read are removed, the new cells are
+  placed with every other cell locked, the two new flops join the nearest
+  leaf of the `core_clk` tree and stand in front of the nearest flop of
+  chain 2, and the changed nets are routed again. The scan shift passes
+  through all 16 chains of the ECO's netlist, and no wire enters the M7
+  stripes.
+- The ECO has its own sign-off configuration, `signoff/r2c_eco.toml`, with the
+  same limits, the patched copy's RTL and testbench, the resynthesized netlist
+  as the reference of the equivalence check, a frozen table against release
+  1.0's final layout, and goals on the cells and nets that it changes,
+  bounded from its cones before the layout stage ran.
+- The new top-level run `test=irq_overflow` covers the new bit. It fails on
+  release 1.0's RTL. The specification and the interface give release 1.1's
+  register map beside release 1.0's.
 
 Open items:
 
-- Global routing ends with 8 gcell edges one track over the routing reserve,
-  and 10 after the repair that follows it, so detailed routing starts against
-  the rule of no overflow. Each edge still has free tracks, and detailed
-  routing ends with no violation. The edges lie at the top of the gap between
-  the page store and the south-east columns, on the lanes' walk and window
-  logic that timing-driven placement puts there. Five attempts (a density
-  limit in the gap, the gap's mouth open or at 30%, router effort, cell
-  padding) each did worse (record `route_third`).
-- Three mutants of sign-off's draw survive the top-level testbench, because
-  no port shows them: a round-robin priority bit of a page-store bank (only
-  the order of grants changes), bit 27 of the `CHUNKS` counter (2^27 chunks
-  are out of reach of a run), and column macro 5's write enable stuck at 1
-  (it rewrites only the entry being read). Each is caught by a unit
-  testbench, which sign-off's mutant check does not run: the page-store
+- Global routing of release 1.0 ends with 8 gcell edges one track over the
+  routing reserve, and 10 after the repair that follows it, so detailed
+  routing starts against the rule of no overflow. Each edge still has free
+  tracks, and detailed routing ends with no violation. The edges lie at the
+  top of the gap between the page store and the south-east columns, on the
+  lanes' walk and window logic that timing-driven placement puts there. Five
+  attempts (a density limit in the gap, the gap's mouth open or at 30%, router
+  effort, cell padding) each did worse (record `route_third`). The ECO's
+  incremental route reports no overflow of its own.
+- Three mutants of sign-off's draw survive the top-level testbench in both
+  releases, because no port shows them: a round-robin priority bit of a
+  page-store bank (only the order of grants changes), bit 27 of the `CHUNKS`
+  counter (2^27 chunks are out of reach of a run), and column macro 5's write
+  enable stuck at 1 (it rewrites only the entry being read). Each is caught by
+  a unit testbench, which sign-off's mutant check does not run: the page-store
   testbench's bound on grants to others, the register file's carry into every
   counter bit, and the drain path's check that every column macro write was
   granted by the crossbar.
-- The views' parasitics come from the layout tool's extraction and read
-  12.4 ps less setup at SS than sign-off's own (`signoff_third`).
+- The views' parasitics come from the layout tool's extraction and read about
+  12 ps less setup at SS than sign-off's own (`signoff_third`).
 - Delay cells freed for hold repair are also taken as port buffers (476) and
   repair buffers (381); keeping them to hold repair alone made global routing
   and setup worse (record `hold_restitch`).
+- The sweep of `test=irq_overflow` looks for the overflow row's cycle between
+  26 and 12 register requests before the page ends. A change of the row
+  latency by more than about six cycles makes the test fail rather than
+  follow it. The testbench's own `OVERFLOW` expectation is exact only for
+  reads taken while the block is idle, as every case does.
 
 ## Building
 
@@ -107,11 +143,13 @@ the withdrawn 256x256 macro.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model and unit testbenches, sign-off function checks (bench, coverage, mutants), synthesis, placement, placed-design, floorplan, macro, abstract, scan and four-state checks, equivalence and the early sign-off run |
-| `make` | every hand-off view: `build/final/r2c.gds`, `build/final/r2c.v`, `build/views/r2c.lef`, `build/views/r2c_{SS,TT,FF}.lib`, `build/views/r2c_{SS,TT,FF}.spef` and `build/views/sdc/r2c_{func,shift}_{SS,TT,FF}.sdc` |
+| `make ci` | the test command: model and unit testbenches, sign-off function checks (bench, coverage, mutants), the ECO's patched model, register unit testbench and sign-off bench, synthesis, placement, placed-design, floorplan, macro, abstract, scan and four-state checks, equivalence and the early sign-off run |
+| `make` | every hand-off view of both releases: release 1.0's `build/final/r2c.gds`, `build/final/r2c.v`, `build/views/r2c.lef`, `build/views/r2c_{SS,TT,FF}.lib`, `build/views/r2c_{SS,TT,FF}.spef` and `build/views/sdc/r2c_{func,shift}_{SS,TT,FF}.sdc`, and release 1.1's, the same files in `build/eco/final` and `build/eco/views` |
+| `make eco-src` | the ECO's patched copy of RTL, model, testbench and cases in `build/eco/src` |
+| `make eco-layout` | the ECO on release 1.0's final database, in `build/eco/final` with the renewed chain listing |
 | `make synth` | `build/synth/r2c.v` |
 | `make place` | the placed design in `build/layout/results` |
-| `make signoff` | every stage to GDS, the ECO and the views, then the whole sign-off and the project's own checks (about 22 minutes) |
+| `make signoff` | release 1.0 to GDS with its views, sign-off and own checks, then the same for the ECO (49 minutes in run `release_1_1`, see above) |
 | `make integration-tables INTEGRATION_RUN=NAME` | the generated tables of the integration notes from a run's views and report |
 | `tb/run_bench.sh` | the testbench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in `tests/cases` |

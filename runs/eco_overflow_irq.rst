@@ -61,7 +61,9 @@ the nearest leaf of the ``core_clk`` tree, and stand in front of
 ``u_regs.u_drain.count[8]`` on chain 2, which now holds 1,012 flops (the
 others 1,010 or 1,011, ``reg_clk`` 58). The wires of the 194 nets whose pins
 changed were removed and routed again, and detailed routing ended with no
-violation. The stage and the stock final report took about 30 seconds.
+violation. The router keeps out of the M7 stripes by the obstructions that the
+database carries from the floorplan, and the ECO's abstract has the same 1,750
+of 4,004 M7 tracks free as release 1.0's, so no new wire entered them. The stage and the stock final report took about 30 seconds.
 
 ::
 
@@ -143,6 +145,18 @@ Endpoint                                 Setup, SS      Hold, FF
 ``u_regs.response_rdata[2]``, SI          +953.3 ps      +43.0 ps
 ``u_regs.u_drain.count[8]``, SI           +988.1 ps      +30.9 ps
 =======================================  =============  ============
+
+Limits of the stage
+-------------------
+
+The register comparison reads only the module that the patch touches, and
+the stage refuses a patch that changes another file or the module's ports
+(``make eco-registers-selftest`` adds a port and sees it refused), because
+such a change can reach registers elsewhere. The cones are copied whole, so a
+gate that an old cone shares with a new one is duplicated rather than reused
+(the copied reset buffer, a ``BUFx24``, drives only the new cones). No timing
+repair runs in the stage. The slack at the patch was read after routing, and
+a miss there would need a repair stage of its own.
 
 Not run again for the ECO
 -------------------------

@@ -126,17 +126,18 @@ Open items:
 - Delay cells freed for hold repair are also taken as port buffers (476) and
   repair buffers (381); keeping them to hold repair alone made global routing
   and setup worse (record `hold_restitch`).
-- The sweep of `test=irq_overflow` looks for the overflow row's cycle between
-  26 and 12 register requests before the page ends. A change of the row
-  latency by more than about six cycles makes the test fail rather than
-  follow it. The testbench's own `OVERFLOW` expectation is exact only for
+- The sweep of `test=irq_overflow` searches a fixed window of distances
+  between the register write and the page's last beat (-26 to -12) for the
+  overflow row's cycle, which lies at -19. A change of the row latency by
+  more than about six cycles makes the test fail rather than follow it. The testbench's own `OVERFLOW` expectation is exact only for
   reads taken while the block is idle, as every case does.
 
 ## Building
 
 The project needs the machine's EDA tools: the synthesis, place-and-route,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, KLayout, and the
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys (for the ECO's register
+comparison), Verilator, KLayout, and the
 sign-off command `signoff`, which is the project's sign-off. The ASAP7 kit
 comes from `$FLOW_HOME/platforms/asap7` and is copied into `build/` without
 the withdrawn 256x256 macro.

@@ -160,6 +160,19 @@ path-table: $(LAYOUT_RESULTS)/$(PATH_STAGE).odb flow/path_table.tcl
 	    PATH_STAGE=$(PATH_STAGE) PATH_CLOCK=$(PATH_CLOCK) PATH_COUNT=$(PATH_COUNT) \
 	    PATH_TABLE_FILE=$(abspath $(LAYOUT_REPORTS))/$(PATH_STAGE)_paths_$(PATH_CLOCK).txt
 
+# a fresh global route of the global-route stage's database, without timing: the congestion report
+# lists one marker for each gcell edge over the reserve
+GRT_FRESH_REPORT = $(LAYOUT_REPORTS)/5_1_grt_fresh_congestion.rpt
+.PHONY: grt-fresh
+grt-fresh: $(LAYOUT_RESULTS)/5_1_grt.odb flow/grt_fresh.tcl flow/grt_setup.tcl
+	rm -f $(GRT_FRESH_REPORT)
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/grt_fresh.tcl RUN_LOG_NAME_STEM=5_1_grt_fresh \
+	    GRT_FRESH_REPORT=$(abspath $(GRT_FRESH_REPORT)) > $(LAYOUT_DIR)/logs/5_1_grt_fresh.out 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/5_1_grt_fresh.out; exit 1; }
+	test -f $(GRT_FRESH_REPORT)
+	grep -E 'GRT-(9010|9038|0096)' $(LAYOUT_DIR)/logs/5_1_grt_fresh.log | tail -3 || true
+	@echo "grt-fresh: $$(grep -c '^violation type' $(GRT_FRESH_REPORT)) gcell edges over the reserve in a fresh global route of $(LAYOUT_RESULTS)/5_1_grt.odb"
+
 # the layout after global routing with its gcells over the reserve marked, for example
 # make congestion-picture CONGESTION_IMAGE=runs/route_1g_first_congestion.png
 CONGESTION_IMAGE ?= $(LAYOUT_REPORTS)/5_1_grt_congestion.png
@@ -455,6 +468,13 @@ runs/$(RUN).png: $(FINAL_DIR)/r2c.def flow/save_image.tcl
 .PHONY: picture
 picture: runs/$(RUN).png
 
+# the spare cells and macros of the final layout alone, for example make spare-cells-picture RUN=signoff_spare
+.PHONY: cells-picture
+cells-picture: $(FINAL_DIR)/r2c.def flow/spare_image.tcl
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) \
+	    RUN_SCRIPT=$(CURDIR)/flow/spare_image.tcl RUN_LOG_NAME_STEM=spare_image \
+	    DEF_FILE=$(abspath $(FINAL_DIR))/r2c.def IMAGE_FILE=$(abspath runs/$(RUN)_cells.png)
+
 # the whole sign-off: every stage from the netlist, the command and the project's own checks
 # Each step runs even when an earlier one failed, and the target fails at the end if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
@@ -575,6 +595,56 @@ GRADE_SIGNOFF_STEPS = \
 	"grade-hold-census:$(GRADE_LEVEL) hold-census" \
 	"grade-paths:$(GRADE_LEVEL) paths"
 
+# the spare-cell base as a level of its own, as the grade: its whole layout in SPARE_DIR from its own
+# netlist and flow settings, with the release's constraints, its views, sign-off and own checks
+SPARE_LEVEL = $(MAKE) --no-print-directory LEVEL=spare
+
+SPARE_STAGES = floorplan place cts grt route final eco views path-table check-placed check-floorplan picture congestion-picture \
+	grt-fresh cells-picture
+.PHONY: $(addprefix spare-,$(SPARE_STAGES))
+$(addprefix spare-,$(SPARE_STAGES)): spare-%: $(SPARE_RELEASE_DEF) $(SPARE_DESIGN)
+	$(SPARE_LEVEL) $*
+
+SPARE_SIGNOFF_STEPS = \
+	"spare-layout:$(MAKE) --no-print-directory spare-eco spare-views spare-list" \
+	"spare-signoff:$(SIGNOFF) run signoff/$(SPARE).toml $(SIGNOFF_ARGS)" \
+	"spare-check-handoff-sdc:$(SPARE_LEVEL) check-handoff-sdc" \
+	"spare-views-compare:$(SPARE_LEVEL) views-compare" \
+	"spare-scan-shift:$(SPARE_LEVEL) scan-shift SCAN_NETLIST=$(SPARE_DIR)/final/r2c.v SCAN_CHAINS=$(SPARE_CHAINS)" \
+	"spare-xcheck:$(MAKE) --no-print-directory eco-xcheck" \
+	"spare-check-floorplan:$(SPARE_LEVEL) check-floorplan" \
+	"spare-check-placed:$(SPARE_LEVEL) check-placed" \
+	"spare-final-chains:$(CHECK_FLOORPLAN) --only chains --placed $(SPARE_DIR)/final/r2c.def --chains $(SPARE_CHAINS)" \
+	"spare-check-macros:$(CHECK_MACROS) $(SPARE_SYNTH_NETLIST)" \
+	"spare-check-macros-gds:$(PYTHON_EXE) scripts/check_macros.py --gds $(SPARE_DIR)/final/r2c.gds" \
+	"spare-check-lef-m7:$(SPARE_LEVEL) check-lef-m7" \
+	"spare-check-abstract:$(SPARE_LEVEL) check-abstract" \
+	"spare-check-dropin:$(MAKE) --no-print-directory spare-check-dropin" \
+	"spare-check-spares:$(MAKE) --no-print-directory spare-check-spares" \
+	"spare-check-spares-selftest:$(MAKE) --no-print-directory spare-check-spares-selftest" \
+	"spare-map-trial:$(MAKE) --no-print-directory spare-map-trial" \
+	"spare-map-selftest:$(MAKE) --no-print-directory spare-map-selftest" \
+	"spare-power:$(MAKE) --no-print-directory spare-power" \
+	"spare-check-handoff-sdc-selftest:$(SPARE_LEVEL) check-handoff-sdc-selftest" \
+	"spare-views-compare-selftest:$(SPARE_LEVEL) views-compare-selftest" \
+	"spare-final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(SPARE_DIR)/final/r2c.def" \
+	"spare-hold-census:$(SPARE_LEVEL) hold-census" \
+	"spare-paths:$(SPARE_LEVEL) paths"
+
+# the spares' leakage and clock power at TT on sign-off's parasitics, against the cells' leakage
+SPARE_POWER = $(SPARE_DIR)/final/spare_power.txt
+.PHONY: spare-power
+spare-power: flow/spare_power.tcl
+	@for file in $(SPARE_DIR)/final/r2c.odb $(SPARE_SIGNOFF_DIR)/parasitics/TT.spef; do \
+	    test -f $$file || { echo "spare-power: FAIL, $$file is missing"; exit 1; }; done
+	SPARE_PREFIX=$$(sed -n 's/^export SPARE_PREFIX *= *//p' $(SPARE_CONFIG)) SPARE_POWER_ODB=$(SPARE_DIR)/final/r2c.odb \
+	SPARE_POWER_LIBS="$(call view_corner_libs,TT)" SPARE_POWER_SDC=constraints/r2c_func.sdc \
+	SPARE_POWER_SPEF=$(SPARE_SIGNOFF_DIR)/parasitics/TT.spef SPARE_POWER_CORNER=TT SPARE_POWER_VOLTAGE=0.7 \
+	    $(LAYPNR) -no_init -threads 4 -exit flow/spare_power.tcl > $(SPARE_POWER).log 2>&1 || { tail -20 $(SPARE_POWER).log; exit 1; }
+	sed -n '/^Group/,/^ *[0-9.]*% /p' $(SPARE_POWER).log > $(SPARE_POWER)
+	grep '^spare_power' $(SPARE_POWER).log >> $(SPARE_POWER)
+	cat $(SPARE_POWER)
+
 # hold buffers of the final layout, on scan and on functional paths
 HOLD_CENSUS ?= build/final/hold_census.txt
 .PHONY: hold-census
@@ -594,11 +664,12 @@ paths:
 	$(PYTHON) scripts/path_summary.py --count 1 "shift SS setup=$(PATH_REPORTS)/shift/SS/setup.rpt" >> $(PATH_TABLE)
 	cat $(PATH_TABLE)
 
-# the levels that make signoff runs: release 1.0, the functional ECO (release 1.1) and the 1 GHz grade;
-# one alone, for example make signoff SIGNOFF_LEVELS=grade
-SIGNOFF_LEVELS ?= release eco grade
+# the levels that make signoff runs: release 1.0, the functional ECO (release 1.1), the 1 GHz grade and
+# the spare-cell base; one alone, for example make signoff SIGNOFF_LEVELS=spare
+SIGNOFF_LEVELS ?= release eco grade spare
 SIGNOFF_LEVEL_STEPS = $(if $(filter release,$(SIGNOFF_LEVELS)),$(SIGNOFF_STEPS)) \
-	$(if $(filter eco,$(SIGNOFF_LEVELS)),$(ECO_SIGNOFF_STEPS)) $(if $(filter grade,$(SIGNOFF_LEVELS)),$(GRADE_SIGNOFF_STEPS))
+	$(if $(filter eco,$(SIGNOFF_LEVELS)),$(ECO_SIGNOFF_STEPS)) $(if $(filter grade,$(SIGNOFF_LEVELS)),$(GRADE_SIGNOFF_STEPS)) \
+	$(if $(filter spare,$(SIGNOFF_LEVELS)),$(SPARE_SIGNOFF_STEPS))
 
 .PHONY: signoff
 signoff:

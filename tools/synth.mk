@@ -47,6 +47,18 @@ $(eval $(call synthesis,$(GRADE_SYNTH_DIR),$(ECO_RTL),$(GRADE_FUNC_SDC) $(GRADE_
 .PHONY: grade-synth
 grade-synth: $(GRADE_SYNTH_NETLIST)
 
+# the spare-cell base: release 1.1's patched copy at the release's period, in a folder of its own
+$(eval $(call synthesis,$(SPARE_SYNTH_DIR),$(ECO_RTL)))
+
+.PHONY: spare-synth spare-netlist
+spare-synth: $(SPARE_SYNTH_NETLIST)
+
+# the base's netlist against the one that the ECO's sign-off takes as its reference
+spare-netlist: $(SPARE_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+	sha256sum $(SPARE_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+	@if cmp -s $(SPARE_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST); then echo "spare-netlist: the base's netlist equals the ECO's reference"; \
+	    else echo "spare-netlist: the base's netlist differs from the ECO's reference"; fi
+
 # lane count trial on a copy of the package
 LANES3_DIR := build/synth_lanes3
 

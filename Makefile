@@ -137,6 +137,54 @@ override PATH_REPORTS = $(GRADE_SIGNOFF_DIR)/timing
 override PATH_TABLE = build/signoff/paths_$(GRADE).rst
 endif
 
+# the spare-cell base: release 1.1's function at the release's clock, laid out on its own in SPARE_DIR
+# with spare cells by the plan in the floorplan document; the outline, pins, stripes, grid, constraints
+# and macro placement are the release's
+SPARE := r2c_spare
+SPARE_DIR := build/spare
+SPARE_PERIOD_NS := 1.176
+SPARE_CONFIG := flow/config_spare.mk
+SPARE_DESIGN := $(SPARE_DIR)/design.json
+SPARE_SYNTH_DIR := $(SPARE_DIR)/synth
+SPARE_SYNTH_NETLIST := $(SPARE_SYNTH_DIR)/$(DESIGN).v
+SPARE_RELEASE_DEF = build/layout/results/3_place.def
+SPARE_SIGNOFF_DIR = build/signoff/$(SPARE)
+SPARE_CHAINS = $(SPARE_DIR)/layout/results/4_cts_scan_chains.txt
+SPARE_FLOW_SCRIPTS = flow/spares.tcl flow/spares_fix.tcl flow/spare_cts.tcl scripts/spare_plan.py scripts/check_floorplan.py
+
+# a make with LEVEL=spare runs the release's rules on the base, as LEVEL=grade does for the grade
+ifeq ($(LEVEL),spare)
+override LAYOUT_DIR = $(SPARE_DIR)/layout
+override LAYOUT_NETLIST = $(SPARE_SYNTH_NETLIST)
+override LAYOUT_CONFIG = $(SPARE_CONFIG)
+override LAYOUT_CONFIGS = $(SPARE_CONFIG) flow/config.mk
+override LAYOUT_FLOW_EXTRA = $(SPARE_RELEASE_DEF) $(SPARE_FLOW_SCRIPTS)
+override LAYOUT_PLACE_EXTRA = $(SPARE_FLOW_SCRIPTS)
+override SIGNOFF_CONFIG = signoff/$(SPARE).toml
+override ECO_SIGNOFF = build/signoff/pre_eco_$(SPARE)
+override FINAL_DIR = $(SPARE_DIR)/final
+override VIEWS_DIR = $(SPARE_DIR)/views
+override PLACED_DEF = $(SPARE_DIR)/layout/results/3_place.def
+override SIGNOFF_REPORT = $(SPARE_SIGNOFF_DIR)/report.json
+override SIGNOFF_PARASITICS = $(SPARE_SIGNOFF_DIR)/parasitics
+override CHECKS_DIR = $(SPARE_DIR)/checks
+override CHECKS_RESULTS = $(SPARE_DIR)/layout/results
+override LEF_M7_LEF = $(SPARE_DIR)/views/r2c.lef
+override ABSTRACT_LEF = $(SPARE_DIR)/views/r2c.lef
+override ABSTRACT_DEF = $(SPARE_DIR)/final/r2c.def
+override HOLD_CENSUS = $(SPARE_DIR)/final/hold_census.txt
+override PATH_REPORTS = $(SPARE_SIGNOFF_DIR)/timing
+override PATH_TABLE = build/signoff/paths_$(SPARE).rst
+endif
+
+# the base's design description: release 1.1's, with the base's flow files
+$(SPARE_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py $(SPARE_CONFIG) $(RELEASE_FUNC_SDC)
+	python3 scripts/grade_design.py $(ECO_SRC)/design.json $@ --period $(SPARE_PERIOD_NS) \
+	    --config $(SPARE_CONFIG) --sdc $(RELEASE_FUNC_SDC)
+
+.PHONY: spare-src
+spare-src: $(SPARE_DESIGN)
+
 # the grade's design description: release 1.1's, with the grade's clock and flow files
 $(GRADE_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py $(GRADE_CONFIG) $(GRADE_FUNC_SDC)
 	python3 scripts/grade_design.py $(ECO_SRC)/design.json $@ --period $(GRADE_PERIOD_NS) \
@@ -153,10 +201,13 @@ include tools/synth.mk
 
 # every hand-off view: GDS, netlist, abstract, timing models, parasitics and constraints
 .PHONY: all
-all: views eco-views grade-views
+all: views eco-views grade-views spare-views spare-list
 
 # scan shift and abstract checks
 -include tools/checks.mk
+
+# the spare-cell base's mapping trial
+-include tools/spare_map.mk
 
 # the ECO stage takes a patch inside one module only: a copy whose module gains a port must fail
 ECO_SELFTEST_DIR := build/eco/selftest
@@ -229,15 +280,18 @@ integration-doc:
 ci:
 	scripts/ci.sh
 
-# the grade's abstract against release 1.1's: a drop-in has the same size and the same pins in the same
+# the grade's and the spare-cell base's abstracts against release 1.1's: a drop-in has the same size and the same pins in the same
 # order, each on the same side and layer at the same position
 # The rule has no prerequisites, so that it never starts a layout, and fails when an abstract is missing.
 CHECK_DROPIN = $(PYTHON) scripts/check_dropin.py
 DROPIN_REFERENCE = build/eco/views/r2c.lef
 
-.PHONY: grade-check-dropin check-dropin-selftest
+.PHONY: grade-check-dropin spare-check-dropin check-dropin-selftest
 grade-check-dropin:
 	$(CHECK_DROPIN) $(DROPIN_REFERENCE) $(GRADE_DIR)/views/r2c.lef
+
+spare-check-dropin:
+	$(CHECK_DROPIN) $(DROPIN_REFERENCE) $(SPARE_DIR)/views/r2c.lef
 
 # a pin moved by one track along its edge must fail, and the unchanged case must pass
 check-dropin-selftest:
@@ -249,3 +303,45 @@ check-dropin-selftest:
 	    || { cat build/check_dropin_selftest.log; echo "check-dropin-selftest: FAIL, wrong reason"; exit 1; }
 	@cat build/check_dropin_selftest.log
 	@echo "check-dropin-selftest: PASS, the check fails on tests/cases/dropin_moved_pin.lef"
+
+# the base's spare cells against the spare plan, in the final DEF and netlist, with the placed DEF as the
+# reference for their places
+# The rules have no prerequisites, so that they never start a layout, and the check fails on a missing file.
+SPARE_PLAN = $(SPARE_DIR)/layout/results/spare_plan.json
+SPARE_PLACED_DEF = $(SPARE_DIR)/layout/results/3_place.def
+SPARE_CHECKS_DIR = $(SPARE_DIR)/checks
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py --config $(SPARE_CONFIG) --plan $(SPARE_PLAN) --lef-dir $(PLATFORM)/lef
+
+.PHONY: spare-check-spares spare-check-spares-placed spare-check-spares-selftest spare-list
+spare-check-spares:
+	$(CHECK_SPARES) --def $(SPARE_DIR)/final/r2c.def --netlist $(SPARE_DIR)/final/r2c.v --chains $(SPARE_CHAINS) \
+	    --reference $(SPARE_PLACED_DEF)
+
+spare-check-spares-placed:
+	$(CHECK_SPARES) --def $(SPARE_PLACED_DEF) --chains $(SPARE_DIR)/layout/results/scan_chains.txt
+
+# each case of tests/cases turns the placed DEF into a bad one, which must fail for its own reason and
+# the unchanged DEF must not give that reason
+define spare_selftest_case
+	sed -f tests/cases/$(1).sed $(SPARE_PLACED_DEF) > $(SPARE_CHECKS_DIR)/$(1).def
+	! cmp -s $(SPARE_PLACED_DEF) $(SPARE_CHECKS_DIR)/$(1).def
+	@if $(CHECK_SPARES) --def $(SPARE_CHECKS_DIR)/$(1).def > $(SPARE_CHECKS_DIR)/$(1).log 2>&1; then \
+	    cat $(SPARE_CHECKS_DIR)/$(1).log; echo "spare-check-spares-selftest: FAIL, tests/cases/$(1).sed passed"; exit 1; fi
+	@grep -q '$(2)' $(SPARE_CHECKS_DIR)/$(1).log \
+	    || { cat $(SPARE_CHECKS_DIR)/$(1).log; echo "spare-check-spares-selftest: FAIL, wrong reason for tests/cases/$(1).sed"; exit 1; }
+	@if grep -q '$(2)' $(SPARE_CHECKS_DIR)/unchanged.log; then \
+	    echo "spare-check-spares-selftest: FAIL, the unchanged DEF gives the reason of tests/cases/$(1).sed"; exit 1; fi
+	@grep -h -e '^FAIL' -e '^check_spares' $(SPARE_CHECKS_DIR)/$(1).log
+endef
+
+spare-check-spares-selftest:
+	@mkdir -p $(SPARE_CHECKS_DIR)
+	test -f $(SPARE_PLACED_DEF)
+	$(CHECK_SPARES) --def $(SPARE_PLACED_DEF) > $(SPARE_CHECKS_DIR)/unchanged.log 2>&1 || true
+	$(call spare_selftest_case,spare_output_loaded,^FAIL outputs: .*spare_c01_nand2x1_0 Y on )
+	$(call spare_selftest_case,spare_missing,^FAIL count: .*missing spare_c01_nand2x1_0)
+	@echo "spare-check-spares-selftest: PASS, the check fails on tests/cases/spare_output_loaded.sed and tests/cases/spare_missing.sed"
+
+# the list of spare and tie cells among the base's views; the views rule empties the folder first
+spare-list: | spare-views
+	$(PYTHON) scripts/spare_list.py --def $(SPARE_DIR)/final/r2c.def --plan $(SPARE_PLAN) --out $(SPARE_DIR)/views/r2c_spares.txt

@@ -471,6 +471,149 @@ The shift mode's worst path is the reg_clk request flag into its
 synchroniser, held by the crossing bound, which is the functional
 ``core_clk`` period: 1000 ps in the grade against 1176 ps in the release.
 
+Spare cells
+-----------
+
+The spare-cell base (``r2c_spare``) is release 1.1's function at 850 MHz,
+laid out with clusters of unconnected cells, so that a later fix can be made by
+changing metal and vias alone. It keeps the release's outline, pins, macros,
+M7 reserve, grid, chains and modes, and takes them as the 1 GHz grade does,
+from the release's placed DEF. The spares carry no function until a change
+connects them.
+
+Mix
+~~~
+
+The mix comes from the one late change the block has had. Release 1.1's ECO
+added 104 gates and 2 flops to the register file. Synthesis of its cones onto
+the spare functions alone (``scripts/spare_cone.py`` and the mapping trial)
+takes 91 gates, against 104 in the patch, because the patch copied its reset
+fan-out buffers whole.
+
+========  ============================  ==========  ==============  ===============
+Function  Spare cell                    Release     One cluster     Area, um2
+                                        1.1 change  (a quarter)
+========  ============================  ==========  ==============  ===============
+INV       ``INVx2_ASAP7_75t_R``         16          4               0.058
+NAND2     ``NAND2x1_ASAP7_75t_R``       25          7               0.087
+NOR2      ``NOR2x1_ASAP7_75t_R``        21          6               0.087
+AOI21     ``AOI21x1_ASAP7_75t_R``       11          3               0.117
+OAI21     ``OAI21x1_ASAP7_75t_R``       6           2               0.117
+AOI22     ``AOI22x1_ASAP7_75t_R``       1           1               0.146
+OAI22     ``OAI22x1_ASAP7_75t_R``       6           2               0.146
+MUX       ``AO22x1_ASAP7_75t_R``        5           2               0.131
+XOR2      ``XOR2x1_ASAP7_75t_R``        0           2               0.175
+flop      ``SDFHx1_ASAP7_75t_R``        2           1               0.365
+tie       ``TIELOx1_ASAP7_75t_R``                   1               0.044
+total                                   93          31              3.41
+========  ============================  ==========  ==============  ===============
+
+A cluster holds a quarter of that change, each count rounded up, and, in the
+core grid, two XOR gates. The kit has no multiplexer cell, so an AO22 with an inverted select
+serves as one. The XOR gates are for control fixes in the dispatcher, ingress
+and drain, whose counters, bounds and compares take an XOR per bit where the
+register file's change took none. A hold or select fix there takes an AO22 and
+an inverter, and a state bit takes the flop. Four clusters hold the whole
+change of release 1.1 with some to spare in every function but the inverter,
+which a NAND2 or NOR2 with joined inputs replaces.
+
+All spares are RVT. A metal-only change cannot change a cell's Vt, and RVT
+leaks less than LVT while serving the register file's paths, which have
+hundreds of picoseconds of slack.
+
+Reach
+~~~~~
+
+The reach is the distance over which a spare can serve a register. Release
+1.1's change met the clock with at least 488.9 ps of setup slack at SS, at
+``u_regs.response_rdata[2]`` (the ECO's endpoint list). Mapped onto spares its
+deepest cone has 12 gates instead of 10, which costs about 80 ps at 40 ps per
+gate, and leaves about 409 ps. A change built in a cluster away from its
+registers adds two long connections to that path, one into the cluster and one
+back. Half of the remainder is kept for a change deeper than release 1.1's, so
+each connection may take 100 ps.
+
+The weakest spare output is an x1 gate or the flop's QN, at about 6.4 to
+6.9 kOhm at SS (the Liberty tables). Into the platform's average signal wire
+(32.3 ohm/um and 0.173 fF/um) and one input of 1 fF, the Elmore delay
+
+.. math::
+
+   t = R_d (c L + C_{in}) + r L (c L / 2 + C_{in})
+
+reaches 100 ps at ``L`` = 65 um, with a slew of about 216 ps against the
+libraries' limit of 320 ps. The reach is therefore 65 um, Manhattan, from a
+register's origin to a cluster's centre (``SPARE_REACH_UM``). A change on a
+path with less slack than release 1.1's must use spares nearer than that, and
+the lane walk recurrence, the block's worst path, cannot take a spare in
+series at all.
+
+Clusters and regions
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spare_plan.py`` places the clusters on the globally placed design:
+
+* Core. The core is cut into 4 by 3 rectangles of 64.1 x 56.7 um, below the
+  reach in pitch, with a cluster at the centre of each. Where the centre falls
+  on a macro, the cluster goes to the nearest row inside its rectangle. Every
+  point of a rectangle lies within 60.4 um of its centre, so every register
+  has a quarter of release 1.1's change, one flop included, within reach. A
+  register that a moved cluster leaves out of reach gets a cluster of its own.
+  These clusters hold two XOR gates each (``SPARE_CLUSTER``).
+* Register file. Its registers spread from the lanes down to the south strip.
+  Clusters are added at its registers, each where it brings the most of them
+  into reach, until every register of ``u_regs`` has four clusters within
+  reach, which is the whole change. These clusters hold no XOR gate
+  (``SPARE_CLUSTER_FULL``), because the register file's change had none.
+* Register port. The flop of the cluster nearest the register port's
+  registers is clocked by ``reg_clk``, so that a fix there has a flop on its
+  own clock. All other spare flops are on ``core_clk``.
+
+Detailed placement then legalizes the spares with the rest, and they are fixed
+where they stand (``flow/spares_fix.tcl``).
+
+=====================================  ======================================
+Figure                                 Trial placement, ``spare_plan``
+=====================================  ======================================
+clusters                               24 (12 in the core grid, 12 for the
+                                       register file)
+spares                                 720, of which 24 flops (one on
+                                       ``reg_clk``), and 24 tie cells
+share of placed instances              1.21% (744 of 61,531)
+share of cell area                     0.81% (81.9 of 10,148.6 um2)
+utilization after spares               53.5% (53.3% without them)
+least clusters in reach                1 of any register, 4 of ``u_regs``
+=====================================  ======================================
+
+Connections
+~~~~~~~~~~~
+
+* Inputs. Every input of a cluster's spares is on the net of one TIELO cell
+  for that cluster. A shared tie cell is enough, because each input joins the
+  tie net through its own via and stub, which a metal-only change removes to
+  free that input while the others stay tied. A constant 1 comes from a spare
+  NAND2 whose inputs stay tied.
+* Outputs. Outputs are left open, so the spares add no load and no timing arc
+  to the base. A change wires them itself.
+* Flops. The clock pin of each spare flop is on its clock's root net before
+  the tree is built, so the tree builder balances it as a sink. A metal-only
+  change cannot rebuild the tree, and a flop hung on a leaf later would load
+  that leaf and skew its flops. D, SE and SI are tied low.
+* Scan. No spare is on a chain. The stitcher passes over instances named
+  ``spare_*``, and the flop's SE and SI stay on the tie. A change that puts a
+  spare flop to use can join it to a chain in metal by moving SE and SI to
+  ``scan_en`` and a neighbour's QN.
+* Repair. Spare gates, tie cells and tie nets are set dont-touch when they are
+  created, so that repair neither sizes, removes nor buffers them. The tree
+  builder stops at a dont-touch sink, so the flops are set dont-touch only once
+  the tree is built, ahead of timing repair (``flow/spare_cts.tcl``). All
+  spares are fixed after detailed placement, and the later legalization steps
+  and the routed ECO stage leave them in place.
+* Names. Every spare instance and tie cell is named ``spare_c<cluster>_...``
+  (for example ``spare_c03_nand2x1_5``, ``spare_c03_tie`` on net
+  ``spare_c03_tie0``), so that scripts and sign-off can match ``spare_*``.
+
+
 Checks
 ------
 
@@ -495,8 +638,8 @@ m7              the M7 stripes keep at least a third of the M7 tracks over the
                 core, span the die height, are evenly spaced and cover the core
 vt              SLVT cells are at most 32% of the placed instances
 chains          16 chains, 0 to 14 on core_clk and balanced to two flops, 15 on
-                reg_clk, no synchroniser stage last or split, every scan flop on
-                one chain, wired from ``scan_in`` to ``scan_out`` through
+                reg_clk, no synchroniser stage last or split, every scan flop
+                but the spares on one chain, wired from ``scan_in`` to ``scan_out`` through
                 buffers only, and no ``scan_en`` net with more than 64 scan
                 enables
 settings        at most 4 threads, corners slow and fast, timing-driven

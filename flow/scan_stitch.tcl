@@ -36,12 +36,17 @@ proc clock_port {net} {
   return $port
 }
 
+# spare flops (the floorplan document, section "Spare cells") stay off the chains, their scan inputs tied
+proc scan_spare {inst} {
+  return [expr {[info exists ::env(SPARE_PREFIX)] && [string match $::env(SPARE_PREFIX)* [$inst getName]]}]
+}
+
 # units of one flop, or of both stages of a synchroniser, which keep the register names of
 # r2c_sync and r2c_reset_sync: {x y leaf flop ...}
 set units [dict create core_clk {} reg_clk {}]
 set pairs [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [scan_spare $inst]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
@@ -288,7 +293,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![scan_spare $inst]} {
     set iterm [$inst findITerm SI]
     set net [$iterm getNet]
     if {$net ne "NULL"} {

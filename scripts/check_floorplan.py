@@ -22,6 +22,8 @@ SUPPLY_USES = ("POWER", "GROUND")
 SYNC_STAGE = re.compile(r"^(.*)[./]stage([12])(_n)?(_reg)?($|[^A-Za-z0-9_])")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+# spare flops (the floorplan document, section "Spare cells") are on no chain; the spare check holds them there
+SPARE_PREFIX = "spare_"
 
 
 class Lef:
@@ -718,7 +720,8 @@ class Checker:
         enables = [sum(1 for inst, pin in connections if pin == "SE") for connections in design.nets.values()]
         if max(enables or [0]) > SCAN_ENABLE_FANOUT:
             problems.append(f"a scan_en net drives {max(enables)} scan enables, at most {SCAN_ENABLE_FANOUT} wanted from its buffer tree")
-        scan_flops = {name for name, (master, location) in design.components.items() if master.startswith("SDFH")}
+        scan_flops = {name for name, (master, location) in design.components.items()
+                      if master.startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
         if scan_flops != chained:
             problems.append(f"{len(scan_flops - chained)} scan flops on no chain, {len(chained - scan_flops)} chained names not scan flops")
         return problems

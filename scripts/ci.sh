@@ -8,6 +8,42 @@ failed=0
 failures=()
 mkdir -p build/ci
 
+# a step that runs beside the next ones, counted when wait_steps collects it
+background=()
+bg_step() {
+  local name=$1
+  shift
+  rm -f "build/ci/$name.rc"
+  (
+    start=$SECONDS
+    "$@" > "build/ci/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "build/ci/$name.rc"
+  ) &
+  background+=("$name")
+}
+
+wait_steps() {
+  wait
+  local name rc seconds
+  for name in "${background[@]}"; do
+    rc=1
+    seconds=0
+    if [ -f "build/ci/$name.rc" ]; then
+      read -r rc seconds < "build/ci/$name.rc"
+    fi
+    if [ "$rc" = 0 ]; then
+      passed=$((passed + 1))
+      echo "PASS  $name  $seconds s (beside the steps above)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL  $name  $seconds s (beside the steps above)"
+      tail -40 "build/ci/$name.log"
+    fi
+  done
+  background=()
+}
+
 step() {
   local name=$1
   shift
@@ -25,7 +61,7 @@ step() {
 }
 
 step model python3 model/test_model.py
-step cases-regenerate bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases -x withdrawn_macro.v -x "lef_m7_*" -x "floorplan_*" -x "check_placed_*" -x "handoff_*" -x "models_*" -x "path_summary_*" -x "abstract_*" -x "dropin_*" -q'
+step cases-regenerate bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases -x withdrawn_macro.v -x "lef_m7_*" -x "floorplan_*" -x "check_placed_*" -x "handoff_*" -x "models_*" -x "path_summary_*" -x "abstract_*" -x "dropin_*" -x "spare_*" -q'
 step unit-regs tb/unit/run_regs.sh
 step unit-store tb/unit/run_store.sh
 step unit-drain tb/unit/run_drain.sh
@@ -45,12 +81,20 @@ step place make place
 step check-placed make check-placed
 step check-placed-selftest make check-placed-selftest
 step equivalence make equivalence
-step signoff-early signoff run signoff/r2c.toml --early build/layout/results/3_place.def --out build/signoff/early
+bg_step signoff-early signoff run signoff/r2c.toml --early build/layout/results/3_place.def --out build/signoff/early
 step grade-synth make grade-synth
 step grade-place make grade-place
 step grade-check-placed make grade-check-placed
 step grade-check-floorplan make grade-check-floorplan
-step grade-signoff-early signoff run signoff/r2c_1g.toml --early build/1g/layout/results/3_place.def --out build/signoff/early_1g
+bg_step grade-signoff-early signoff run signoff/r2c_1g.toml --early build/1g/layout/results/3_place.def --out build/signoff/early_1g
+step spare-src make spare-src
+step spare-synth make spare-synth spare-netlist
+step spare-place make spare-place
+step spare-check-placed make spare-check-placed
+step spare-check-floorplan make spare-check-floorplan
+step spare-check-spares-placed make spare-check-spares-placed
+step spare-check-spares-selftest make spare-check-spares-selftest
+bg_step spare-signoff-early signoff run signoff/r2c_spare.toml --early build/spare/layout/results/3_place.def --out build/signoff/early_spare
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step check-macros make check-macros
@@ -61,6 +105,7 @@ step check-lef-m7-selftest make check-lef-m7-selftest
 step check-abstract-selftest make check-abstract-selftest
 step xcheck make xcheck
 step xcheck-selftest make xcheck-selftest
+wait_steps
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"

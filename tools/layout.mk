@@ -72,12 +72,15 @@ VIEW_INPUTS = $(FINAL_DIR)/r2c.odb $(LAYOUT_SDC_FILES) /opt/signoff/sdc.tcl \
 REPORT_INPUTS = $(LAYOUT_RESULTS)/3_place.odb flow/place_timing.tcl flow/place_congestion.tcl flow/place_ir.tcl \
 	flow/layer_rc.tcl flow/save_image.tcl
 
+# A stage that runs again deletes the later stages' results and stamps, so that an unchanged stamp
+# never stands for a result that is gone.
+later_stamps = $(foreach stage,$(1),$(LAYOUT_STAMPS)/$(stage).sha)
+
 define content_stamp
 	@mkdir -p $(@D)
-	@$(LAYPNR) -version > $@.new
-	@sha256sum $(1) >> $@.new
-	@cd $(LAYOUT_PLATFORM) && find . -type f | LC_ALL=C sort | xargs sha256sum >> $(abspath $@.new)
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$(abspath $@).new.$$$$; $(LAYPNR) -version > $$new; sha256sum $(1) >> $$new; \
+	    (cd $(LAYOUT_PLATFORM) && find . -type f | LC_ALL=C sort | xargs sha256sum) >> $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 .PHONY: layout-inputs
@@ -113,7 +116,7 @@ $(LAYOUT_STAMPS)/views.sha: $(FINAL_DIR)/r2c.gds layout-inputs
 # floorplan: outline, scan flops, macros, taps, M7 stripes and the grid
 $(LAYOUT_RESULTS)/2_floorplan.def: $(LAYOUT_STAMPS)/floorplan.sha
 	mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(LAYOUT_RESULTS)/[2-6]_*
+	rm -f $(LAYOUT_RESULTS)/[2-6]_* $(call later_stamps,place place_reports cts grt route final eco views)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(LAYOUT_SDC))" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth do-floorplan
@@ -121,7 +124,7 @@ $(LAYOUT_RESULTS)/2_floorplan.def: $(LAYOUT_STAMPS)/floorplan.sha
 
 # placement: chains stitched after the first global placement, pins, timing-driven placement
 $(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_STAMPS)/place.sha
-	rm -f $(LAYOUT_RESULTS)/[3-6]_* $(LAYOUT_RESULTS)/scan_chains.txt
+	rm -f $(LAYOUT_RESULTS)/[3-6]_* $(LAYOUT_RESULTS)/scan_chains.txt $(call later_stamps,place_reports cts grt route final eco views)
 	$(LAYOUT_FLOW) do-place
 	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT_WRITE_DEF)
 	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb VERILOG_FILE=$(PLACED_NETLIST) \
@@ -131,7 +134,7 @@ $(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_place.def
 
 # clock tree: memories on the register tree, then the constraints again and timing repair
 $(LAYOUT_RESULTS)/4_cts.def: $(LAYOUT_STAMPS)/cts.sha
-	rm -f $(LAYOUT_RESULTS)/[4-6]_*
+	rm -f $(LAYOUT_RESULTS)/[4-6]_* $(call later_stamps,grt route final eco views)
 	$(LAYOUT_FLOW) do-cts
 	ODB_FILE=$(LAYOUT_RESULTS)/4_cts.odb DEF_FILE=$@ $(LAYOUT_WRITE_DEF)
 
@@ -193,7 +196,7 @@ cts: $(LAYOUT_RESULTS)/4_cts.def
 
 # global route, with repair on its parasitics and the timing report that decides on detailed routing
 $(LAYOUT_RESULTS)/5_1_grt.def: $(LAYOUT_STAMPS)/grt.sha
-	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
+	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_* $(call later_stamps,route final eco views)
 	$(LAYOUT_FLOW) do-5_1_grt
 	ODB_FILE=$(LAYOUT_RESULTS)/5_1_grt.odb DEF_FILE=$@ $(LAYOUT_WRITE_DEF)
 	@grep -E 'GRT-0(096|097|098)|Total|overflow' $(LAYOUT_DIR)/logs/5_1_grt.log | tail -6 || true
@@ -203,7 +206,7 @@ grt: $(LAYOUT_RESULTS)/5_1_grt.def
 
 # detailed route, antenna check and fill cells
 $(LAYOUT_RESULTS)/5_route.def: $(LAYOUT_STAMPS)/route.sha
-	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
+	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_* $(call later_stamps,final eco views)
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ODB_FILE=$(LAYOUT_RESULTS)/5_route.odb DEF_FILE=$@ $(LAYOUT_WRITE_DEF)
 
@@ -211,7 +214,7 @@ route: $(LAYOUT_RESULTS)/5_route.def
 
 # finish: database, DEF and netlist written before extraction, then the GDS merged with the cells by KLayout
 $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_STAMPS)/final.sha
-	rm -f $(LAYOUT_RESULTS)/6_*
+	rm -f $(LAYOUT_RESULTS)/6_* $(call later_stamps,eco views)
 	$(LAYOUT_FLOW) do-finish do-gds
 
 $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/6_final.gds

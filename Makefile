@@ -24,10 +24,10 @@ FINAL_GDS := build/final/$(DESIGN).gds
 # content stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage is
 # redone when the content of an input changes and never for a date alone. $(1) prints the hashes.
+# The new hashes go to a file of the shell's own, so that two makes in one build folder do not race.
 define stamp
 	@mkdir -p $(@D)
-	@( $(1) ) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; ( $(1) ) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: FORCE platform synth check-macros check-macros-gds check-macros-selftest equivalence xcheck xcheck-selftest lanes-trial ci clean-platform

@@ -20,7 +20,7 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_fix.tcl
 export SPARE_PLANNER         = $(R2C_HOME)/scripts/spare_plan.py
-export SPARE_CONFIG          = $(FLOW_SCRIPTS)/config_spare.mk
+export SPARE_SETTINGS        = $(FLOW_SCRIPTS)/config_spare.mk
 export SPARE_PREFIX          = spare_
 # a cluster of the core grid: a quarter of release 1.1's change mapped onto the spare functions, and
 # two XOR gates for control fixes; the AO22 serves as the multiplexer, which the kit lacks
@@ -43,10 +43,12 @@ export SPARE_PORT_CLOCK      = u_reg_port reg_clk
 # the release's post-tree repair (flow/spare_cts.tcl).
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/spare_cts.tcl
 
-# Timing repair after the tree and after global routing aims 25 ps past the clock, as the grade's does,
-# because the routes below no longer take the critical nets first: the first layout closed the lane
-# walk recurrence at +38.4 ps against release 1.1's +66.4 ps (run record spare_first).
-export SETUP_SLACK_MARGIN = 25
+# Timing repair after the tree and after global routing aims 15 ps past the clock, because the routes
+# below no longer take the critical nets first: without a margin the lane walk recurrence closed at
+# +38.4 ps against release 1.1's +66.4 ps. The grade's 25 ps left two gcell edges over the reserve at
+# the end of global routing, where M6 alone crosses the odd page-store bank's low macro under an M8
+# stripe (run record spare_first).
+export SETUP_SLACK_MARGIN = 15
 
 # Global routing takes every net by congestion alone, not the critical ones first on their direct
 # ways, so that the last one-track excesses at the macro edges can detour (run record route_1g_first).

@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 set ::spare_def $::env(RESULTS_DIR)/3_3_place_gp_spares.def
 write_def $::spare_def
-exec python3 $::env(SPARE_PLANNER) --config $::env(SPARE_CONFIG) --def $::spare_def \
+exec python3 $::env(SPARE_PLANNER) --config $::env(SPARE_SETTINGS) --def $::spare_def \
   --json $::env(RESULTS_DIR)/spare_plan.json --tcl $::env(RESULTS_DIR)/spare_plan.tcl >@ stdout
 source $::env(RESULTS_DIR)/spare_plan.tcl
 

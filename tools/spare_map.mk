@@ -55,8 +55,9 @@ SPARE_MAP_SELFTEST_DIR = $(SPARE_MAP_DIR)/selftest
 spare-map-selftest: spare-map-netlist
 	@for file in $(SPARE_MAP_DEF) $(SPARE_MAP_PLAN); do test -f $$file || { echo "spare-map-selftest: FAIL, $$file is missing"; exit 1; }; done
 	@mkdir -p $(SPARE_MAP_SELFTEST_DIR)
-	$(PYTHON) tests/cases/spare_plan_no_oai22.py < $(SPARE_MAP_PLAN) > $(SPARE_MAP_SELFTEST_DIR)/plan_no_oai22.json
-	@if $(SPARE_MAP_RUN) --def $(SPARE_MAP_DEF) --plan $(SPARE_MAP_SELFTEST_DIR)/plan_no_oai22.json \
+	@mkdir -p $(SPARE_MAP_SELFTEST_DIR)/plan
+	$(PYTHON) tests/cases/spare_plan_no_oai22.py < $(SPARE_MAP_PLAN) > $(SPARE_MAP_SELFTEST_DIR)/plan/plan_no_oai22.json
+	@if $(SPARE_MAP_RUN) --def $(SPARE_MAP_DEF) --plan $(SPARE_MAP_SELFTEST_DIR)/plan/plan_no_oai22.json \
 	    --report $(SPARE_MAP_SELFTEST_DIR)/report.txt --assignment $(SPARE_MAP_SELFTEST_DIR)/assignment.tsv \
 	    > $(SPARE_MAP_SELFTEST_DIR)/run.log 2>&1; then \
 	    cat $(SPARE_MAP_SELFTEST_DIR)/run.log; echo "spare-map-selftest: FAIL, the plan without OAI22x1 passed"; exit 1; fi

@@ -56,7 +56,7 @@ set voltage $::env(SPARE_POWER_VOLTAGE)
 set pin_switching [expr {$clock_pin_cap * $voltage * $voltage / ($period * 1e-12)}]
 
 report_power -digits 6
-puts [format "spare_power: %s, %d spares, %d flops" $::env(SPARE_POWER_CORNER) [llength $spares] [llength $flops]]
+puts [format "spare_power: %s, %d spare and tie cells, %d flops" $::env(SPARE_POWER_CORNER) [llength $spares] [llength $flops]]
 puts [format "spare_power: leakage %.2f uW of the cells' %.2f uW (%.2f%%)" [expr {$spare_leakage * 1e6}] \
   [expr {$design_leakage * 1e6}] [expr {100.0 * $spare_leakage / $design_leakage}]]
 puts [format "spare_power: clock %.2f uW, the flops' internal power %.2f uW and their clock pins' %.1f fF switched %.2f uW" \

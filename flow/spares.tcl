@@ -95,4 +95,5 @@ foreach cluster $spare_clusters {
   $tie setDoNotTouch 1
   $tie_net setDoNotTouch 1
 }
+global_connect
 puts "spares: [llength $spare_clusters] clusters, $created spares ($flops flops) and [llength $spare_clusters] tie cells created"

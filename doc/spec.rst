@@ -620,6 +620,18 @@ clock tree and after global routing aims 25 ps past the clock and may swap
 any cell to a faster Vt. SLVT is allowed up to 32% of the instances and is
 reported at each stage; the floorplan document gives the shares reached.
 
+The spare-cell base
+~~~~~~~~~~~~~~~~~~~
+
+The spare-cell base ``r2c_spare`` implements release 1.1's function at
+1.176 ns, in the same outline with the same pins, macros, M7 reserve, supply
+layers, scan chains and modes, and carries clusters of spare cells for changes
+made in metal and vias alone (the floorplan document, section Spare cells).
+The spares carry no function until a change connects them: their inputs are
+tied low, their outputs are open, and the spare flops, clocked from the tree,
+are on no scan chain. The base's limits are those of release 1.0 and 1.1,
+``signoff/r2c.limits.toml``, and its constraints are the release's.
+
 Verification
 ------------
 

@@ -44,3 +44,18 @@ r2c_eco,setup_slack_ns,0.066356
 r2c_eco,synth_cells,54220
 r2c_eco,timed_endpoints,64386
 r2c_eco,wire_length_um,922365
+r2c_spare,bench_fetch_cycles,3
+r2c_spare,bench_page_cycles,293
+r2c_spare,cell_area_um2,10641.5
+r2c_spare,core_area_um2,43584.7
+r2c_spare,die_area_um2,44510.3
+r2c_spare,excepted_endpoints,216
+r2c_spare,exceptions,8
+r2c_spare,hold_slack_ns,0.002781
+r2c_spare,max_delays_ns,1.176
+r2c_spare,period_ns,1.176
+r2c_spare,power_mw,81.5312
+r2c_spare,setup_slack_ns,0.086013
+r2c_spare,synth_cells,54220
+r2c_spare,timed_endpoints,64386
+r2c_spare,wire_length_um,949640

@@ -163,7 +163,7 @@ lists.
      - A change larger than one cluster takes gates from several clusters; two clusters each within 65 um of a register can lie 130 um apart, and a hop between them (about 213 ps, slew near 470 ps) is outside the reach budget.
      - high
      - The register file holds 12 clusters, so a change of release 1.1's size there finds its four clusters near the changed registers. The mapping trial puts each gate on the nearest free spare to the pins it joins and reports the longest connection that the change adds.
-     - mapping trial (run ``spare_map``): 91 gates and 2 flops on 8 clusters, farthest spare 46.8 um from its target; the longest added connection, 119.7 um, taps the reset synchroniser's output, which a real change takes from a nearer buffer of that net. No routed, timed trial exists.
+     - mapping trial (run ``spare_map``): 91 gates and 2 flops on 8 clusters, farthest spare 46.1 um from its target; the longest added connection, 118.3 um, taps the reset synchroniser's output, which a real change takes from a nearer buffer of that net. No routed, timed trial exists.
      - open
    * - S2
      - Outside the register file only one cluster, a quarter of release 1.1's change, is in reach of some registers (a drain register has two), while the dispatcher is the likelier place for a fix.
@@ -187,13 +187,13 @@ lists.
      - A fix that needs two flops in one place or a reg_clk synchroniser cannot be built: each cluster has one flop and the block one reg_clk spare flop.
      - medium
      - Kept: the register file's change needed two flops, which four clusters hold. A new synchroniser is a change beyond the plan.
-     - spare check, clock line (23 core_clk flops and one reg_clk flop in the trial)
+     - spare check, clock line (23 core_clk flops and one reg_clk flop, run ``signoff_spare``)
      - accepted
    * - S6
      - The routed ECO stage (timing repair, legalization and fill) is not metal-only and could change base layers on this base.
      - high
      - The metal-only change flow is the next job, started by the mapping trial. On the base the ECO stage found nothing to repair, and the spare check holds every spare to its placed master and place.
-     - ECO stage log of run ``spare_first`` (nothing to repair); spare check, reference line
+     - ECO stage logs of runs ``spare_first`` and ``signoff_spare`` (nothing to repair); spare check, reference line
      - open
    * - S7
      - One tie cell drives every input of a cluster; the router builds a tree, so cutting one input's via could cut the inputs beyond it.

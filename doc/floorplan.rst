@@ -572,18 +572,32 @@ Clusters and regions
 Detailed placement then legalizes the spares with the rest, and they are fixed
 where they stand (``flow/spares_fix.tcl``).
 
-=====================================  ======================================
-Figure                                 Trial placement, ``spare_plan``
-=====================================  ======================================
-clusters                               24 (12 in the core grid, 12 for the
-                                       register file)
-spares                                 720, of which 24 flops (one on
-                                       ``reg_clk``), and 24 tie cells
-share of placed instances              1.21% (744 of 61,531)
-share of cell area                     0.81% (81.9 of 10,148.6 um2)
-utilization after spares               53.5% (53.3% without them)
-least clusters in reach                1 of any register, 4 of ``u_regs``
-=====================================  ======================================
+=====================================  =================  ===================
+Figure                                 Trial placement,   Sign-off layout,
+                                       ``spare_plan``     ``signoff_spare``
+=====================================  =================  ===================
+clusters, core grid and register file  12 and 12          12 and 12
+spares, of which flops (one on         720, 24            696, 24
+``reg_clk``)
+tie cells                              24                 24
+share of placed instances              1.21% (744 of      1.17% (720 of
+                                       61,531)            61,507)
+share of cell area                     0.81% (81.9 um2)   0.77% (77.7 um2)
+utilization after spares               53.5% (53.3%       53.5% (53.3%
+                                       without)           without)
+density, core grid                     30 spares a        30 spares a
+                                       3,634 um2          3,634 um2
+                                       rectangle          rectangle
+density, register file                 12 more clusters   12 more clusters,
+                                                          28 spares each,
+                                                          at 8 points
+least clusters in reach                1 of any           1 of any register,
+                                       register, 4 of     4 of ``u_regs``
+                                       ``u_regs``
+=====================================  =================  ===================
+
+In the trial every cluster held two XOR gates; the register file's clusters
+lost them after the review (the design review, row S13).
 
 Connections
 ~~~~~~~~~~~

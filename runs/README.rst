@@ -71,6 +71,20 @@ release_1_2          d77bdba   make, make signoff   +66, +66,   0           +11,
                                of three levels,     +41 ps                  +11,    / 0                  23,433,     63,398,
                                release run of the                           +8 ps                        23,614 um2  65,116
                                grade, SIGNOFF PASS
+spare_plan           ad9361a+  synthesis and        +18.6 ps    0           n/a     n/a       n/a        n/a         61,531
+                               placement, spare
+                               plan's trial
+spare_first, first   ad9361a+  whole sign-off,      +38.4 ps    0           +11 ps  1 / 0     0 / 0      n/a         65,221
+                               spare-cell base,
+                               FAIL (record only)
+spare_first, second  5914c2a   quick sign-off       +78.8 ps    0           -4 ps   2 / 2     0          n/a         n/a
+spare_first, 4       5914c2a+  global route         +28.9 to    0           +6 to   2 / 0 to  n/a        n/a         n/a
+attempts                                            +50.6 ps                +10 ps  2 / 2
+signoff_spare        e3fd1a0   whole sign-off of    +86 ps      0           +3 ps   2 / 0     0 / 0      23,633 um2  65,316
+                               the spare-cell
+                               base, SIGNOFF PASS
+spare_map            e3fd1a0   mapping trial on     n/a         n/a         n/a     n/a       n/a        n/a         n/a
+                               the base
 ===================  ========  ===================  ==========  ==========  ======  ========  =========  ==========  ======
 
 The layout runs from ``cts_first`` on read the RTL of ``73b62db`` unchanged. From ``route_third`` on
@@ -84,3 +98,8 @@ is incremental and reports no overflow of its own, so its overflow column reads 
 ``signoff_1g``; in the grade's rows the overflow column gives the first global route and the end of
 the global-route stage, and from ``route_1g_first`` on the setup column of a variant range is the
 router's estimate.
+The rows named ``r2c_spare`` come from ``signoff run signoff/r2c_spare.toml --record`` on the layout
+of run ``signoff_spare``. In the base's rows the overflow column gives the first global route and the
+end of the global-route stage, as for the grade; a fresh global route of ``signoff_spare``'s
+global-route database finds 2 edges (run record ``spare_first``). ``spare_first, second`` was
+stopped after the quick sign-off of the ECO stage, and its hold is that sign-off's, before repair.

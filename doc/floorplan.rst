@@ -618,7 +618,9 @@ Connections
   spare flop to use can join it to a chain in metal by moving SE and SI to
   ``scan_en`` and a neighbour's QN.
 * Repair. Spare gates, tie cells and tie nets are set dont-touch when they are
-  created, so that repair neither sizes, removes nor buffers them. The tree
+  created, so that timing repair, power recovery and buffer removal neither
+  size, swap, remove nor buffer them. Buffer removal of the flow runs before
+  the spares exist, at the start of global placement. The tree
   builder stops at a dont-touch sink, so the flops are set dont-touch only once
   the tree is built, ahead of timing repair (``flow/spare_cts.tcl``). All
   spares are fixed after detailed placement, and the later legalization steps

@@ -85,6 +85,10 @@ signoff_spare        e3fd1a0   whole sign-off of    +86 ps      0           +3 p
                                base, SIGNOFF PASS
 spare_map            e3fd1a0   mapping trial on     n/a         n/a         n/a     n/a       n/a        n/a         n/a
                                the base
+release_1_3          31d5f55   make, make signoff   +66, +66,   0           +11,    as the    0 / 0      as the      as the
+                               of four levels,      +41, +86                +11,    runs                 runs        runs
+                               release run of the   ps                      +8, +3  before               before      before
+                               base, SIGNOFF PASS                           ps
 ===================  ========  ===================  ==========  ==========  ======  ========  =========  ==========  ======
 
 The layout runs from ``cts_first`` on read the RTL of ``73b62db`` unchanged. From ``route_third`` on

@@ -3,10 +3,10 @@
 # change to the layout. The rules have no layout stage as a prerequisite, and fail when an input is
 # missing. The placed DEF can stand in for the final one, because the spares are fixed after detailed
 # placement (make spare-map-trial SPARE_MAP_DEF=build/spare/layout/results/3_place.def).
-SPARE_MAP_DIR = $(SPARE_DIR)/map
+SPARE_MAP_DIR ?= $(SPARE_DIR)/map
 SPARE_MAP_DEF ?= $(SPARE_DIR)/final/r2c.def
 SPARE_MAP_PLAN ?= $(SPARE_DIR)/layout/results/spare_plan.json
-SPARE_MAP_PATCH = build/eco/cone/patch.tcl
+SPARE_MAP_PATCH ?= build/eco/cone/patch.tcl
 SPARE_MAP_NETLIST = $(SPARE_MAP_DIR)/mapped.v
 SPARE_MAP_PORTS = $(SPARE_MAP_DIR)/ports.txt
 

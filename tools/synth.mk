@@ -59,6 +59,15 @@ spare-netlist: $(SPARE_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 	@if cmp -s $(SPARE_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST); then echo "spare-netlist: the base's netlist equals the ECO's reference"; \
 	    else echo "spare-netlist: the base's netlist differs from the ECO's reference"; fi
 
+# the metal-only ECO: release 1.4's patched copy at the release's period
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_SYNTH_NETLIST := $(METAL_SYNTH_DIR)/$(DESIGN).v
+
+$(eval $(call synthesis,$(METAL_SYNTH_DIR),$(METAL_RTL)))
+
+.PHONY: metal-synth
+metal-synth: $(METAL_SYNTH_NETLIST)
+
 # lane count trial on a copy of the package
 LANES3_DIR := build/synth_lanes3
 

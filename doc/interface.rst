@@ -122,9 +122,9 @@ Addresses are word addresses on ``reg_addr``. Unused bits read as 0 and are
 ignored on writes. Counters are 32 bits, wrap, and are cleared by the core
 reset and by any write to ``PERF_CLEAR``.
 
-The table gives the map of release 1.0. Release 1.1 adds only the fields
-marked with it, and every other address, field and port is the same in both
-releases.
+The table gives the map of release 1.0. Releases 1.1 and 1.4 add only the
+fields marked with them, and every other address, field and port is the same
+in all three releases.
 
 =========  ====================  ======  =====================================================
 Address    Name                  Access  Contents
@@ -134,8 +134,10 @@ Address    Name                  Access  Contents
 0x02       ``STATUS``            RO      bit 0 ``IDLE``, bit 1 ``ACTIVE``
 0x03       ``IRQ_STATUS``        RW1C    bit 0 ``BATCH_END``, bit 1 ``ERROR``
                                          (release 1.1: bit 2 ``OVERFLOW``)
+                                         (release 1.4: bit 3 ``REJECTED``)
 0x04       ``IRQ_ENABLE``        RW      bits 1:0, as ``IRQ_STATUS``
                                          (release 1.1: bits 2:0)
+                                         (release 1.4: bits 3:0)
 0x05       ``NATTS``             RW      bits 6:0, attributes in the schema
 0x06       ``PROJ_COUNT``        RW      bits 3:0, projected columns
 0x08-0x0F  ``PROJ_ATTR[c]``      RW      bits 5:0, attribute number of column ``c``
@@ -180,6 +182,16 @@ bit 2 enables it onto ``reg_irq``. The bit follows the counter's step, so a row
 in the cycle of a ``PERF_CLEAR`` write sets it although the write keeps
 ``ROWS_OVERFLOW`` from counting that row. ``OVERFLOW`` is cleared by writing
 1, like the other bits, and ``reg_irq`` follows it with the same latency.
+
+In release 1.4, ``IRQ_STATUS.REJECTED`` is set in every cycle in which
+``PAGES_REJECTED`` counts a page, and ``IRQ_ENABLE`` bit 3 enables it onto
+``reg_irq``. A rejected page still sets ``ERROR`` as well, while a dropped line
+pointer or a malformed row sets only ``ERROR``. The bit follows the counter's
+step in the same way as ``OVERFLOW``, so a page rejected in the cycle of a
+``PERF_CLEAR`` write sets it although the write keeps ``PAGES_REJECTED`` from
+counting that page. ``PERF_CLEAR`` clears the counter and leaves ``REJECTED``
+as it is. The bit is cleared by writing 1, and ``reg_irq`` follows it with the
+same latency.
 
 Schema descriptor
 ~~~~~~~~~~~~~~~~~
@@ -243,7 +255,8 @@ Register reset alone                    The core side keeps converting; ``reg_ir
 Core reset alone                        Configuration, counters and ``IRQ_STATUS`` return to
                                         their reset values; ``reg_irq`` falls. In release 1.1
                                         this also clears ``IRQ_STATUS.OVERFLOW`` and
-                                        ``IRQ_ENABLE`` bit 2.
+                                        ``IRQ_ENABLE`` bit 2, and in release 1.4
+                                        ``IRQ_STATUS.REJECTED`` and ``IRQ_ENABLE`` bit 3.
 ======================================  ========================================================
 
 Resets

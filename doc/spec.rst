@@ -391,6 +391,17 @@ malformed rows included. A ``PERF_CLEAR`` write in that cycle clears the
 counter and loses the step, but the step still sets ``OVERFLOW``. A set and a
 clear of the bit in the same cycle leave it set, and a core reset clears it.
 
+Release 1.4, a change in metal and vias alone on release 1.1, adds
+``IRQ_STATUS.REJECTED`` and its enable, ``IRQ_ENABLE`` bit 3, and changes no
+other register, port or address. ``REJECTED`` is set from the registered step
+of the ``PAGES_REJECTED`` counter, in every cycle in which the counter counts a
+page rejected by framing or by its header. ``ERROR`` keeps its meaning, so a
+rejected page sets both bits, and a dropped line pointer or a malformed row
+sets ``ERROR`` alone. As with ``OVERFLOW``, a ``PERF_CLEAR`` write in the
+counting cycle clears the counter and loses the step, but the step still sets
+``REJECTED``. ``PERF_CLEAR`` never clears the bit. A set and a clear of the bit
+in the same cycle leave it set, and a core reset clears it and its enable.
+
 Clocks
 ------
 
@@ -664,6 +675,11 @@ Run                          Content
                              not from clean rows or a rejected page, its enable, write 1
                              to clear, a core reset mid-batch, and a clear and a
                              ``PERF_CLEAR`` swept across the cycle of one overflow row
+``test=irq_rejected``        release 1.4: ``REJECTED`` from pages cut short, run past beat
+                             256 or with a bad header, but not from accepted pages with
+                             malformed rows or a dropped line pointer, its enable, write 1
+                             to clear, ``PERF_CLEAR`` and a core reset, and a clear and a
+                             ``PERF_CLEAR`` swept across the cycle of one rejected page
 ===========================  ============================================================
 
 In release 1.1 the case files keep the ``IRQ_STATUS`` bits of release 1.0, and
@@ -674,6 +690,12 @@ distance from each register request to the last beat of a page with one
 overflow row. ``ROWS_OVERFLOW`` after a ``PERF_CLEAR`` reads 0 up to the
 distance at which the write meets the row's cycle, and ``OVERFLOW`` must survive
 its clear at that distance and be cleared one cycle below it.
+
+Release 1.4 keeps the same case files. The testbench expects ``REJECTED`` once
+it has sent a unit that fails the framing or header checks (Page ingress), and
+no longer after a write of 1 to the bit or a core reset. ``test=irq_rejected``
+sweeps its two writes in the same way across a page of one beat, which framing
+rejects a fixed number of cycles after that beat.
 
 Each unit also has a testbench of its own under ``tb/unit``. The lane's
 testbench checks the per-tuple cycle count (17 cycles for the workload and

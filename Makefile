@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 DESIGN := r2c
+comma := ,
 
 # technology
 PLATFORM_SOURCE := $(FLOW_HOME)/platforms/asap7
@@ -86,6 +87,46 @@ $(ECO_RTL): $(ECO_SRC)/design.json
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/design.json
+
+# the metal-only ECO of release 1.4: release 1.1's patches and then those of eco/metal, applied to a
+# copy of their own in METAL_SRC; release 1.1's copy stays as it is
+METAL := r2c_metal
+METAL_DIR := build/metal
+METAL_SRC ?= $(METAL_DIR)/src
+METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/metal/*.patch))
+METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL))
+
+$(METAL_SRC).sha: FORCE
+	$(call stamp,sha256sum $(METAL_PATCHES) scripts/eco_design.py; find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum)
+
+$(METAL_SRC)/design.json: $(METAL_SRC).sha
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r $(ECO_COPIED) $(METAL_SRC)/
+	rm -rf $(METAL_SRC)/model/__pycache__
+	for patch in $(METAL_PATCHES); do echo "patch $$patch"; patch -d $(METAL_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design.py $(METAL_SRC)
+
+$(METAL_RTL): $(METAL_SRC)/design.json
+
+.PHONY: metal-src
+metal-src: $(METAL_SRC)/design.json
+
+# the new run of release 1.4 must fail on release 1.1's RTL, for the missing REJECTED bit
+METAL_SELFTEST_DIR := $(METAL_DIR)/bench_selftest
+METAL_SELFTEST_LOG := $(METAL_SELFTEST_DIR)/bench/logs/test=irq_rejected,seed=11.log
+
+.PHONY: metal-bench-selftest
+metal-bench-selftest: $(METAL_SRC)/design.json $(ECO_SRC)/design.json
+	rm -rf $(METAL_SELFTEST_DIR)
+	mkdir -p $(METAL_SELFTEST_DIR)/src
+	cp -r $(ECO_SRC)/rtl $(METAL_SRC)/tb $(METAL_SELFTEST_DIR)/src/
+	@if R2C_BENCH_DIR=$(CURDIR)/$(METAL_SELFTEST_DIR)/bench $(METAL_SELFTEST_DIR)/src/tb/run_bench.sh "+test=irq_rejected +seed=11"; then \
+	    echo "metal-bench-selftest: FAIL, test=irq_rejected passed on release 1.1's RTL"; exit 1; fi
+	@grep -q 'ERROR framing: read of register 03: 00000002, expected 0000000a' $(METAL_SELFTEST_LOG) \
+	    || { grep ERROR $(METAL_SELFTEST_LOG) | head -20; echo "metal-bench-selftest: FAIL, wrong reason"; exit 1; }
+	@grep -m 1 'ERROR framing' $(METAL_SELFTEST_LOG)
+	@echo "metal-bench-selftest: PASS, test=irq_rejected fails on release 1.1's RTL"
 
 # the 1 GHz grade of release 1.1: the ECO's patched copy with core_clk at 1.0 ns, laid out on its own
 # in GRADE_DIR with its own constraints and flow settings; the outline, pins, stripes and grid are
@@ -177,6 +218,28 @@ override PATH_REPORTS = $(SPARE_SIGNOFF_DIR)/timing
 override PATH_TABLE = build/signoff/paths_$(SPARE).rst
 endif
 
+# a make with LEVEL=metal runs the views and checks on the metal-only ECO's final folder, whose
+# layout comes from the ECO stage of tools/metal.mk and never from the stock stages
+ifeq ($(LEVEL),metal)
+override LAYOUT_DIR = $(METAL_DIR)/layout
+override LAYOUT_NETLIST = $(SPARE_SYNTH_NETLIST)
+override LAYOUT_CONFIG = flow/config_metal.mk
+override LAYOUT_CONFIGS = flow/config_metal.mk $(SPARE_CONFIG) flow/config.mk
+override SIGNOFF_CONFIG = signoff/$(METAL).toml
+override FINAL_DIR = $(METAL_DIR)/final
+override VIEWS_DIR = $(METAL_DIR)/views
+override SIGNOFF_REPORT = build/signoff/$(METAL)/report.json
+override SIGNOFF_PARASITICS = build/signoff/$(METAL)/parasitics
+override CHECKS_DIR = $(METAL_DIR)/checks
+override CHECKS_RESULTS = $(METAL_DIR)/layout/results
+override LEF_M7_LEF = $(METAL_DIR)/views/r2c.lef
+override ABSTRACT_LEF = $(METAL_DIR)/views/r2c.lef
+override ABSTRACT_DEF = $(METAL_DIR)/final/r2c.def
+override HOLD_CENSUS = $(METAL_DIR)/final/hold_census.txt
+override PATH_REPORTS = build/signoff/$(METAL)/timing
+override PATH_TABLE = build/signoff/paths_$(METAL).rst
+endif
+
 # the base's design description: release 1.1's, with the base's flow files
 $(SPARE_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py $(SPARE_CONFIG) $(RELEASE_FUNC_SDC)
 	python3 scripts/grade_design.py $(ECO_SRC)/design.json $@ --period $(SPARE_PERIOD_NS) \
@@ -201,13 +264,16 @@ include tools/synth.mk
 
 # every hand-off view: GDS, netlist, abstract, timing models, parasitics and constraints
 .PHONY: all
-all: views eco-views grade-views spare-views spare-list
+all: views eco-views grade-views spare-views spare-list metal-views metal-list
 
 # scan shift and abstract checks
 -include tools/checks.mk
 
 # the spare-cell base's mapping trial
 -include tools/spare_map.mk
+
+# the metal-only ECO of release 1.4
+-include tools/metal.mk
 
 # the ECO stage takes a patch inside one module only: a copy whose module gains a port must fail
 ECO_SELFTEST_DIR := build/eco/selftest
@@ -341,6 +407,43 @@ spare-check-spares-selftest:
 	$(call spare_selftest_case,spare_output_loaded,^FAIL outputs: .*spare_c01_nand2x1_0 Y on )
 	$(call spare_selftest_case,spare_missing,^FAIL count: .*missing spare_c01_nand2x1_0)
 	@echo "spare-check-spares-selftest: PASS, the check fails on tests/cases/spare_output_loaded.sed and tests/cases/spare_missing.sed"
+
+# the metal-only ECO's spares: those of the assignment connected as it says, every other one as planned
+# The rules have no prerequisites, so that they never start a layout, and the check fails on a missing file.
+METAL_CHECKS_DIR = $(METAL_DIR)/checks
+METAL_DEF = $(METAL_DIR)/final/r2c.def
+CHECK_METAL_SPARES = $(CHECK_SPARES) --assignment $(METAL_DIR)/eco/assignment.tsv --chains $(METAL_DIR)/final/scan_chains.txt \
+	--reference $(SPARE_PLACED_DEF)
+
+.PHONY: metal-check-spares metal-check-spares-selftest metal-list
+metal-check-spares:
+	$(CHECK_METAL_SPARES) --def $(METAL_DEF) --netlist $(METAL_DIR)/final/r2c.v
+
+# each case turns the level's final DEF into a bad one by the assignment, which must fail for its own
+# reason, and the unchanged DEF must pass
+define metal_selftest_case
+	$(PYTHON) tests/cases/$(1).py $(METAL_DIR)/eco/assignment.tsv < $(METAL_DEF) > $(METAL_CHECKS_DIR)/$(1).def
+	! cmp -s $(METAL_DEF) $(METAL_CHECKS_DIR)/$(1).def
+	@if $(CHECK_METAL_SPARES) --def $(METAL_CHECKS_DIR)/$(1).def > $(METAL_CHECKS_DIR)/$(1).log 2>&1; then \
+	    cat $(METAL_CHECKS_DIR)/$(1).log; echo "metal-check-spares-selftest: FAIL, tests/cases/$(1).sed passed"; exit 1; fi
+	@grep -q '$(2)' $(METAL_CHECKS_DIR)/$(1).log \
+	    || { cat $(METAL_CHECKS_DIR)/$(1).log; echo "metal-check-spares-selftest: FAIL, wrong reason for tests/cases/$(1).sed"; exit 1; }
+	@grep -h -e '^FAIL' -e '^check_spares' $(METAL_CHECKS_DIR)/$(1).log
+endef
+
+metal-check-spares-selftest:
+	@mkdir -p $(METAL_CHECKS_DIR)
+	test -f $(METAL_DEF)
+	@$(CHECK_METAL_SPARES) --def $(METAL_DEF) > $(METAL_CHECKS_DIR)/unchanged.log 2>&1 \
+	    || { cat $(METAL_CHECKS_DIR)/unchanged.log; echo "metal-check-spares-selftest: FAIL, the unchanged DEF fails"; exit 1; }
+	$(call metal_selftest_case,metal_unassigned_connected,^FAIL ties: .* is on [^ ]*$(comma) spare_c[0-9]*_tie0 wanted)
+	$(call metal_selftest_case,metal_assigned_open,^FAIL assignment: .*/Y is on no net)
+	@echo "metal-check-spares-selftest: PASS, the check fails on tests/cases/metal_unassigned_connected.py and tests/cases/metal_assigned_open.py"
+
+# the level's spare list, each spare marked used or free
+metal-list: | metal-views
+	$(PYTHON) scripts/spare_list.py --def $(METAL_DEF) --plan $(SPARE_PLAN) --assignment $(METAL_DIR)/eco/assignment.tsv \
+	    --out $(METAL_DIR)/views/r2c_spares.txt
 
 # the list of spare and tie cells among the base's views; the views rule empties the folder first
 spare-list: | spare-views

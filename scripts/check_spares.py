@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check the spare cells of a layout of the spare-cell base against its spare plan."""
+"""Check the spare cells of a layout of the spare-cell base against its spare plan, and those of a
+metal-only change on the base against its assignment as well."""
 
 import argparse
 import glob
@@ -7,6 +8,7 @@ import json
 import os
 import re
 import sys
+from collections import namedtuple
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -24,6 +26,11 @@ TRACE_DEPTH = 64
 # Legalization of the first placed base moved no spare further than 4.6 um from its cluster's point
 # (instance origin to point), so twice that is the bound.
 PLACEMENT_BOUND_UM = 10.0
+
+# assignment roles, with the direction of the spare pin that each one takes
+Connection = namedtuple("Connection", "line instance pin net was role note")
+SPARE_ROLES = {"input": "INPUT", "internal": "INPUT", "output": "OUTPUT", "scan_in": "INPUT", "scan_enable": "INPUT"}
+BASE_ROLES = ("sink", "scan_out")
 
 
 def plain(name):
@@ -45,6 +52,23 @@ def listing(items, limit=4):
     items = list(items)
     shown = ", ".join(str(item) for item in items[:limit])
     return shown + (f" and {len(items) - limit} more" if len(items) > limit else "")
+
+
+def read_assignment(path):
+    """The pin connections of a metal-only change, one a row, with the rows that cannot be read."""
+    rows = []
+    problems = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if (len(fields) != len(Connection._fields) - 1 or not all(fields[index] for index in (0, 1, 2))
+                    or (fields[4] not in SPARE_ROLES and fields[4] not in BASE_ROLES)):
+                problems.append(f"line {number} of {path}: cannot read '{line.strip()}'")
+                continue
+            rows.append(Connection(number, *fields))
+    return rows, problems
 
 
 def read_lef_pins(lef_dir):
@@ -379,6 +403,12 @@ class Checker:
                     self.expected[f"{name}_{function}_{index}"] = master
                     self.cluster_of[f"{name}_{function}_{index}"] = cluster
 
+        # assignment of a used base, by plain names
+        self.rows, self.assignment_problems = read_assignment(args.assignment) if args.assignment else ([], [])
+        self.assigned = {(row.instance, row.pin): row.net for row in self.rows if row.role in SPARE_ROLES}
+        self.instance_names = {plain(name): name for name in self.design.components}
+        self.net_names = {plain(name): name for name in self.design.nets}
+
     def result(self, name, passed, detail, problems=()):
         problems = list(problems)
         if problems:
@@ -403,6 +433,19 @@ class Checker:
 
     def clocked(self, master, pin):
         return pin == CLOCK_PIN and REGISTER.match(master) is not None
+
+    def net_of(self, instance, pin):
+        net = self.design.pin_net.get((self.instance_names.get(instance, instance), pin))
+        return None if net is None else plain(net)
+
+    def used_flops(self):
+        return sorted({instance for instance, _ in self.assigned if REGISTER.match(self.expected.get(instance, ""))})
+
+    def scan_flops(self):
+        """Each spare flop that the assignment puts on a chain, with the flop that follows it."""
+        outputs = {row.net: row.instance for row in self.rows if row.role == "output"}
+        behind = {outputs.get(row.net): row.instance for row in self.rows if row.role == "scan_out"}
+        return {row.instance: behind.get(row.instance) for row in self.rows if row.role == "scan_in"}
 
     def check_read(self):
         design = self.design
@@ -461,6 +504,65 @@ class Checker:
                     f"{per_full}) and a tie cell, "
                     f"reach {wanted['reach_um']:g} um, {wanted['full_clusters']} clusters in reach of "
                     f"{wanted['full_unit']}, as {self.args.config} gives", problems)
+
+    def check_assignment(self):
+        problems = list(self.assignment_problems)
+        lines = {}
+        pins_of = {}
+        spares = {}
+        spare_pins = base = 0
+        for row in self.rows:
+            key = (row.instance, row.pin)
+            if key in lines:
+                problems.append(f"{row.instance}/{row.pin} on lines {lines[key]} and {row.line}")
+                continue
+            lines[key] = row.line
+            pins_of.setdefault(row.net, set()).add(key)
+            if row.role in SPARE_ROLES:
+                master = self.expected.get(row.instance)
+                if master is None or row.instance.endswith("_tie"):
+                    problems.append(f"{row.instance} of line {row.line} is not a planned spare")
+                    continue
+                direction = self.lef.get(master, {}).get(row.pin)
+                if (direction != SPARE_ROLES[row.role] or self.clocked(master, row.pin)
+                        or (row.role.startswith("scan_") and row.pin not in SCAN_PINS)):
+                    problems.append(f"{row.instance}/{row.pin} of {master} cannot take the role {row.role}")
+                    continue
+                was = f"{self.cluster_of[row.instance]['name']}_tie0" if direction == "INPUT" else ""
+                if row.was != was:
+                    problems.append(f"line {row.line} takes {row.instance}/{row.pin} off {row.was or 'no net'}, "
+                                    f"and it is on {was or 'no net'} in the base")
+                spares[row.instance] = master
+                spare_pins += 1
+            elif row.instance.startswith(self.prefix):
+                problems.append(f"{row.instance} of line {row.line} is a spare, role {row.role}")
+                continue
+            elif row.instance not in self.instance_names:
+                problems.append(f"{row.instance} of line {row.line} is not in the DEF")
+                continue
+            else:
+                base += 1
+            found = self.net_of(row.instance, row.pin)
+            if found != row.net:
+                problems.append(f"{row.instance}/{row.pin} is on {found or 'no net'}, {row.net} assigned")
+
+        # a new net is one that a spare output drives, and the assignment lists every pin of it
+        new_nets = sorted({row.net for row in self.rows if row.role == "output"})
+        for net in new_nets:
+            name = self.net_names.get(net)
+            if name is None:
+                continue
+            others = sorted({(plain(inst), pin) for inst, pin in self.design.nets[name]} - pins_of[net])
+            if others:
+                pins = listing(f"{inst} {pin}" for inst, pin in others)
+                problems.append(f"{net} holds {len(others)} pin{'s' if len(others) > 1 else ''} outside the "
+                                f"assignment ({pins})")
+        flops = sum(1 for master in spares.values() if REGISTER.match(master))
+        self.result("assignment", bool(self.rows), f"{len(self.rows)} rows of {self.args.assignment}, "
+                    f"{spare_pins} pins of {len(spares)} spares ({len(spares) - flops} gates, {flops} flops) "
+                    f"and {base} pins of base registers on their assigned nets, {len(new_nets)} new nets holding "
+                    f"only assigned pins; the other pins of assigned spares are held to the plan, inputs on the "
+                    f"tie net, outputs open and {CLOCK_PIN} on the tree", problems)
 
     def check_count(self):
         components = self.design.components
@@ -546,7 +648,7 @@ class Checker:
         design = self.design
         tie_master, tie_pin = (self.plan.get("tie") or [None, None])[:2]
         problems = []
-        inputs = 0
+        inputs = moved = 0
         for cluster in self.clusters:
             name = cluster["name"]
             tie, net = f"{name}_tie", f"{name}_tie0"
@@ -562,15 +664,23 @@ class Checker:
                 master = members.get(inst)
                 if master is None or pin not in self.inputs(master) or self.clocked(master, pin):
                     problems.append(f"{net} reaches {plain(inst)}/{pin}")
+                elif self.assigned.get((inst, pin), net) != net:
+                    problems.append(f"{net} reaches {inst}/{pin}, which is assigned to {self.assigned[(inst, pin)]}")
             for spare, master in members.items():
                 for pin in self.inputs(master):
                     if self.clocked(master, pin):
                         continue
+                    if self.assigned.get((spare, pin), net) != net:
+                        moved += 1
+                        continue
                     inputs += 1
                     if design.pin_net.get((spare, pin)) != net:
                         problems.append(f"{spare}/{pin} is on {design.pin_net.get((spare, pin), 'no net')}, {net} wanted")
-        self.result("ties", inputs > 0, f"{len(self.clusters)} tie nets driven by {tie_master}/{tie_pin}, "
-                    f"{inputs} spare inputs checked", problems)
+        detail = f"{len(self.clusters)} tie nets driven by {tie_master}/{tie_pin}, {inputs} spare inputs checked"
+        if self.args.assignment:
+            detail = (f"{len(self.clusters)} tie nets driven by {tie_master}/{tie_pin}, holding exactly the {inputs} "
+                      f"spare inputs that the assignment leaves on them ({moved} moved off)")
+        self.result("ties", inputs > 0, detail, problems)
 
     def trace(self, net, clock):
         """The cells between a clock pin's net and the clock's port, or the reason that the trace stops."""
@@ -621,15 +731,20 @@ class Checker:
             clocks[cluster["clock"]] = clocks.get(cluster["clock"], 0) + 1
             deepest = max(deepest, cells)
         flops = ", ".join(f"{count} from {clock}" for clock, count in sorted(clocks.items()))
-        self.result("clock", bool(clocks), f"spare flops traced to their planned clock: {flops or 'none'}, "
-                    f"through at most {deepest} clock cells", problems)
+        detail = f"spare flops traced to their planned clock: {flops or 'none'}, through at most {deepest} clock cells"
+        if self.args.assignment:
+            detail += f", the assigned {listing(self.used_flops()) or 'none'} among them"
+        self.result("clock", bool(clocks), detail, problems)
 
     def check_outputs(self):
         design = self.design
         problems = []
-        pins = loaded = 0
+        pins = loaded = assigned = 0
         for name, master, cluster in self.spares():
             for pin in self.outputs(master):
+                if (name, pin) in self.assigned:
+                    assigned += 1
+                    continue
                 pins += 1
                 net = design.pin_net.get((name, pin))
                 if net is None:
@@ -639,15 +754,20 @@ class Checker:
                     loaded += 1
                     problems.append(f"{name} {pin} on {plain(net)} with {len(others)} other pins "
                                     f"({listing(f'{plain(inst)} {other}' for inst, other in others)})")
-        self.result("outputs", pins > 0, f"{pins - loaded} of {pins} spare outputs open", problems)
+        detail = f"{pins - loaded} of {pins} spare outputs open"
+        if self.args.assignment:
+            detail = f"{pins - loaded} of {pins} spare outputs outside the assignment open, {assigned} assigned"
+        self.result("outputs", pins > 0, detail, problems)
 
     def check_scan(self):
         design = self.design
         problems = []
         detail = []
+        scanned = self.scan_flops()
         if self.args.chains:
             flops = []
             chains = set()
+            positions = {}
             try:
                 with open(self.args.chains) as handle:
                     for number, line in enumerate(handle, 1):
@@ -659,14 +779,34 @@ class Checker:
                             continue
                         chains.add(words[0])
                         flops.append(plain(words[3]))
+                        positions[plain(words[3])] = (words[0], int(words[2]))
             except OSError as error:
                 problems.append(str(error))
             chained = sorted(flop for flop in flops if flop.startswith(self.prefix))
-            problems += [f"{flop} on a chain" for flop in chained]
+            if self.args.assignment:
+                problems += [f"{flop} on a chain and not assigned to one" for flop in chained if flop not in scanned]
+                problems += [f"{flop} assigned to a chain and not on one" for flop in sorted(scanned)
+                             if flop not in positions]
+                for flop, behind in sorted(scanned.items()):
+                    if flop in positions and behind:
+                        chain, position = positions[flop]
+                        if positions.get(behind) != (chain, position + 1):
+                            problems.append(f"{behind} does not follow {flop} in {self.args.chains}")
+            else:
+                problems += [f"{flop} on a chain" for flop in chained]
             if not flops:
                 problems.append(f"no flops in {self.args.chains}")
             detail.append(f"{len(chained)} spare flops among the {len(flops)} flops of {len(chains)} chains "
                           f"in {self.args.chains}")
+
+        # a used spare flop takes both scan pins and hands its output to the flop behind it
+        used = self.used_flops()
+        for flop in used:
+            missing = [pin for pin in SCAN_PINS if (flop, pin) not in self.assigned]
+            if missing:
+                problems.append(f"{flop} is assigned with {' and '.join(missing)} left on its tie net")
+            if scanned.get(flop) is None:
+                problems.append(f"{flop} is assigned and no flop follows it on a chain")
         flops = 0
         for name, master, cluster in self.spares():
             if not all(pin in self.inputs(master) for pin in SCAN_PINS):
@@ -674,9 +814,15 @@ class Checker:
             flops += 1
             net = f"{cluster['name']}_tie0"
             for pin in SCAN_PINS:
+                if (name, pin) in self.assigned:
+                    continue
                 if design.pin_net.get((name, pin)) != net:
                     problems.append(f"{name}/{pin} is on {design.pin_net.get((name, pin), 'no net')}, {net} wanted")
-        detail.append(f"{' and '.join(SCAN_PINS)} of {flops} spare flops checked")
+        if self.args.assignment:
+            detail.append(f"{len(scanned)} assigned spare flops on chains in front of the flop that follows them, "
+                          f"{' and '.join(SCAN_PINS)} of the other {flops - len(used)} spare flops checked")
+        else:
+            detail.append(f"{' and '.join(SCAN_PINS)} of {flops} spare flops checked")
         self.result("scan", flops > 0, ", ".join(detail), problems)
 
     def check_reference(self):
@@ -735,25 +881,39 @@ class Checker:
                         wanted = plain(self.design.pin_net.get((name, pin)) or "")
                         if value != wanted:
                             problems.append(f"{name}/{pin} on {value} in the netlist, {wanted} in the DEF")
-                    elif value != net:
-                        problems.append(f"{name}/{pin} on {value}, {net} wanted")
-                    else:
+                    elif value != self.assigned.get((name, pin), net):
+                        problems.append(f"{name}/{pin} on {value}, {self.assigned.get((name, pin), net)} wanted")
+                    elif value == net:
                         uses += 1
                 for pin in self.outputs(master):
                     value = connections.get(pin)
-                    if value is not None and (netlist.uses.get(value, 0) > 1 or value in netlist.ports or "[" in value):
+                    if (name, pin) in self.assigned:
+                        if value != self.assigned[(name, pin)]:
+                            problems.append(f"{name} {pin} on {value}, {self.assigned[(name, pin)]} wanted")
+                    elif value is not None and (netlist.uses.get(value, 0) > 1 or value in netlist.ports or "[" in value):
                         problems.append(f"{name} {pin} on {value}, which reaches other pins")
                 checked += 1
             if netlist.uses.get(net, 0) != uses:
                 problems.append(f"{net} is named {netlist.uses.get(net, 0)} times in the netlist, {uses} wanted")
             if net in netlist.ports:
                 problems.append(f"{net} is a port")
-        self.result("netlist", checked > 0, f"{checked} spares and {ties} tie cells of {self.args.netlist} checked "
-                    f"against the DEF", problems)
+        registers = [row for row in self.rows if row.role in BASE_ROLES]
+        for row in registers:
+            value = netlist.instances.get(row.instance, (None, {}))[1].get(row.pin)
+            if value != row.net:
+                problems.append(f"{row.instance}/{row.pin} on {value} in the netlist, {row.net} assigned")
+        if registers:
+            checked_registers = f" and {len(registers)} assigned pins of base registers"
+        else:
+            checked_registers = ""
+        self.result("netlist", checked > 0, f"{checked} spares and {ties} tie cells{checked_registers} of "
+                    f"{self.args.netlist} checked against the DEF", problems)
 
     def run(self):
         self.check_read()
         self.check_plan()
+        if self.args.assignment:
+            self.check_assignment()
         self.check_count()
         self.check_placement()
         self.check_reach()
@@ -778,9 +938,13 @@ def main():
     parser.add_argument("--netlist", help="the Verilog netlist of the DEF")
     parser.add_argument("--chains", help="scan chain listing of the stitching step")
     parser.add_argument("--reference", help="the placed DEF, whose spares the DEF must keep in place")
+    parser.add_argument("--assignment", help="the pin connections of a metal-only change that uses the spares")
     args = parser.parse_args()
-    missing = [path for path in (args.config, args.plan, args.def_file, args.netlist, args.chains, args.reference)
-               if path and not os.path.isfile(path)]
+    if args.assignment and not args.chains:
+        print("check_spares: FAIL, --assignment needs --chains, which must hold the assigned spare flops")
+        return 1
+    missing = [path for path in (args.config, args.plan, args.def_file, args.netlist, args.chains, args.reference,
+                                 args.assignment) if path and not os.path.isfile(path)]
     if not os.path.isdir(args.lef_dir):
         missing.append(args.lef_dir)
     if missing:

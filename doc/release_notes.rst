@@ -1,0 +1,421 @@
+Release notes
+=============
+
+The converter ``r2c`` is built as levels from one source tree, and each release so far has added
+one level. Release 1.0 is the block. Release 1.1 changes its function by an ECO on release 1.0's
+routed database. The 1 GHz grade of release 1.2 and the spare-cell base of release 1.3 are layouts
+of their own with release 1.1's function, in release 1.1's outline and with its pins. A release
+leaves the levels before it as they were, so ``make`` and ``make signoff`` still build them and
+their final DEF files stay byte for byte those of the runs that released them.
+
+Each release was judged by a release run in a fresh clone of its commit, with an empty build folder
+and an empty home. The run's record in the Runs document gives the commands and the log lines, and
+the README (section Targets) gives every level against its targets. The memories are fakeram
+models with a typical timing view only, so in every release the timing at their pins, the timing
+models' memory paths, the power and the IR drop are estimates.
+
+Release 1.3
+-----------
+
+Release 1.3 (commit ``31d5f55``) is release 1.2 with a fourth level, the spare-cell base
+``r2c_spare``. The base carries release 1.1's function at 850 MHz with clusters of spare cells, so
+that a fix after tape-out can be made in metal alone. From this release on, the base is the
+850 MHz layout offered for tape-out. Releases 1.0, 1.1 and 1.2 are unchanged. ``make`` and ``make
+signoff`` still build them, and their final DEF files are byte for byte those of runs
+``release_1_0``, ``release_1_1`` and ``signoff_1g``.
+
+Changes
+~~~~~~~
+
+The base is release 1.1's RTL synthesized at 1.176 ns, and its netlist is byte for byte the ECO's
+reference netlist (sha256 ``f64f18e15998``). It is laid out on its own in the release's outline,
+with the same pins in the same order on the same edges and layers, and with the same 14 macros, M7
+reserve, supply layers, scan chains and modes. Its 24 clusters of spare cells (696 spares and 24
+tie cells) are placed by the plan of the floorplan document (section Spare cells). The spares
+carry no function until a change connects them. The spare list view names each of them, and the
+integration notes (section Metal-only changes) give the layers that a metal-only change may touch.
+
+======================  ===============================================================
+Item                    Base ``r2c_spare``
+======================  ===============================================================
+build folder            ``build/spare``
+settings                ``flow/config_spare.mk``
+sign-off configuration  ``signoff/r2c_spare.toml``, which takes the specification's
+                        ``signoff/r2c.limits.toml`` with release 1.1's macros, modes,
+                        crossings and allowances
+spare list view         ``build/spare/views/r2c_spares.txt``
+======================  ===============================================================
+
+Closed
+~~~~~~
+
+* The base is signed off in ``func`` and ``shift`` at SS, TT and FF with nothing pending, in
+  release 1.1's outline and pins. Its spare plan (the floorplan document, section Spare cells)
+  derives the mix from release 1.1's change mapped onto the spare functions (91 gates and 2
+  flops). A cluster holds a quarter of that change, with two XOR gates for control fixes. The
+  reach of 65 um follows from the slack that the change had, the clusters stand on a grid over the
+  core, and the register file has enough clusters for a whole change within reach of each of its
+  registers (record ``spare_plan``). The plan was reviewed on its own, and its 16 rows stand in
+  the design review (section Spare-cell plan) with the test or run that covers each.
+* The spares are created after global placement with one tie cell a cluster and their outputs
+  open. They are set dont-touch (the flops only once the clock tree is built, which they join as
+  sinks), fixed after legalization and kept off the chains. ``spare-check-spares`` holds the final
+  DEF and netlist to the plan. It fails on a DEF with the output of one spare connected and on one
+  with a spare missing (``spare-check-spares-selftest``).
+* The first layouts set the base's repair margin at 15 ps, which ends global routing with no edge
+  over the reserve and gives +86.0 ps of setup. The grade's 25 ps left two edges (record
+  ``spare_first``). The router's log excerpts of these routes are kept in tools/ (the Tools
+  document, section Spare-cell base).
+* The mapping trial, the first stage of a flow for metal-only changes, puts release 1.1's change on
+  the base's spares with no function short (record ``spare_map``). The spare list view is generated
+  from the final DEF.
+* ``make signoff`` runs the four levels, and ``make`` builds the views of every level. CI runs the
+  base's synthesis, placement, placed-design, floorplan and spare checks, with the two failing
+  inputs of the spare check, and its early sign-off.
+
+Figures
+~~~~~~~
+
+The base's main figures, from run ``signoff_spare`` (commit ``e3fd1a0``):
+
+=============================================  =================================================
+Figure                                         Base ``r2c_spare``
+=============================================  =================================================
+sign-off                                       SIGNOFF PASS, 28 checks, recorded
+``core_clk`` setup at SS                       +86.0 ps
+hold at FF, both modes                         +2.8 ps
+shift mode setup at SS                         +741.5 ps
+static IR drop per rail                        0.73% (5.1 mV)
+power, workload at TT                          81.5 mW
+spares' power at TT                            leakage 0.07 uW (0.20% of the cells'), clock 28.5 uW
+hold buffers in the final layout               3,198, 285 on scan paths
+spare share                                    720 of 61,507 placed instances (1.17%)
+=============================================  =================================================
+
+.. figure:: ../runs/signoff_spare_cells.png
+   :width: 70%
+
+   The base's 24 spare clusters in run ``signoff_spare``: hatched squares around each cluster's
+   cells, drawn with the macros. Two pairs of clusters share a point.
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_1_3`` took a fresh clone of commit ``31d5f55`` on a machine of 15 cores and 48 GB,
+with the layout stages on 8 threads (``LAYOUT_CORES``, the default) and the sign-off command on its
+own default threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Step
+     - Time
+     - Result
+   * - ``make``
+     - 21.9 min
+     - every hand-off view of the four levels, the base's spare list included (a CI run of the
+       same commit shared the machine for 14 of the minutes)
+   * - ``make signoff``
+     - 53.4 min
+     - nothing rebuilt, SIGNOFF PASS on ``signoff/r2c.toml``, ``signoff/r2c_eco.toml``,
+       ``signoff/r2c_1g.toml`` and ``signoff/r2c_spare.toml``, all 75 of the project's own steps
+       passed (17 on release 1.0, 15 on the ECO, 19 on the grade, 24 on the base) and each record
+       held
+   * - ``make signoff`` by level
+     - 13.3, 12.3, 13.6 and 14.2 min
+     - release 1.0, the ECO, the grade and the base, most of each in the sign-off command
+   * - final DEF files
+     -
+     - byte for byte those of runs ``release_1_0``, ``release_1_1``, ``signoff_1g`` and
+       ``signoff_spare``
+   * - ``signoff run signoff/r2c_spare.toml --release``
+     - 12.5 min
+     - SIGNOFF PASS under the release bars, with nothing pending
+   * - CI of the same commit
+     - 13.7 min
+     - 45 steps passed, the lock check among them
+
+No copy of the locked specification lay beside the clone, so sign-off's lock check did not apply
+in the release run. CI of the same commit ran it and passed.
+
+Release 1.2
+-----------
+
+Release 1.2 (commit ``d77bdba``) is release 1.1 (commit ``adc1a84``) with a second implementation,
+the 1 GHz grade ``r2c_1g``. Releases 1.0 and 1.1 are unchanged. ``make`` and ``make signoff`` still
+build them as before, and release 1.0's final DEF is byte for byte that of run ``release_1_0``.
+
+Changes
+~~~~~~~
+
+The grade is release 1.1's RTL, cycle latencies and page rate with ``core_clk`` at 1.000 ns. It
+takes its RTL from the ECO's patched copy and is laid out on its own in the same outline, with the
+same pins in the same order on the same edges and layers, and with the same 14 macros, M7 reserve,
+supply layers, scan chains and modes.
+
+======================  ===============================================================
+Item                    Grade ``r2c_1g``
+======================  ===============================================================
+build folder            ``build/1g``
+limits                  the specification's ``signoff/r2c_1g.limits.toml``
+constraints             ``constraints/r2c_1g``
+settings                ``flow/config_1g.mk``
+sign-off configuration  ``signoff/r2c_1g.toml``
+======================  ===============================================================
+
+Closed
+~~~~~~
+
+* The grade is signed off in ``func`` and ``shift`` at SS, TT and FF with nothing pending, in
+  release 1.1's outline and pins. A trial of synthesis and placement at 1 GHz read the worst 50
+  paths and wrote the plan (record ``grade_trial``). One path failed by 3.4 ps at placement, and
+  47 of the 50 lay in the lanes' walk recurrence. The grade therefore keeps the release's RTL and
+  macro placement and is synthesized at its own period, with a repair margin of 25 ps after the
+  tree and after global routing.
+* The grade's first global route left 38 gcell edges one track over the reserve, where only M6
+  crosses the macros. Routability-driven placement at 80% of capacity and global routing by
+  congestion alone took that to none before detailed routing (record ``route_1g_first``). No macro
+  moved, so the floorplan needed no new review.
+* The grade takes the release's outline and pins from its placed DEF. A new check,
+  ``grade-check-dropin``, holds its abstract to release 1.1's in size, pin names, order, sides,
+  layers and positions. It fails on a pin moved by one track (``check-dropin-selftest``, in CI).
+* Every own step of release 1.0's sign-off runs on the grade too, with the drop-in check. ``make
+  signoff`` runs the three levels, and ``SIGNOFF_LEVELS`` picks one. CI runs the grade's lock and
+  bench check, its synthesis, placement, placed-design and floorplan checks and its early
+  sign-off.
+
+Figures
+~~~~~~~
+
+The grade's main figures, from run ``signoff_1g`` (commit ``b177912``):
+
+=============================================  =================================================
+Figure                                         Grade ``r2c_1g``
+=============================================  =================================================
+sign-off                                       SIGNOFF PASS, 29 checks, record held
+``core_clk`` period                            1.000 ns
+``core_clk`` setup at SS                       +40.9 ps
+hold at FF, both modes                         +8.2 ps
+shift mode setup at SS                         +580.8 ps
+static IR drop per rail                        0.85% (6.0 mV)
+power, workload at TT                          95.0 mW
+hold buffers in the final layout               2,938, 313 on scan paths
+drop-in against release 1.1's abstract         equal, 635 pins (``grade-check-dropin``)
+=============================================  =================================================
+
+.. figure:: ../runs/signoff_1g.png
+   :width: 70%
+
+   The grade's final layout in run ``signoff_1g``, drawn from its hand-off DEF, with the same
+   outline, macros, pins and stripes as release 1.1.
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_1_2`` took a fresh clone of commit ``d77bdba`` on a machine of 15 cores and 48 GB,
+with the layout stages on 8 threads (``LAYOUT_CORES``, the default) and the sign-off command on its
+own default threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Step
+     - Time
+     - Result
+   * - ``make``
+     - 18.7 min
+     - every hand-off view of the three levels (a CI run of the same commit shared the machine for
+       17 of the minutes)
+   * - ``make signoff``
+     - 49.0 min
+     - nothing rebuilt, SIGNOFF PASS on ``signoff/r2c.toml`` (29 checks), ``signoff/r2c_eco.toml``
+       (30) and ``signoff/r2c_1g.toml`` (29), every one of the project's own steps passed (17 on
+       release 1.0, 15 on the ECO, 19 on the grade) and each record held
+   * - ``make signoff`` by level
+     - 14.5, 14.8 and 19.7 min
+     - release 1.0, the ECO and the grade, most of each in the sign-off command
+   * - final DEF files
+     -
+     - byte for byte those of runs ``release_1_0``, ``release_1_1`` and ``signoff_1g``
+   * - ``signoff run signoff/r2c_1g.toml --release``
+     - 16.8 min
+     - SIGNOFF PASS under the release bars, with nothing pending
+   * - CI of the same commit
+     - 16.9 min
+     - 37 steps passed, none failed
+
+Release 1.1
+-----------
+
+Release 1.1 (commit ``adc1a84``) is release 1.0 (commit ``b27d6ca``) with one functional ECO, the
+overflow interrupt. ``IRQ_STATUS`` bit 2 (``OVERFLOW``) is set in every cycle in which
+``ROWS_OVERFLOW`` counts a row, and ``IRQ_ENABLE`` bit 2 lets it raise ``reg_irq`` (the interface,
+section Register map). Release 1.0 is unchanged, so ``make`` still builds its layout in
+``build/final``.
+
+Changes
+~~~~~~~
+
+The ECO is the patches in ``eco/``, applied to a copy under ``build/eco/src``, and a scripted stage
+on release 1.0's final database (``flow/eco_patch.tcl``). The stage writes release 1.1's layout to
+``build/eco/final`` and its hand-off views to ``build/eco/views``. The later levels take their RTL
+from the same copy.
+
+Closed
+~~~~~~
+
+* The overflow interrupt is made as an ECO on the routed database (record ``eco_overflow_irq``).
+  The registers that the patch changes are found by comparing the patched module with release
+  1.0's (two new, ``irq_level`` and ``response_rdata[2]``). Their cones, 104 gates, are taken from
+  the patched copy's netlist into release 1.0's final database by register name. The 15 gates that
+  only the old cones read are removed, and the new cells are placed with every other cell locked.
+  The two new flops join the nearest leaf of the ``core_clk`` tree and stand in front of the
+  nearest flop of chain 2, and the changed nets are routed again. The scan shift passes through
+  all 16 chains of the ECO's netlist, and no wire enters the M7 stripes.
+* The ECO has its own sign-off configuration, ``signoff/r2c_eco.toml``, with the same limits, the
+  patched copy's RTL and testbench, the resynthesized netlist as the reference of the equivalence
+  check and a frozen table against release 1.0's final layout. Its goals on the cells and nets that
+  it changes were bounded from its cones before the layout stage ran.
+* The new top-level run ``test=irq_overflow`` covers the new bit, and it fails on release 1.0's
+  RTL. The specification and the interface give release 1.1's register map beside release 1.0's.
+
+Figures
+~~~~~~~
+
+The ECO's main figures, from run ``release_1_1`` (commit ``adc1a84``):
+
+=============================================  =================================================
+Figure                                         Release 1.1 ``r2c_eco``
+=============================================  =================================================
+sign-off                                       SIGNOFF PASS, 30 checks, release bars met
+cells added, removed, moved                    106, 15, 0 (none resized), goal at most 106, 15, 0
+nets rerouted                                  223, goal at most 237
+slack at the ECO's registers and scan hops     setup +488.9 ps, hold +19.8 ps
+``core_clk`` setup at SS                       +66.4 ps
+hold at FF, both modes                         +11.1 ps
+shift mode setup at SS                         +830.8 ps
+static IR drop per rail                        0.73% (5.1 mV)
+power, workload at TT                          81.3 mW
+=============================================  =================================================
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_1_1`` took a fresh clone of commit ``adc1a84`` on a machine of 15 cores and 48 GB,
+with the layout stages on 8 threads, and ran ``make signoff`` before ``make`` (record
+``release_1_1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Step
+     - Time
+     - Result
+   * - ``make signoff``
+     - 48.9 min
+     - release 1.0 rebuilt from its netlist to GDS and its views, then the ECO, SIGNOFF PASS on
+       ``signoff/r2c.toml`` (29 checks) and ``signoff/r2c_eco.toml`` (30 checks), every one of
+       the project's own steps passed (17 on release 1.0, 15 on the ECO)
+   * - ``make signoff`` by level
+     - 27.4 and 21.5 min
+     - release 1.0 and the ECO (a CI run shared the machine for the first 14 minutes)
+   * - release 1.0's final DEF
+     -
+     - byte for byte that of run ``release_1_0``, and its GDS equal apart from the dates in its
+       headers
+   * - ``make``
+     -
+     - every view of both releases found current, nothing rebuilt
+   * - ``signoff run signoff/r2c_eco.toml --release``
+     - 14.0 min
+     - SIGNOFF PASS under the release bars, with nothing pending
+
+The global route of release 1.1 is that of release 1.0, whose open item below holds for both
+releases. The ECO's incremental route reports no overflow of its own.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit ``b27d6ca``) is the block. Its RTL was frozen at commit ``d1fc696``, and the
+specification (section RTL freeze) gives the outline that the freeze fixed. Its figures equal
+those of run ``signoff_third`` (commit ``47450aa``), which wrote the recorded figures that later
+sign-off runs are held to.
+
+Closed
+~~~~~~
+
+* Hold is repaired at its cause. The scan chains are stitched again by clock leaf after the tree,
+  and the extra repair margin is kept to the memories. This took the hold buffers from 10,142 to
+  2,187 and the cells apart from taps, fill and decap from 72,020 to 63,307 (record
+  ``hold_restitch``).
+* The run records name the worst setup and hold paths and what dominates them (record
+  ``signoff_third``).
+* The hand-off views pass from a clean build. They are plain SDC for each mode and corner, read
+  back against sign-off, a timing model for each corner, compared with the flat block, an abstract
+  that reads over the kit's technology LEF with every port on its edge and layer and the M7
+  stripes free, and GDS and netlist with released memory shapes only. The integration notes give
+  pins, M7, supplies and IR budget, clock latency, resets, scan chains, banking and the estimates.
+
+Figures
+~~~~~~~
+
+The release's main figures, from run ``signoff_third`` (commit ``47450aa``), which run
+``release_1_0`` held:
+
+=============================================  =================================================
+Figure                                         Release 1.0 ``r2c``
+=============================================  =================================================
+sign-off                                       SIGNOFF PASS, 29 checks, release bars met
+                                               (``release_1_0``)
+``core_clk`` setup at SS                       +66.2 ps
+hold at FF, both modes                         +11.1 ps
+shift mode setup at SS                         +830.9 ps
+static IR drop per rail                        0.73% (5.1 mV)
+power, workload at TT                          81.3 mW
+cell area                                      10,434 um2
+hold buffers in the final layout               2,187
+free M7 tracks over the block                  1,750 of 4,004 (43.7%)
+hand-off SDC read back against sign-off        within 3.2 ps, every mode and corner
+timing models against the flat block           within 0.9 ps at every port
+=============================================  =================================================
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_1_0`` took a fresh clone of commit ``b27d6ca`` (record ``release_1_0``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Step
+     - Time
+     - Result
+   * - ``make``
+     - 8.2 min
+     - every hand-off view
+   * - ``make signoff``
+     - 14.3 min
+     - SIGNOFF PASS (29 checks), all 17 of the project's own steps passed, every figure held to
+       those of ``signoff_third``
+   * - ``signoff run signoff/r2c.toml --release``
+     - 11.4 min
+     - SIGNOFF PASS under the release bars, with nothing pending and every check run
+
+Open items
+~~~~~~~~~~
+
+Global routing of release 1.0, and so of release 1.1, whose ECO starts from it, ends with 8 gcell
+edges one track over the routing reserve, and with 10 after the repair that follows it. Detailed
+routing therefore starts against the rule of no overflow. Each edge still has free tracks, and
+detailed routing ends with no violation. The edges lie at the top of the gap between the page
+store and the south-east columns, on the lanes' walk and window logic that timing-driven placement
+puts there. Five attempts each did worse (record ``route_third``): a density limit in the gap, the
+gap's mouth open, the gap's mouth at 30%, router effort and cell padding.
+
+The other open items of release 1.0 hold for every later level and are listed in the README
+(section Open items). They are the three mutants that only unit testbenches catch, the views'
+parasitics, the delay cells taken as port and repair buffers and the memories' typical-only views.

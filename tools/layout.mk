@@ -667,12 +667,12 @@ paths:
 	$(PYTHON) scripts/path_summary.py --count 1 "shift SS setup=$(PATH_REPORTS)/shift/SS/setup.rpt" >> $(PATH_TABLE)
 	cat $(PATH_TABLE)
 
-# the levels that make signoff runs: release 1.0, the functional ECO (release 1.1), the 1 GHz grade and
-# the spare-cell base; one alone, for example make signoff SIGNOFF_LEVELS=spare
-SIGNOFF_LEVELS ?= release eco grade spare
+# the levels that make signoff runs: release 1.0, the functional ECO (release 1.1), the 1 GHz grade, the
+# spare-cell base and the metal-only ECO (release 1.4); one alone, for example make signoff SIGNOFF_LEVELS=spare
+SIGNOFF_LEVELS ?= release eco grade spare metal
 SIGNOFF_LEVEL_STEPS = $(if $(filter release,$(SIGNOFF_LEVELS)),$(SIGNOFF_STEPS)) \
 	$(if $(filter eco,$(SIGNOFF_LEVELS)),$(ECO_SIGNOFF_STEPS)) $(if $(filter grade,$(SIGNOFF_LEVELS)),$(GRADE_SIGNOFF_STEPS)) \
-	$(if $(filter spare,$(SIGNOFF_LEVELS)),$(SPARE_SIGNOFF_STEPS))
+	$(if $(filter spare,$(SIGNOFF_LEVELS)),$(SPARE_SIGNOFF_STEPS)) $(if $(filter metal,$(SIGNOFF_LEVELS)),$(METAL_SIGNOFF_STEPS))
 
 .PHONY: signoff
 signoff:

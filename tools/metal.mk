@@ -166,3 +166,57 @@ metal-verify-selftest:
 	    || { cat $(METAL_VERIFY_SELFTEST_LOG); echo "metal-verify-selftest: FAIL, wrong reason"; exit 1; }
 	@cat $(METAL_VERIFY_SELFTEST_LOG)
 	@echo "metal-verify-selftest: PASS, the comparison fails on the base's netlist"
+
+# the old cones' gates that the change left without a load, their inputs' load and their power at TT
+METAL_DEAD = $(METAL_FINAL_DIR)/dead_gates.txt
+
+.PHONY: metal-dead
+metal-dead: flow/metal_dead.tcl scripts/metal_dead.py
+	@for file in $(METAL_FINAL_DIR)/r2c.odb $(METAL_FINAL_DIR)/r2c.v $(METAL_NETS) $(METAL_PARASITICS)/TT.spef; do \
+	    test -f $$file || { echo "metal-dead: FAIL, $$file is missing"; exit 1; }; done
+	$(PYTHON) scripts/metal_dead.py --netlist $(METAL_FINAL_DIR)/r2c.v --nets $(METAL_NETS) --liberty $(SPARE_MAP_PATCH_LIBERTY) \
+	    --out $(METAL_FINAL_DIR)/dead_gates.tsv
+	DEAD_ODB=$(METAL_FINAL_DIR)/r2c.odb DEAD_LIBS="$(call view_corner_libs,TT)" DEAD_SDC=constraints/r2c_func.sdc \
+	DEAD_SPEF=$(METAL_PARASITICS)/TT.spef DEAD_LIST=$(METAL_FINAL_DIR)/dead_gates.tsv DEAD_CORNER=TT \
+	    $(LAYPNR) -no_init -threads 4 -exit flow/metal_dead.tcl > $(METAL_DEAD).log 2>&1 || { tail -20 $(METAL_DEAD).log; exit 1; }
+	sed -n '/^Group/,/^ *[0-9.]*% /p' $(METAL_DEAD).log > $(METAL_DEAD)
+	grep '^metal_dead' $(METAL_DEAD).log >> $(METAL_DEAD)
+	cat $(METAL_DEAD)
+
+# the used spares and the new wires among the macros, for example make metal-picture RUN=signoff_metal
+.PHONY: metal-picture
+metal-picture: flow/metal_image.tcl
+	@for file in $(METAL_FINAL_DIR)/r2c.def $(METAL_ASSIGNMENT) $(METAL_NETS); do \
+	    test -f $$file || { echo "metal-picture: FAIL, $$file is missing"; exit 1; }; done
+	QT_QPA_PLATFORM=offscreen $(METAL_FLOW) run OPENROAD_EXE=$(OPENROAD) \
+	    RUN_SCRIPT=$(CURDIR)/flow/metal_image.tcl RUN_LOG_NAME_STEM=metal_image DEF_FILE=$(abspath $(METAL_FINAL_DIR))/r2c.def \
+	    METAL_ASSIGNMENT=$(abspath $(METAL_ASSIGNMENT)) METAL_NETS=$(abspath $(METAL_NETS)) \
+	    IMAGE_FILE=$(abspath runs/$(RUN)_cells.png)
+
+METAL_SIGNOFF_STEPS = \
+	"metal-layout:$(MAKE) --no-print-directory metal-views metal-list" \
+	"metal-signoff:$(SIGNOFF) run signoff/$(METAL).toml $(SIGNOFF_ARGS)" \
+	"metal-check-handoff-sdc:$(METAL_LEVEL) check-handoff-sdc" \
+	"metal-views-compare:$(METAL_LEVEL) views-compare" \
+	"metal-scan-shift:$(METAL_LEVEL) scan-shift SCAN_NETLIST=$(METAL_FINAL_DIR)/r2c.v SCAN_CHAINS=$(METAL_FINAL_CHAINS)" \
+	"metal-xcheck:$(MAKE) --no-print-directory metal-xcheck" \
+	"metal-final-chains:$(CHECK_FLOORPLAN) --only chains --placed $(METAL_FINAL_DIR)/r2c.def --chains $(METAL_FINAL_CHAINS)" \
+	"metal-check-macros:$(CHECK_MACROS) $(METAL_SYNTH_NETLIST)" \
+	"metal-check-macros-gds:$(PYTHON_EXE) scripts/check_macros.py --gds $(METAL_FINAL_DIR)/r2c.gds" \
+	"metal-check-lef-m7:$(METAL_LEVEL) check-lef-m7" \
+	"metal-check-abstract:$(METAL_LEVEL) check-abstract" \
+	"metal-check-dropin:$(MAKE) --no-print-directory metal-check-dropin" \
+	"metal-check-spares:$(MAKE) --no-print-directory metal-check-spares" \
+	"metal-check-spares-selftest:$(MAKE) --no-print-directory metal-check-spares-selftest" \
+	"metal-verify-selftest:$(MAKE) --no-print-directory metal-verify-selftest" \
+	"metal-bench-selftest:$(MAKE) --no-print-directory metal-bench-selftest" \
+	"metal-check-handoff-sdc-selftest:$(METAL_LEVEL) check-handoff-sdc-selftest" \
+	"metal-views-compare-selftest:$(METAL_LEVEL) views-compare-selftest" \
+	"metal-final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(METAL_FINAL_DIR)/r2c.def" \
+	"metal-hold-census:$(METAL_LEVEL) hold-census" \
+	"metal-paths:$(METAL_LEVEL) paths" \
+	"metal-endpoints:$(MAKE) --no-print-directory metal-endpoints" \
+	"metal-connections:$(MAKE) --no-print-directory metal-connections" \
+	"metal-dead:$(MAKE) --no-print-directory metal-dead" \
+	"metal-gds-layers:$(MAKE) --no-print-directory metal-gds-layers" \
+	"metal-gds-layers-selftest:$(MAKE) --no-print-directory metal-gds-layers-selftest"

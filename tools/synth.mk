@@ -146,6 +146,21 @@ $(ECO_XCHECK_DIR)/passed.txt: $(ECO_XCHECK_DIR)/inputs.sha
 	grep -qx 'XCHECK PASS' $(ECO_XCHECK_DIR)/sim.log || { cat $(ECO_XCHECK_DIR)/sim.log; exit 1; }
 	grep -x 'XCHECK PASS' $(ECO_XCHECK_DIR)/sim.log > $@
 
+# the same run on the metal-only ECO's patched copy
+METAL_XCHECK_DIR := $(METAL_DIR)/xcheck
+METAL_XCHECK_BENCH := $(addprefix $(METAL_SRC)/,$(XCHECK_BENCH))
+
+.PHONY: metal-xcheck
+metal-xcheck: $(METAL_XCHECK_DIR)/passed.txt
+
+$(METAL_XCHECK_DIR)/inputs.sha: FORCE $(METAL_SRC)/design.json
+	$(call stamp,$(POPPY) --version; sha256sum $(METAL_RTL) $(METAL_XCHECK_BENCH))
+
+$(METAL_XCHECK_DIR)/passed.txt: $(METAL_XCHECK_DIR)/inputs.sha
+	$(XCHECK_RUN) $(METAL_RTL) $(METAL_XCHECK_BENCH) > $(METAL_XCHECK_DIR)/sim.log 2>&1 || { cat $(METAL_XCHECK_DIR)/sim.log; exit 1; }
+	grep -qx 'XCHECK PASS' $(METAL_XCHECK_DIR)/sim.log || { cat $(METAL_XCHECK_DIR)/sim.log; exit 1; }
+	grep -x 'XCHECK PASS' $(METAL_XCHECK_DIR)/sim.log > $@
+
 # the same run on a copy whose drain never sees the core reset must fail
 XCHECK_FAULT_DIR := $(XCHECK_DIR)/unreset_drain
 

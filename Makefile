@@ -346,18 +346,21 @@ integration-doc:
 ci:
 	scripts/ci.sh
 
-# the grade's and the spare-cell base's abstracts against release 1.1's: a drop-in has the same size and the same pins in the same
+# the grade's, the spare-cell base's and the metal-only ECO's abstracts against release 1.1's: a drop-in has the same size and the same pins in the same
 # order, each on the same side and layer at the same position
 # The rule has no prerequisites, so that it never starts a layout, and fails when an abstract is missing.
 CHECK_DROPIN = $(PYTHON) scripts/check_dropin.py
 DROPIN_REFERENCE = build/eco/views/r2c.lef
 
-.PHONY: grade-check-dropin spare-check-dropin check-dropin-selftest
+.PHONY: grade-check-dropin spare-check-dropin metal-check-dropin check-dropin-selftest
 grade-check-dropin:
 	$(CHECK_DROPIN) $(DROPIN_REFERENCE) $(GRADE_DIR)/views/r2c.lef
 
 spare-check-dropin:
 	$(CHECK_DROPIN) $(DROPIN_REFERENCE) $(SPARE_DIR)/views/r2c.lef
+
+metal-check-dropin:
+	$(CHECK_DROPIN) $(DROPIN_REFERENCE) $(METAL_DIR)/views/r2c.lef
 
 # a pin moved by one track along its edge must fail, and the unchanged case must pass
 check-dropin-selftest:
@@ -439,6 +442,28 @@ metal-check-spares-selftest:
 	$(call metal_selftest_case,metal_unassigned_connected,^FAIL ties: .* is on [^ ]*$(comma) spare_c[0-9]*_tie0 wanted)
 	$(call metal_selftest_case,metal_assigned_open,^FAIL assignment: .*/Y is on no net)
 	@echo "metal-check-spares-selftest: PASS, the check fails on tests/cases/metal_unassigned_connected.py and tests/cases/metal_assigned_open.py"
+
+# the mask layers that the metal-only change needs: its GDS against the base's, layer by layer outside
+# the library cells, which must be the same cells in the same places
+METAL_GDS_LAYERS = $(METAL_DIR)/final/gds_layers.txt
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py --technology $(PLATFORM)/KLayout/asap7.lyt
+
+.PHONY: metal-gds-layers metal-gds-layers-selftest
+metal-gds-layers:
+	$(GDS_LAYERS) $(SPARE_DIR)/final/r2c.gds $(METAL_DIR)/final/r2c.gds > $(METAL_GDS_LAYERS).log 2>&1 \
+	    || { cat $(METAL_GDS_LAYERS).log; exit 1; }
+	mv $(METAL_GDS_LAYERS).log $(METAL_GDS_LAYERS)
+	cat $(METAL_GDS_LAYERS)
+
+# release 1.1's layout has other cells than the base, which must fail the comparison
+metal-gds-layers-selftest:
+	@mkdir -p $(METAL_CHECKS_DIR)
+	@if $(GDS_LAYERS) $(SPARE_DIR)/final/r2c.gds build/eco/final/r2c.gds > $(METAL_CHECKS_DIR)/gds_layers_selftest.log 2>&1; then \
+	    cat $(METAL_CHECKS_DIR)/gds_layers_selftest.log; echo "metal-gds-layers-selftest: FAIL, release 1.1's GDS passed"; exit 1; fi
+	@grep -q '^gds_layers: FAIL, the placed library cells differ' $(METAL_CHECKS_DIR)/gds_layers_selftest.log \
+	    || { cat $(METAL_CHECKS_DIR)/gds_layers_selftest.log; echo "metal-gds-layers-selftest: FAIL, wrong reason"; exit 1; }
+	@tail -3 $(METAL_CHECKS_DIR)/gds_layers_selftest.log
+	@echo "metal-gds-layers-selftest: PASS, the comparison fails on release 1.1's GDS against the base's"
 
 # the level's spare list, each spare marked used or free
 metal-list: | metal-views

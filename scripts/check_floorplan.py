@@ -22,7 +22,8 @@ SUPPLY_USES = ("POWER", "GROUND")
 SYNC_STAGE = re.compile(r"^(.*)[./]stage([12])(_n)?(_reg)?($|[^A-Za-z0-9_])")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
-# spare flops (the floorplan document, section "Spare cells") are on no chain; the spare check holds them there
+# spare flops (the floorplan document, section "Spare cells") are on no chain until a metal-only change uses
+# them; the spare check holds them there
 SPARE_PREFIX = "spare_"
 
 
@@ -720,10 +721,11 @@ class Checker:
         enables = [sum(1 for inst, pin in connections if pin == "SE") for connections in design.nets.values()]
         if max(enables or [0]) > SCAN_ENABLE_FANOUT:
             problems.append(f"a scan_en net drives {max(enables)} scan enables, at most {SCAN_ENABLE_FANOUT} wanted from its buffer tree")
-        scan_flops = {name for name, (master, location) in design.components.items()
-                      if master.startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
-        if scan_flops != chained:
-            problems.append(f"{len(scan_flops - chained)} scan flops on no chain, {len(chained - scan_flops)} chained names not scan flops")
+        # a spare flop that a metal-only change puts to use is chained too, as the spare check decides
+        all_flops = {name for name, (master, location) in design.components.items() if master.startswith("SDFH")}
+        scan_flops = {name for name in all_flops if not name.startswith(SPARE_PREFIX)}
+        if not scan_flops <= chained or not chained <= all_flops:
+            problems.append(f"{len(scan_flops - chained)} scan flops on no chain, {len(chained - all_flops)} chained names not scan flops")
         return problems
 
     def check_settings(self):

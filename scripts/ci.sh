@@ -73,6 +73,11 @@ step eco-model python3 build/eco/src/model/test_model.py
 step eco-unit-regs bash -c 'cd build/eco/src && R2C_WORK="$(cd ../.. && pwd)/eco/unit" tb/unit/run_regs.sh'
 step eco-function signoff run signoff/r2c_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 step eco-registers-selftest make eco-registers-selftest
+step metal-src make metal-src
+step metal-model python3 build/metal/src/model/test_model.py
+step metal-unit-regs bash -c 'cd build/metal/src && R2C_WORK="$(cd ../.. && pwd)/metal/unit" tb/unit/run_regs.sh'
+bg_step metal-function signoff run signoff/r2c_metal.toml --only lock,design,bench --out build/signoff/ci_metal
+step metal-bench-selftest make metal-bench-selftest
 step grade-src make grade-src
 step grade-function signoff run signoff/r2c_1g.toml --only lock,design,bench --out build/signoff/ci_1g
 step check-dropin-selftest make check-dropin-selftest
@@ -95,6 +100,8 @@ step spare-check-floorplan make spare-check-floorplan
 step spare-check-spares-placed make spare-check-spares-placed
 step spare-check-spares-selftest make spare-check-spares-selftest
 bg_step spare-signoff-early signoff run signoff/r2c_spare.toml --early build/spare/layout/results/3_place.def --out build/signoff/early_spare
+step metal-synth make metal-synth
+bg_step metal-signoff-early signoff run signoff/r2c_metal.toml --early build/metal/synth/r2c.v --out build/signoff/early_metal
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step check-macros make check-macros

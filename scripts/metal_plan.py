@@ -497,11 +497,13 @@ def main():
         chained[unescape(flop)] = (int(chain), clock, int(position))
     scan_rows = []
     taken = set()
+    chains_taken = set()
     for spare, instance, output in flops:
         place = layout.components[spare][1]
         candidates = []
         for flop, (chain, clock, position) in chained.items():
-            if clock != "core_clk" or flop in taken or flop not in layout.components:
+            # one new flop a chain, which keeps the chains within two flops of each other
+            if clock != "core_clk" or flop in taken or chain in chains_taken or flop not in layout.components:
                 continue
             net = layout.pin_net.get((flop, "SI"))
             if net is None or layers.get(net, set()) & frozen:
@@ -511,6 +513,7 @@ def main():
             fail(f"no chained core_clk flop with a scan-in net free of {' '.join(sorted(frozen))} for {spare}")
         distance, after, scan_in = min(candidates)
         taken.add(after)
+        chains_taken.add(chained[after][0])
         scan_enable = base_net(after, "SE")
         connect(spare, "SI", scan_in, "scan_in", f"in front of {after}")
         connect(spare, "SE", scan_enable, "scan_enable", f"as {after}")

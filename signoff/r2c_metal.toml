@@ -86,9 +86,10 @@ figure = "cells_resized"
 max = 0
 
 # The stage's plan (record metal_stage) puts the change on 37 spare gates and 2 spare flops, so 39
-# new nets. They join 47 existing nets (46 that the gates read, on the nets themselves or on their
-# buffer trees, and the neighbours' scan-enable net), take inputs from the tie nets of 5 clusters,
-# cut the old data nets of the 2 changed registers, and move 2 scan-in nets: 95 nets.
+# new nets. They join 48 existing nets (46 that the gates read, on the nets themselves or on their
+# buffer trees, and the scan-enable nets of the two neighbours on their chains), take inputs from the
+# tie nets of 5 clusters, cut the old data nets of the 2 changed registers, and move 2 scan-in nets:
+# 96 nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 95
+max = 96

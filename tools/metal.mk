@@ -38,6 +38,8 @@ METAL_INPUTS = $(METAL_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(addprefix $(ECO_SRC
 	scripts/spare_cone.py scripts/spare_map.py scripts/eco_reuse.py scripts/metal_plan.py scripts/metal_route.py scripts/metal_verify.py \
 	flow/metal_eco.tcl flow/metal_route.tcl flow/metal_final.tcl tools/spare_map.mk tools/metal.mk
 
+# a make with LEVEL=metal reads the final folder and leaves the stage out
+ifneq ($(LEVEL),metal)
 $(METAL_LAYOUT_DIR)/stamps/metal.sha: layout-inputs
 	@for file in $(METAL_INPUTS); do test -f $$file || { echo "metal: $$file is missing"; exit 1; }; done
 	$(call content_stamp,$(METAL_INPUTS))
@@ -46,6 +48,9 @@ $(METAL_FINAL_DIR)/r2c.gds: $(METAL_LAYOUT_DIR)/stamps/metal.sha
 	rm -rf $(METAL_CONE_DIR) $(METAL_MAP_DIR) $(METAL_ECO_DIR) $(METAL_FINAL_DIR) \
 	    $(METAL_LAYOUT_DIR)/results $(METAL_LAYOUT_DIR)/logs $(METAL_LAYOUT_DIR)/reports $(METAL_LAYOUT_DIR)/objects
 	mkdir -p $(METAL_CONE_DIR) $(METAL_ECO_DIR) $(METAL_FINAL_DIR) $(METAL_LAYOUT_DIR)/results $(METAL_LAYOUT_DIR)/logs
+	@# 0. the base must be release 1.3's layout
+	echo "$(call metal_setting,METAL_BASE_DEF_SHA256)  $(METAL_BASE_FINAL)/r2c.def" | sha256sum -c \
+	    || { echo "metal: $(METAL_BASE_FINAL)/r2c.def is not release 1.3's final DEF"; exit 1; }
 	@# 1. changed registers and their cones, from release 1.1's RTL to release 1.4's
 	$(PYTHON) scripts/eco_registers.py --top $(ECO_MODULE) --instance $(ECO_INSTANCE) \
 	    --release $(addprefix $(ECO_SRC)/,$(ECO_MODULE_RTL)) --patched $(addprefix $(METAL_SRC)/,$(ECO_MODULE_RTL)) \
@@ -66,9 +71,18 @@ $(METAL_FINAL_DIR)/r2c.gds: $(METAL_LAYOUT_DIR)/stamps/metal.sha
 	    --liberty $(SPARE_MAP_LIBERTY) $(SPARE_MAP_SEQ_LIBERTY) --frozen-layers "$(call metal_setting,METAL_FROZEN_LAYERS)" \
 	    --out $(METAL_ASSIGNMENT) --nets $(METAL_NETS) --chains-out $(METAL_FINAL_CHAINS) \
 	    --endpoints $(METAL_ECO_DIR)/endpoints.txt | tee $(METAL_ECO_DIR)/plan.txt
+	@# the plan again with another hash seed must give the same connections
+	mkdir -p $(METAL_ECO_DIR)/repeat
+	PYTHONHASHSEED=1 $(PYTHON) scripts/metal_plan.py --netlist $(METAL_MAP_DIR)/mapped.v --ports $(METAL_MAP_DIR)/ports.txt \
+	    --spares $(METAL_MAP_DIR)/assignment.tsv --def $(METAL_BASE_FINAL)/r2c.def --plan $(SPARE_PLAN) \
+	    --chains $(SPARE_CHAINS) --tech-lef $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    --liberty $(SPARE_MAP_LIBERTY) $(SPARE_MAP_SEQ_LIBERTY) --frozen-layers "$(call metal_setting,METAL_FROZEN_LAYERS)" \
+	    --out $(METAL_ECO_DIR)/repeat/assignment.tsv --nets $(METAL_ECO_DIR)/repeat/nets.tsv \
+	    --chains-out $(METAL_ECO_DIR)/repeat/scan_chains.txt --endpoints $(METAL_ECO_DIR)/repeat/endpoints.txt > /dev/null
+	cmp $(METAL_ASSIGNMENT) $(METAL_ECO_DIR)/repeat/assignment.tsv && cmp $(METAL_NETS) $(METAL_ECO_DIR)/repeat/nets.tsv
 	@# 4. the connections in a copy of the base's database
 	METAL_BASE_ODB=$(METAL_BASE_FINAL)/r2c.odb METAL_ASSIGNMENT=$(METAL_ASSIGNMENT) METAL_PATCHED_DEF=$(METAL_ECO_DIR)/patched.def \
-	METAL_PATCHED_NETLIST=$(METAL_ECO_DIR)/patched.v \
+	METAL_PATCHED_NETLIST=$(METAL_ECO_DIR)/patched.v METAL_PIN_ORDER=$(METAL_ECO_DIR)/pin_order.txt \
 	    $(LAYPNR) -no_init -exit flow/metal_eco.tcl > $(METAL_ECO_DIR)/metal_eco.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/metal_eco.log; exit 1; }
 	grep '^metal_eco' $(METAL_ECO_DIR)/metal_eco.log
 	$(METAL_VERIFY) --layout $(METAL_ECO_DIR)/patched.v --assignment $(METAL_ASSIGNMENT)
@@ -82,7 +96,7 @@ $(METAL_FINAL_DIR)/r2c.gds: $(METAL_LAYOUT_DIR)/stamps/metal.sha
 	grep -E 'GRT-0014|DRT-99(10|84)|violations' $(METAL_LAYOUT_DIR)/logs/6_metal_route.log | tail -3 || true
 	$(PYTHON) scripts/metal_route.py check --report $(METAL_ECO_DIR)/route_drc.rpt --nets $(METAL_NETS)
 	$(PYTHON) scripts/metal_route.py splice --patched $(METAL_ECO_DIR)/patched.def --routed $(METAL_ECO_DIR)/routed.def \
-	    --nets $(METAL_NETS) --out $(METAL_ECO_DIR)/spliced.def
+	    --nets $(METAL_NETS) --pin-order $(METAL_ECO_DIR)/pin_order.txt --out $(METAL_ECO_DIR)/spliced.def
 	$(PYTHON) scripts/metal_route.py lengths --routed $(METAL_ECO_DIR)/routed.def --nets $(METAL_NETS) \
 	    --out $(METAL_ECO_DIR)/lengths.tsv
 	@# 6. the flow's last database, its final report and the GDS merge
@@ -96,6 +110,7 @@ $(METAL_FINAL_DIR)/r2c.gds: $(METAL_LAYOUT_DIR)/stamps/metal.sha
 	mv $(METAL_FINAL_DIR)/r2c.gds.new $@
 
 $(METAL_FINAL_DIR)/r2c.def $(METAL_FINAL_DIR)/r2c.v $(METAL_FINAL_DIR)/r2c.odb $(METAL_FINAL_CHAINS): $(METAL_FINAL_DIR)/r2c.gds
+endif
 
 # the base's final layout comes first, from its own level
 .PHONY: metal-layout metal-stage
@@ -209,6 +224,7 @@ METAL_SIGNOFF_STEPS = \
 	"metal-check-spares:$(MAKE) --no-print-directory metal-check-spares" \
 	"metal-check-spares-selftest:$(MAKE) --no-print-directory metal-check-spares-selftest" \
 	"metal-verify-selftest:$(MAKE) --no-print-directory metal-verify-selftest" \
+	"metal-route-check-selftest:$(MAKE) --no-print-directory metal-route-check-selftest" \
 	"metal-bench-selftest:$(MAKE) --no-print-directory metal-bench-selftest" \
 	"metal-check-handoff-sdc-selftest:$(METAL_LEVEL) check-handoff-sdc-selftest" \
 	"metal-views-compare-selftest:$(METAL_LEVEL) views-compare-selftest" \

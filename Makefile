@@ -441,7 +441,20 @@ metal-check-spares-selftest:
 	    || { cat $(METAL_CHECKS_DIR)/unchanged.log; echo "metal-check-spares-selftest: FAIL, the unchanged DEF fails"; exit 1; }
 	$(call metal_selftest_case,metal_unassigned_connected,^FAIL ties: .* is on [^ ]*$(comma) spare_c[0-9]*_tie0 wanted)
 	$(call metal_selftest_case,metal_assigned_open,^FAIL assignment: .*/Y is on no net)
-	@echo "metal-check-spares-selftest: PASS, the check fails on tests/cases/metal_unassigned_connected.py and tests/cases/metal_assigned_open.py"
+	$(call metal_selftest_case,metal_free_output_net,^FAIL outputs: .* a net of its own)
+	@echo "metal-check-spares-selftest: PASS, the check fails on each of tests/cases/metal_*.py"
+
+# the router's report with a short between two nets at a branch's tap must fail the stage's check
+.PHONY: metal-route-check-selftest
+metal-route-check-selftest:
+	@mkdir -p $(METAL_CHECKS_DIR)
+	@if $(PYTHON) scripts/metal_route.py check --report tests/cases/metal_route_hidden_short.rpt \
+	    --nets tests/cases/metal_route_nets.tsv > $(METAL_CHECKS_DIR)/route_check_selftest.log 2>&1; then \
+	    cat $(METAL_CHECKS_DIR)/route_check_selftest.log; echo "metal-route-check-selftest: FAIL, the short passed"; exit 1; fi
+	@grep -q 'violation Short _025304_ _025305_' $(METAL_CHECKS_DIR)/route_check_selftest.log \
+	    || { cat $(METAL_CHECKS_DIR)/route_check_selftest.log; echo "metal-route-check-selftest: FAIL, wrong reason"; exit 1; }
+	@cat $(METAL_CHECKS_DIR)/route_check_selftest.log
+	@echo "metal-route-check-selftest: PASS, the check fails on tests/cases/metal_route_hidden_short.rpt"
 
 # the mask layers that the metal-only change needs: its GDS against the base's, layer by layer outside
 # the library cells, which must be the same cells in the same places

@@ -9,3 +9,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_spare.mk
 export METAL_FROZEN_LAYERS = V5 M6 V6 M7 V7 M8 V8 M9
 export METAL_ROUTE_BOTTOM = M2
 export METAL_ROUTE_TOP = M5
+
+# the base: release 1.3's final DEF (run signoff_spare), which the stage refuses to change from any other
+export METAL_BASE_DEF_SHA256 = d0ae9dd72c89baabb052958b727eeb4fa6c218b633de77bc0050ea63c36e26f2

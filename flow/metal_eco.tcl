@@ -60,5 +60,12 @@ foreach inst [$block getInsts] {
 }
 puts "metal_eco: $placed instances, as in the base"
 
+# the ports in the database's order, which the DEF writer does not keep and the abstract follows
+set order [open $::env(METAL_PIN_ORDER) w]
+foreach bterm [$block getBTerms] {
+  puts $order [$bterm getName]
+}
+close $order
+
 write_def $::env(METAL_PATCHED_DEF)
 write_verilog $::env(METAL_PATCHED_NETLIST)

@@ -750,7 +750,11 @@ class Checker:
                 if net is None:
                     continue
                 others = [connection for connection in design.nets[net] if connection != (name, pin)]
-                if others:
+                # in a used base a free output must be on no net at all, not even one of its own
+                if self.args.assignment and not others:
+                    loaded += 1
+                    problems.append(f"{name} {pin} on {plain(net)}, a net of its own")
+                elif others:
                     loaded += 1
                     problems.append(f"{name} {pin} on {plain(net)} with {len(others)} other pins "
                                     f"({listing(f'{plain(inst)} {other}' for inst, other in others)})")

@@ -312,7 +312,7 @@ def main():
                 if other_key == key:
                     continue
                 candidate = chosen[other_key]
-            touched = nets_of_gate[key[1]] | (nets_of_gate[other_key[1]] if other_key else set())
+            touched = sorted(nets_of_gate[key[1]] | (nets_of_gate[other_key[1]] if other_key else set()))
             old_cost = sum(net_cost(net) for net in touched)
             chosen[key] = candidate
             if other_key:
@@ -341,7 +341,7 @@ def main():
                 swaps = sorted((other, k) for k, other in chosen.items() if k[0] == "gate" and k != key
                                and gates[k[1]][0] == master and not k[1].startswith("repeater_"))
                 for candidate, other_key in [(spare, None) for spare in sorted(free.get(master, ()))] + swaps:
-                    touched = nets_of_gate[name] | (nets_of_gate[other_key[1]] if other_key else set())
+                    touched = sorted(nets_of_gate[name] | (nets_of_gate[other_key[1]] if other_key else set()))
                     old_cost = sum(net_cost(net) for net in touched)
                     chosen[key] = candidate
                     if other_key:
@@ -543,13 +543,13 @@ def main():
             kind = "cut" if len(after) < 2 else ("rerouted" if losing or net in cut else "gains")
             routes.append((net, "whole", kind, "", "", ""))
             continue
-        new_pins = gained[net] - before
+        new_pins = sorted(gained[net] - before)
         points = [layout.components[instance][1] for instance, _ in new_pins]
         centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         # a pin of a small cell leaves the router room beside the held wire that covers it
         taps = sorted((manhattan(centre, layout.components[instance][1])
                        + (0.0 if SMALL_CELL.match(layout.components[instance][0]) else CROWDED_PIN_UM), instance, pin)
-                      for instance, pin in before if instance != "PIN")
+                      for instance, pin in sorted(before) if instance != "PIN")
         if not taps:
             fail(f"net {net} has no cell pin to branch from")
         _, tap, tap_pin = taps[0]

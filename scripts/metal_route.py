@@ -316,7 +316,21 @@ def splice(args):
         fail(f"{counts['unrouted']} changed nets have no new wires")
     text = design.text
     nets = f"NETS {len(out)} ;\n" + "\n".join(out) + "\n"
-    Path(args.out).write_text(text[:design.nets_start] + nets + text[design.nets_end:])
+    text = text[:design.nets_start] + nets + text[design.nets_end:]
+
+    # the ports in the base database's order, so that a database read from this DEF lists them alike
+    order = [line.strip() for line in Path(args.pin_order).read_text().splitlines() if line.strip()]
+    start = text.index("\nPINS ") + 1
+    end = text.index("\nEND PINS", start) + 1
+    header = text[start:text.index("\n", start) + 1]
+    entries = {}
+    for chunk in re.split(r"\n(?=\s+- )", text[start + len(header):end].rstrip("\n")):
+        if chunk.strip():
+            entries[unescape(chunk.split()[1])] = chunk
+    if set(entries) != set(order):
+        fail(f"the ports of {args.patched} and {args.pin_order} differ")
+    text = text[:start] + header + "\n".join(entries[name] for name in order) + "\n" + text[end:]
+    Path(args.out).write_text(text)
     print(f"metal_route: {counts['whole']} nets routed whole and {counts['branch']} branches spliced into {args.out}")
 
 
@@ -360,25 +374,31 @@ def check(args):
     entries = re.findall(r"violation type: (.+?)\n\s*srcs:(.*?)\n\s*bbox = (.*?) on Layer (\w+)", text)
     if text.count("violation type") != len(entries):
         fail(f"cannot read every violation of {args.report}")
-    taps = set()
+    taps = {}
     for kind, sources, box, layer in entries:
         nets = [unescape(source.split(":", 1)[1]) for source in sources.split() if source.startswith("net:")]
         if kind.strip() == "Short" and len(nets) == 2 and nets[1] == nets[0] + BRANCH_SUFFIX and nets[0] in branches:
-            taps.add((nets[0], box, layer))
-    artifacts, others = 0, []
+            taps.setdefault(nets[0], set()).add((box, layer))
+    artifacts, others, seen = 0, [], set()
     for kind, sources, box, layer in entries:
         nets = [unescape(source.split(":", 1)[1]) for source in sources.split() if source.startswith("net:")]
-        base = nets[0].removesuffix(BRANCH_SUFFIX) if nets else ""
-        if (base, box, layer) in taps and (kind.strip() in ("Short", "Min Area")):
+        kind = kind.strip()
+        short = kind == "Short" and len(nets) == 2 and nets[1] == nets[0] + BRANCH_SUFFIX
+        area = kind == "Min Area" and len(nets) == 1
+        # one short and one minimum-area marker a tap, each on the tap's own box and net alone
+        if (short or area) and (box, layer) in taps.get(nets[0], ()) and (kind, nets[0], box) not in seen:
+            seen.add((kind, nets[0], box))
             artifacts += 1
         else:
-            others.append(f"{kind.strip()} {' '.join(nets)} {box} {layer}")
+            others.append(f"{kind} {' '.join(nets)} {box} {layer}")
     for line in others[:20]:
         print(f"metal_route: violation {line}")
     if others:
         fail(f"{len(others)} violations of {args.report} besides {artifacts} at branch taps")
     print(f"metal_route: {args.report}: {artifacts} violations, each a held wire on its own net's tap pin, "
           f"at {len(taps)} of {len(branches)} branches; no other")
+    if len(taps) > len(branches):
+        fail("more taps than branches")
 
 
 def main():
@@ -393,6 +413,7 @@ def main():
     step.add_argument("--patched", required=True, type=Path)
     step.add_argument("--routed", required=True, type=Path)
     step.add_argument("--nets", required=True, type=Path)
+    step.add_argument("--pin-order", required=True, type=Path, help="the ports in the base database's order")
     step.add_argument("--out", required=True, type=Path)
     step = steps.add_parser("lengths", help="the new wire of each changed net")
     step.add_argument("--routed", required=True, type=Path)

@@ -40,7 +40,7 @@ def main():
     parser.add_argument("--registers", required=True, type=Path, help="the changed registers")
     parser.add_argument("--assignment", required=True, type=Path)
     parser.add_argument("--liberty", required=True, nargs="+", type=Path)
-    parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--patterns", type=int, default=65536)
     parser.add_argument("--top", default="r2c")
     args = parser.parse_args()
 

@@ -163,8 +163,8 @@ lists.
      - A change larger than one cluster takes gates from several clusters; two clusters each within 65 um of a register can lie 130 um apart, and a hop between them (about 213 ps, slew near 470 ps) is outside the reach budget.
      - high
      - The register file holds 12 clusters, so a change of release 1.1's size there finds its four clusters near the changed registers. The mapping trial puts each gate on the nearest free spare to the pins it joins and reports the longest connection that the change adds.
-     - mapping trial (run ``spare_map``): 91 gates and 2 flops on 8 clusters, farthest spare 46.1 um from its target; the longest added connection, 118.3 um, taps the reset synchroniser's output, which a real change takes from a nearer buffer of that net. No routed, timed trial exists.
-     - open
+     - mapping trial (run ``spare_map``): 91 gates and 2 flops on 8 clusters. Release 1.4 (run ``signoff_metal``): the change spans 5 clusters, its hops between them run through spare inverter pairs where a net is too wide for its driver, and sign-off's slew, capacitance and setup checks pass at every corner; the longest new net is given in the run record.
+     - closed
    * - S2
      - Outside the register file only one cluster, a quarter of release 1.1's change, is in reach of some registers (a drain register has two), while the dispatcher is the likelier place for a fix.
      - medium
@@ -181,8 +181,8 @@ lists.
      - The mix has no buffer or delay cell, so a change that opens a hold miss has only inverter pairs, and release 1.1's change already used all 16 inverters within reach.
      - medium
      - Inverter pairs and NAND2 or NOR2 gates with joined inputs serve as delay; hold of a change is judged by that change's own sign-off.
-     - not covered: the first metal-only change
-     - open
+     - release 1.4 (run ``signoff_metal``, ``make metal-endpoints``): no hold miss at the changed registers, the new flops or their scan hops at SS, TT or FF, so no delay from spares was needed; the stage would build one from inverter pairs or joined NAND2 and NOR2 gates
+     - closed
    * - S5
      - A fix that needs two flops in one place or a reg_clk synchroniser cannot be built: each cluster has one flop and the block one reg_clk spare flop.
      - medium
@@ -193,14 +193,14 @@ lists.
      - The routed ECO stage (timing repair, legalization and fill) is not metal-only and could change base layers on this base.
      - high
      - The metal-only change flow is the next job, started by the mapping trial. On the base the ECO stage found nothing to repair, and the spare check holds every spare to its placed master and place.
-     - ECO stage logs of runs ``spare_first`` and ``signoff_spare`` (nothing to repair); spare check, reference line
-     - open
+     - release 1.4 (run ``signoff_metal``): its stage runs no placement, repair or fill; sign-off's frozen check holds the base layers (the same cells in the same places) and V5 to M9, and ``make metal-gds-layers`` finds the same library cells in the same places and changes on M1 to M5 and V1 to V4 alone
+     - closed
    * - S7
      - One tie cell drives every input of a cluster; the router builds a tree, so cutting one input's via could cut the inputs beyond it.
      - medium
      - A metal-only change reroutes the whole tie net, whose wires and vias are all metal, so freeing any input never touches a base layer. The tie cell stays where it is.
-     - not covered until the first metal-only change reroutes a tie net
-     - open
+     - release 1.4 (run ``signoff_metal``): 5 tie nets lose inputs and are rerouted whole on M2 to M5; the spare check's ties line holds every remaining input on its cluster's tie net, and the frozen check holds the tie cells and base layers
+     - closed
    * - S8
      - The reach derivation is optimistic: the slew at 65 um is about 216 ps, not 185 ps, gates rebuilt at x1 are slower, and skew between leaves comes off the slack.
      - low
@@ -255,3 +255,146 @@ lists.
      - The kit has no antenna rules, and sign-off's antenna check does not apply; the router's own check found no violation in the base.
      - sign-off antenna (not applicable); router log
      - accepted
+
+Metal-only change
+-----------------
+
+The plan of release 1.4's stage (the floorplan document, section Metal-only
+change) and its first signed-off build were reviewed with the requirements and
+the spare plan by hunting faults with failing cases, each built on copies of
+the stage's inputs and outputs. Each row has the fix taken into the stage and
+the test or run that covers it; an accepted row is a limit of the change that
+the README lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 22 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The change's loads on nets of the register read multiplexer (``read_source[0]`` through its inverter, and two more) lengthen an unchanged path: ``read_source[0]`` to ``response_rdata[17]`` loses 266 ps, and the block's worst setup at SS falls from +86.0 to +32.9 ps. The endpoint report looks at the changed registers only.
+     - high
+     - Kept: the slack stays positive at every corner. A later change would isolate such taps behind a spare inverter pair, which needs timing in the plan.
+     - sign-off slack and the path table of run ``signoff_metal``
+     - accepted
+   * - M2
+     - The plan ends with 15 nets over the spans that their drivers allow, and the stage goes on.
+     - medium
+     - The spans are cost terms of the placement, not bounds, as the floorplan document now says; sign-off's slew check decides.
+     - sign-off electrical (run ``signoff_metal``)
+     - closed
+   * - M3
+     - The reach's budget starts from release 1.1's 488.9 ps at ``response_rdata[2]``; on the base the read data registers have 170.8 to 307.4 ps at SS, and ``response_rdata[3]`` ends with less than 100 ps.
+     - medium
+     - Kept as the spare plan's derivation. The metal-only change is judged by its own sign-off and endpoint report, not by the reach.
+     - ``make metal-endpoints`` (run ``signoff_metal``)
+     - accepted
+   * - M4
+     - The ``irq_level`` cone sits on clusters whose centres lie 67.6 and 73.4 um from the register, beyond the reach.
+     - low
+     - Kept: that path has about 475 ps of slack. The plan bounds nets by span, not clusters by reach.
+     - ``make metal-endpoints``
+     - accepted
+   * - M5
+     - The plan gave three different assignments under three hash seeds, so a clean rebuild could build other masks than the signed-off ones.
+     - high
+     - Every set is iterated in sorted order; the stage runs the plan again under another seed and compares both assignments and net lists byte for byte.
+     - ``make metal-stage`` (the repeated plan)
+     - closed
+   * - M6
+     - The final database had dont-touch on none of the 720 spare and tie cells, since it is read from a DEF.
+     - high
+     - ``flow/metal_final.tcl`` sets dont-touch again on every spare, tie cell and tie net and counts them (720 and 24).
+     - ``make metal-stage`` (``metal_final`` line)
+     - closed
+   * - M7
+     - A net that loses a pin and has frozen wires (a base DEF with an M6 segment on ``irq_level``'s old data net) stops the stage: the cut below a frozen wire is not built.
+     - medium
+     - Kept: the plan says that the stage refuses such a net. Release 1.4's cut and rerouted nets have no frozen wire; a net with frozen wires that only gains pins keeps them and gets a branch.
+     - the stage's plan (``metal_plan: FAIL`` on that case)
+     - accepted
+   * - M8
+     - The bound on rerouted nets comes from the stage's own plan, and moved from 95 to 96 when the scan rule changed.
+     - low
+     - The configuration and the floorplan document say that the bound is the plan's count, taken before the database is edited and routed, and that it follows the plan's rules.
+     - sign-off goals (run ``signoff_metal``)
+     - closed
+   * - M9
+     - Both new flops went on chain 11 (1,013 flops against 1,010), which the floorplan check failed, and it also refused chained spare flops.
+     - medium
+     - Each new flop takes a chain of its own; the chain check takes a chained spare flop, and the spare check decides which may be chained.
+     - ``metal-final-chains``, ``metal-scan-shift`` (16 chains)
+     - closed
+   * - M10
+     - Two chains gain a flop and flip their output polarity, which the integration notes' scan table did not give.
+     - low
+     - The integration notes give release 1.4's chains.
+     - the integration notes, section Release 1.4
+     - closed
+   * - M11
+     - The router-report check took any short at a tap's box, so a short between two different nets there passed.
+     - high
+     - Only a branch's own short and minimum-area marker, on its tap's box, are accepted, one of each a tap.
+     - ``make metal-route-check-selftest`` (``tests/cases/metal_route_hidden_short.rpt``)
+     - closed
+   * - M12
+     - The cut's proof takes a register's value as shared between the netlists by name; a register stored inverted in one would pass a wrong cut.
+     - medium
+     - Stated in the plan; synthesis keeps every register's polarity, and sign-off's equivalence proves the layout against the patched netlist.
+     - sign-off equiv (run ``signoff_metal``)
+     - accepted
+   * - M13
+     - The next-state comparison on 4,096 random states passed a difference that occurs once in 65,536.
+     - medium
+     - 65,536 states now; it remains a sample, and sign-off's equivalence check is the proof.
+     - ``make metal-verify-selftest``; sign-off equiv
+     - accepted
+   * - M14
+     - Sign-off's deck ran on 94 of 468 windows of the first signed-off build, which held about 40% of the change's new wire.
+     - medium
+     - Kept: the router checks every changed net in full (only the tap markers stand), and sign-off's routing check holds the technology LEF's rules on every net.
+     - ``metal_route.py check``; sign-off routing and drc
+     - accepted
+   * - M15
+     - Nets that only gain pins are rerouted whole, and their new routes can run longer than before (one from 5.8 to 53.4 um).
+     - medium
+     - Kept: routing every such net as a branch left violations between branches and other nets (run record ``metal_stage``).
+     - sign-off slack and electrical
+     - accepted
+   * - M16
+     - A free spare's output on a net of its own passed the spare check.
+     - medium
+     - In the used form a free output must be on no net.
+     - ``make metal-check-spares-selftest`` (``tests/cases/metal_free_output_net.py``)
+     - closed
+   * - M17
+     - The stage took whatever base DEF the build folder held.
+     - medium
+     - The stage checks the base DEF's sha256 against release 1.3's (``flow/config_metal.mk``).
+     - ``make metal-stage``
+     - closed
+   * - M18
+     - Held clock nets lose their non-default rule in the routing session.
+     - low
+     - Kept: no new shape lies within 400 nm of any of the 25 clock nets that carry the rule.
+     - the review's spacing measurement on the first signed-off build
+     - accepted
+   * - M19
+     - The dead gates' power uses the tool's default activity, not the workload's.
+     - low
+     - Kept, and said where the figure is given; no dead gate's input floats.
+     - ``make metal-dead``
+     - accepted
+
+Checked and found sound: shapes on V5 to M9 and the SPECIALNETS, COMPONENTS,
+PINS and VIAS sections of the first signed-off build equal the base's, and
+``make metal-gds-layers`` finds M1 to M5 and V1 to V4 changed; exactly the
+nets of the plan changed, no pin is on two nets and every free input is on
+its own cluster's tie net; the new scan hops keep 19.8 ps or more of hold at
+FF; sign-off's equivalence and gate-level runs pass, no cell is added, removed,
+moved or resized, and ``test=irq_rejected`` fails on release 1.1's RTL.

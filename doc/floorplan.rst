@@ -635,10 +635,10 @@ Metal-only change
 
 Release 1.4 (``r2c_metal``) wires the ``IRQ_STATUS.REJECTED`` change of the
 Row-to-column page converter specification into the spare-cell base's final
-layout. No cell is added, removed, moved or resized, and the shapes of V5,
-M6, V6, M7, V7, M8, V8 and M9 stay as they are, so a respin needs new masks
-for M1 to M5 and V1 to V4 only. ``tools/metal.mk`` holds the stage, which runs
-in ``build/metal`` from the base's final database, DEF and netlist.
+layout. No cell is added, removed, moved or resized, and the shapes of V5, M6,
+V6, M7, V7, M8, V8 and M9 stay as they are, so a respin needs new masks for M1
+to M5 and V1 to V4 only. ``tools/metal.mk`` holds the stage, which runs in
+``build/metal`` from the base's final database, DEF and netlist.
 
 Cones
 ~~~~~
@@ -652,35 +652,39 @@ values equal those of a base net is a candidate, and it is taken only when both
 nets read the same registers and ports, at most 20 of them, and agree on every
 combination of their values (``scripts/eco_reuse.py``). Random patterns alone
 matched two address decodes that differ in one state in 4,096, which the
-exhaustive comparison refuses. The release 1.4 cones shrink from 97 gates to
-18 and read 25 nets of the base. The sign-off equivalence check proves the
-whole result.
+exhaustive comparison refuses. The release 1.4 cones shrink from 97 gates to 18
+and read 25 nets of the base. The sign-off equivalence check proves the whole
+result.
 
 Mapping and spares
 ~~~~~~~~~~~~~~~~~~
 
-The cut cones are mapped onto the spare functions by synthesis restricted to
-the spare cells, and each gate is first put on the nearest free spare of its
-kind, as in the mapping trial. The choice is then improved by annealing and by
-moves and swaps between spares of one kind (``scripts/metal_plan.py``). The
-cost of a net is its half-perimeter, plus a penalty where it spans more than
-its driver allows: 55 um for an x1 output into two pins, 95 um for the x2
-inverter, 3 um less for each further load, and 20 um of growth for an existing
-net. These spans kept the slew under the libraries' 320 ps at SS in the routed
-trials (run record ``metal_stage``), where the reach's Elmore estimate proved
-optimistic for nets of several loads. An existing net that the change reads can
-be joined on any net of its buffer tree (buffers, and inverters in pairs)
-without wires on a frozen layer, wherever that is nearest to the new pins. A
-net still too wide gets a pair of free spare inverters within 20 um of its
-driver, whose x2 output drives the far loads. The two new registers go on
-spare flops of the ``core_clk`` tree.
+The cut assumes that a register holds the same value under its name in both
+netlists, which synthesis with the same polarity of every register gives, and
+sign-off's equivalence check proves the result without that assumption. The cut
+cones are mapped onto the spare functions by synthesis restricted to the spare
+cells, and each gate is first put on the nearest free spare of its kind, as in
+the mapping trial. The choice is then improved by annealing and by moves and
+swaps between spares of one kind (``scripts/metal_plan.py``). The cost of a net
+is its half-perimeter, plus a penalty where it spans more than its driver
+allows: 55 um for an x1 output into two pins, 95 um for the x2 inverter, 3 um
+less for each further load, and 20 um of growth for an existing net. These
+spans come from the routed trials (run record ``metal_stage``), where the
+reach's Elmore estimate proved optimistic for nets of several loads. They steer
+the choice and are not bounds: the stage goes on with nets over them, and sign-
+off's slew check decides. An existing net that the change reads can be joined
+on any net of its buffer tree (buffers, and inverters in pairs) without wires
+on a frozen layer, wherever that is nearest to the new pins. A net still too
+wide gets a pair of free spare inverters within 20 um of its driver, whose x2
+output drives the far loads. The two new registers go on spare flops of the
+``core_clk`` tree.
 
 Scan
 ~~~~
 
 Each new flop joins a ``core_clk`` chain in front of the nearest chained flop
-whose scan-in net has no wire on a frozen layer. The flop's SI takes that scan-in
-net, its SE the neighbour's scan-enable net, and the neighbour's SI moves to
+whose scan-in net has no wire on a frozen layer. The flop's SI takes that scan-
+in net, its SE the neighbour's scan-enable net, and the neighbour's SI moves to
 the new flop's QN. The renewed chain listing goes with the final layout, and
 the scan shift simulation runs through all 16 chains at their new lengths.
 
@@ -692,12 +696,15 @@ change connects, with the net it joins and the net it leaves: spare inputs
 leave their cluster's tie net, spare outputs drive new nets named
 ``eco_metal_*``, and the data pins of ``u_regs.irq_level`` and
 ``u_regs.response_rdata[3]`` move to their new cones. The database step and the
-spare check both read it. The gates of the old cones stay placed. Their
-outputs no longer reach the changed registers, and their inputs stay on the
-nets that they read. The record gives their load on those nets and their power.
-Before routing, ``scripts/metal_verify.py`` compares the next state of the four
-registers in the changed netlist with the patched copy's on 4,096 random
-states.
+spare check both read it. The gates of the old cones stay placed. Their outputs
+no longer reach the changed registers, and their inputs stay on the nets that
+they read. The record gives their load on those nets and their power. Before
+routing, ``scripts/metal_verify.py`` compares the next state of the four
+registers in the changed netlist with the patched copy's on 65,536 random
+states. The plan iterates in a fixed order, and the stage runs it a second time
+under another hash seed and compares the assignments, so the same base and
+patch give the same layout. The stage refuses a base whose final DEF is not
+release 1.3's (its sha256 stands in ``flow/config_metal.mk``).
 
 Routing
 ~~~~~~~
@@ -705,25 +712,31 @@ Routing
 The changed nets are routed in a scratch design built from the patched DEF, in
 which every other net becomes a special net with its wires and vias as special
 shapes, so the router leaves it alone. A new net, or one that loses a pin, is
-routed whole on M2 to M5 and must have no wire on a frozen layer. An existing
-net that only gains pins is routed whole too, unless it has wires on a frozen
-layer. Such a net keeps all its wires, and a branch net from one of its pins
-(preferably on a small cell) to the new pins is routed. The router reports
+routed whole on M2 to M5 and must have no wire on a frozen layer. The stage
+refuses a net that loses a pin and has such a wire, since it cannot cut it
+below the frozen layers, and release 1.4's cut and rerouted nets have none. An
+existing net that only gains pins is routed whole too, unless it has wires on a
+frozen layer. Such a net keeps all its wires, and a branch net from one of its
+pins (preferably on a small cell) to the new pins is routed. The router reports
 a short and a minimum-area violation at each branch's tap, because the held
-wire covers that pin, and the stage fails on any other violation. The new
-wires are then spliced into the patched DEF, a branch's onto its own net. No
+wire covers that pin, and the stage fails on any other violation. The new wires
+are then spliced into the patched DEF, a branch's onto its own net. No
 placement, timing repair, power recovery or fill runs. A hold miss would be
 fixed from spares alone (inverter pairs, or a NAND2 or NOR2 with joined
-inputs). The stock final report and GDS merge then run in the level's folder.
+inputs). The stock final report and GDS merge then run in the level's folder,
+on a database read from the spliced DEF, with the base's port order and the
+dont-touch flags of the spares, tie cells and tie nets set again, since a DEF
+carries neither.
 
 Goals
 ~~~~~
 
-The level's configuration bounds the change before the stage runs: no cell
-added, removed, moved or resized, and at most as many rerouted nets as the
-plan lists (new nets, existing nets joined, tie nets, the changed registers'
-old data nets and the moved scan-in nets).
-
+The level's configuration bounds the change before the database is edited and
+routed: no cell added, removed, moved or resized, and at most as many rerouted
+nets as the stage's plan lists (new nets, existing nets joined, tie nets, the
+changed registers' old data nets and the moved scan-in nets). The count follows
+the plan's choices of taps, repeaters and scan neighbours, so a change of the
+plan's rules changes the bound with it.
 Checks
 ------
 

@@ -377,6 +377,58 @@ change that uses a spare flop takes its clock from the tree as it is: each
 spare flop is already a balanced sink of ``core_clk``, and one, in the
 cluster nearest the register port, of ``reg_clk``.
 
+Release 1.4
+-----------
+
+Release 1.4 (``r2c_metal``) is the spare-cell base with the ``IRQ_STATUS.REJECTED`` change of the
+Row-to-column page converter specification wired from its spares in metal alone (the floorplan
+document, section Metal-only change). The register map of release 1.4 is in the interface
+document, section Register map. It drops into release 1.1's place as the base does: ``make
+metal-check-dropin`` finds the same size and the same 635 pins in the same order, each on the same
+edge and layer at the same position. Its views are built in ``build/metal/final`` and
+``build/metal/views`` under the same file names, and were checked as the base's: each timing model
+against the flat block at every corner within 0.9 ps, and each hand-off SDC file read back against
+sign-off within 2.3 ps. The figures are those of run ``signoff_metal``.
+
+=====================================  ================  ================
+Figure                                 Base              Release 1.4
+=====================================  ================  ================
+worst setup slack at SS, hold at FF    +86.0, +2.8 ps    +36.3, +2.8 ps
+in the block
+power, workload at TT                  81.5 mW           81.5 mW
+static IR drop inside the block        0.73% (5.1 mV)    0.73% (5.1 mV)
+spare cells used                       none              39 of 696
+=====================================  ================  ================
+
+Masks
+~~~~~
+
+A respin from the base to release 1.4 keeps every cell, supply and base layer. ``make
+metal-gds-layers`` compares both GDS files layer by layer outside the library cells, which are the
+same cells in the same places:
+
+==================================  =========================================================
+Masks                               Layers
+==================================  =========================================================
+new                                 M1, V1, M2, V2, M3, V3, M4, V4, M5
+the base's                          V5, M6, V6, M7, V7, M8, V8, M9, and every cell layer
+==================================  =========================================================
+
+M1 changes only by the landings of new V1 vias. The M7 stripes reserved for the chip and the free
+M7 tracks of the abstract (1,686 of 4,004) are the base's.
+
+Scan
+~~~~
+
+The two new flops sit on chains 2 and 11, each in front of a register-file flop. Chain 2 has 1,011
+flops and chain 11 has 1,012, one more each than in the base, and the output of each of the two
+chains has the opposite polarity from the base's (the table in section Scan test gives release
+1.1's chains). The longest chain, and so a full load, is 1,012 shifts. The shift simulation passed
+through all 16 chains of the final netlist.
+
+The spare list of release 1.4 (``build/metal/views/r2c_spares.txt``) has a last column ``use``:
+``used`` with the change's gate or register, ``free``, or ``tie``.
+
 Estimates
 ---------
 

@@ -89,6 +89,16 @@ release_1_3          31d5f55   make, make signoff   +66, +66,   0           +11,
                                of four levels,      +41, +86                +11,    runs                 runs        runs
                                release run of the   ps                      +8, +3  before               before      before
                                base, SIGNOFF PASS                           ps
+metal_stage, 1       6608338+  whole sign-off of    -933 ps     n/a         +3 ps   n/a       0 / 0      n/a         n/a
+                               the metal-only ECO,
+                               slew fails
+metal_stage, 3       6608338+  whole sign-off,      +22 ps      0           +3 ps   n/a       0 / 0      n/a         n/a
+                               equivalence fails
+metal_stage, 4       6608338+  whole sign-off, no   +21 ps      0           +3 ps   n/a       0 / 0      n/a         n/a
+                               record yet
+signoff_metal        ba419f3   whole sign-off of    +36 ps      0           +3 ps   n/a       0 / 0      23,633 um2  65,316
+                               the metal-only
+                               ECO, SIGNOFF PASS
 ===================  ========  ===================  ==========  ==========  ======  ========  =========  ==========  ======
 
 The layout runs from ``cts_first`` on read the RTL of ``73b62db`` unchanged. From ``route_third`` on
@@ -107,3 +117,9 @@ of run ``signoff_spare``. In the base's rows the overflow column gives the first
 end of the global-route stage, as for the grade; a fresh global route of ``signoff_spare``'s
 global-route database finds 2 edges (run record ``spare_first``). ``spare_first, second`` was
 stopped after the quick sign-off of the ECO stage, and its hold is that sign-off's, before repair.
+The rows named ``r2c_metal`` come from ``make signoff SIGNOFF_LEVELS=metal SIGNOFF_ARGS=--record`` in
+release run ``release_1_4``, whose layout is run ``signoff_metal``'s. The metal-only ECO routes its
+changed nets alone, with every other net held, so its overflow column reads n/a; that route ends
+with one gcell edge one track over its reserve, and detailed routing with only the markers at the
+branches' taps (run record ``metal_stage``). Trial 2 of ``metal_stage`` was judged by the flow's extraction alone
+and has no row; trial 5 is run ``signoff_metal``.

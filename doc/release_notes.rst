@@ -4,7 +4,8 @@ Release notes
 The converter ``r2c`` is built as levels from one source tree, and each release so far has added
 one level. Release 1.0 is the block. Release 1.1 changes its function by an ECO on release 1.0's
 routed database. The 1 GHz grade of release 1.2 and the spare-cell base of release 1.3 are layouts
-of their own with release 1.1's function, in release 1.1's outline and with its pins. A release
+of their own with release 1.1's function, in release 1.1's outline and with its pins. Release 1.4
+changes the base's function in metal alone. A release
 leaves the levels before it as they were, so ``make`` and ``make signoff`` still build them and
 their final DEF files stay byte for byte those of the runs that released them.
 
@@ -13,6 +14,95 @@ and an empty home. The run's record in the Runs document gives the commands and 
 the README (section Targets) gives every level against its targets. The memories are fakeram
 models with a typical timing view only, so in every release the timing at their pins, the timing
 models' memory paths, the power and the IR drop are estimates.
+
+Release 1.4
+-----------
+
+Release 1.4 (commit ``ba419f3``) adds a fifth level, ``r2c_metal``: the spare-cell base with the
+``IRQ_STATUS.REJECTED`` interrupt wired from its spares. ``IRQ_STATUS`` bit 3 is set in every cycle
+in which ``PAGES_REJECTED`` counts a page and cleared by a write of 1, and ``IRQ_ENABLE`` bit 3 lets
+it raise ``reg_irq`` (the interface document, section Register map). The change is metal-only: no
+cell is added, removed, moved or resized, and V5 to M9 keep their shapes, so a respin from the base
+needs new masks for M1 to M5 and V1 to V4 alone (the integration notes, section Release 1.4).
+Releases 1.0 to 1.3 are unchanged, and their final DEF files are byte for byte those of their runs.
+
+Changes
+~~~~~~~
+
+The function change is written as patches in ``eco/metal``, which ``make metal-src`` applies after
+release 1.1's to a copy: RTL, model, register unit testbench and top-level testbench, with the new
+run ``test=irq_rejected``. That run fails on release 1.1's RTL (``make metal-bench-selftest``). The
+stage (the floorplan document, section Metal-only change) takes the changed registers' cones from
+the patched copy's netlist, cuts them where the base already has the same logic, maps them onto
+the spare functions, places them on spares by annealing with spare inverter pairs as repeaters,
+joins the two new flops to chains 2 and 11, and routes only the changed nets with every other net
+held. The stage's plan was reviewed with failing cases before its release, and the review's rows
+stand in the design review (section Metal-only change).
+
+======================  ===============================================================
+Item                    Release 1.4 ``r2c_metal``
+======================  ===============================================================
+build folder            ``build/metal``
+settings                ``flow/config_metal.mk``, which includes the base's
+stage                   ``tools/metal.mk``; the assignment ``build/metal/eco/assignment.tsv``
+sign-off configuration  ``signoff/r2c_metal.toml``, which takes the specification's
+                        ``signoff/r2c.limits.toml`` with a ``[frozen]`` table on the base's
+                        final DEF and goals of no cell changed and at most 96 nets rerouted
+spare list view         ``build/metal/views/r2c_spares.txt``, each spare used or free
+======================  ===============================================================
+
+Closed
+~~~~~~
+
+* The change is signed off in ``func`` and ``shift`` at SS, TT and FF, with sign-off's frozen
+  check holding ports, pins, their order, the outline, the base layers, the clock tree and V5 to
+  M9 to the base, and its goals met: 0 cells added, removed, moved or resized and 96 nets rerouted
+  (run ``signoff_metal``).
+* The design review's rows S1, S4, S6 and S7 of the spare plan are closed by this level's runs.
+* The base's spare check runs in a form for a used base, which fails on a free spare joined to the
+  change, on an assigned output left open and on a free output on a net of its own.
+* ``make`` builds the level's views, and ``make signoff`` runs the five levels. CI runs release
+  1.4's model, register unit testbench and top-level bench with the new test, the new test's
+  failure on release 1.1's RTL, and the level's early sign-off.
+* The README keeps the design, the targets and what is open; the history of releases moved to
+  these notes.
+
+Figures
+~~~~~~~
+
+From run ``signoff_metal`` (commit ``ba419f3``, in release run ``release_1_4``):
+
+=====================================  ==========================================================
+Figure                                 Release 1.4
+=====================================  ==========================================================
+setup at SS, hold at FF                +36.3 ps, +2.8 ps (base +86.0, +2.8)
+at the changed registers, new hops     setup +87.9 ps at SS, hold +19.8 ps at FF
+power, workload at TT                  81.5 mW (base 81.5 mW)
+spares used                            39 of 696 (37 gates, 2 flops) on 5 clusters
+longest new net at SS                  116.8 um from a spare inverter pair, 41.4 ps, slew 242.9 ps
+masks of a respin                      M1 to M5, V1 to V4
+dead gates of the old cones            15, on 37 live nets, 13.0 uW at TT (default activity)
+=====================================  ==========================================================
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_1_4``, a fresh clone of commit ``ba419f3`` with an empty build folder and home:
+
+====================================================  ===========  ==========================
+Command                                               Time         Result
+====================================================  ===========  ==========================
+``make``                                              24.7 min     every view of five levels
+``make signoff SIGNOFF_LEVELS=metal``, recorded       19.9 min     27 of 27 steps pass
+``make signoff`` of the four earlier levels           55.5 min     75 of 75 steps pass
+``signoff run signoff/r2c_metal.toml --release``      12.3 min     SIGNOFF PASS, 29 checks
+====================================================  ===========  ==========================
+
+The final DEF files of releases 1.0 to 1.3 came out byte for byte those of runs ``release_1_0``
+(``f78d59dcd144``), ``release_1_1`` (``28c7547608df``), ``signoff_1g`` (``ad3f9ba352cb``) and
+``signoff_spare`` (``d0ae9dd72c89``); release 1.4's is ``d2051669fcea``. The clone has no copy of
+the locked specification beside it, so the lock check did not apply there; CI runs it. The run used
+the machine's ``/usr/bin/python3`` (3.13), as CI does.
 
 Release 1.3
 -----------

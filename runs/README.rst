@@ -99,6 +99,11 @@ metal_stage, 4       6608338+  whole sign-off, no   +21 ps      0           +3 p
 signoff_metal        ba419f3   whole sign-off of    +36 ps      0           +3 ps   n/a       0 / 0      23,633 um2  65,316
                                the metal-only
                                ECO, SIGNOFF PASS
+release_1_4          ba419f3   make, make signoff   +66, +66,   0           +11,    as the    0 / 0      as the      as the
+                               of five levels,      +41, +86,               +11,    runs                 runs        runs
+                               release run of       +36 ps                  +8,     before               before      before
+                               ``r2c_metal``,                               +3,
+                               SIGNOFF PASS                                 +3 ps
 ===================  ========  ===================  ==========  ==========  ======  ========  =========  ==========  ======
 
 The layout runs from ``cts_first`` on read the RTL of ``73b62db`` unchanged. From ``route_third`` on

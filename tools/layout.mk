@@ -57,10 +57,10 @@ FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(sort $(LAYOUT_SDC) $(wildcard constraints
 PLACE_INPUTS = $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/2_floorplan.sdc $(LAYOUT_CONFIGS) \
 	flow/scan_stitch.tcl flow/pins.tcl $(LAYOUT_PLACE_EXTRA)
 CTS_INPUTS = $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc)) \
-	/opt/signoff/sdc.tcl $(LAYOUT_CONFIGS) flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/scan_stitch.tcl \
+	/opt/signoff/sdc.tcl $(LAYOUT_CONFIGS) flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/hold_repair.tcl flow/port_buffers.tcl flow/scan_stitch.tcl \
 	$(LAYOUT_SDC_EXTRA) $(LAYOUT_FLOW_EXTRA)
 GRT_INPUTS = $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/4_cts.sdc $(LAYOUT_CONFIGS) flow/backend.mk \
-	flow/grt_setup.tcl flow/grt_report.tcl $(LAYOUT_FLOW_EXTRA)
+	flow/grt_setup.tcl flow/grt_report.tcl flow/hold_repair.tcl $(LAYOUT_FLOW_EXTRA)
 ROUTE_INPUTS = $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/5_1_grt.sdc $(LAYOUT_CONFIGS) flow/backend.mk $(LAYOUT_FLOW_EXTRA)
 FINAL_INPUTS = $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_CONFIGS) flow/backend.mk flow/layer_rc.tcl \
 	$(LAYOUT_FLOW_EXTRA)
@@ -603,7 +603,7 @@ GRADE_SIGNOFF_STEPS = \
 SPARE_LEVEL = $(MAKE) --no-print-directory LEVEL=spare
 
 SPARE_STAGES = floorplan place cts grt route final eco views path-table check-placed check-floorplan picture congestion-picture \
-	grt-fresh cells-picture
+	grt-fresh cells-picture power-estimate
 .PHONY: $(addprefix spare-,$(SPARE_STAGES))
 $(addprefix spare-,$(SPARE_STAGES)): spare-%: $(SPARE_RELEASE_DEF) $(SPARE_DESIGN)
 	$(SPARE_LEVEL) $*
@@ -633,6 +633,45 @@ SPARE_SIGNOFF_STEPS = \
 	"spare-final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(SPARE_DIR)/final/r2c.def" \
 	"spare-hold-census:$(SPARE_LEVEL) hold-census" \
 	"spare-paths:$(SPARE_LEVEL) paths"
+
+# the power-recovery level as a level of its own, as the spare-cell base: its whole layout in LP_DIR
+# from its own netlist and flow settings, with the release's constraints, its views, sign-off and own checks
+LP_LEVEL = $(MAKE) --no-print-directory LEVEL=lp
+
+LP_STAGES = floorplan place cts grt route final eco views path-table check-placed check-floorplan picture congestion-picture \
+	grt-fresh cells-picture power-estimate
+.PHONY: $(addprefix lp-,$(LP_STAGES))
+$(addprefix lp-,$(LP_STAGES)): lp-%: $(SPARE_RELEASE_DEF) $(LP_DESIGN)
+	$(LP_LEVEL) $*
+
+LP_SIGNOFF_STEPS = \
+	"lp-layout:$(MAKE) --no-print-directory lp-eco lp-views lp-list" \
+	"lp-signoff:$(SIGNOFF) run signoff/$(LP).toml $(SIGNOFF_ARGS)" \
+	"lp-check-handoff-sdc:$(LP_LEVEL) check-handoff-sdc" \
+	"lp-views-compare:$(LP_LEVEL) views-compare" \
+	"lp-scan-shift:$(LP_LEVEL) scan-shift SCAN_NETLIST=$(LP_DIR)/final/r2c.v SCAN_CHAINS=$(LP_CHAINS)" \
+	"lp-xcheck:$(MAKE) --no-print-directory lp-xcheck" \
+	"lp-check-floorplan:$(LP_LEVEL) check-floorplan" \
+	"lp-check-placed:$(LP_LEVEL) check-placed" \
+	"lp-final-chains:$(CHECK_FLOORPLAN) --only chains --placed $(LP_DIR)/final/r2c.def --chains $(LP_CHAINS)" \
+	"lp-check-macros:$(CHECK_MACROS) $(LP_SYNTH_NETLIST)" \
+	"lp-check-macros-gds:$(PYTHON_EXE) scripts/check_macros.py --gds $(LP_DIR)/final/r2c.gds" \
+	"lp-check-lef-m7:$(LP_LEVEL) check-lef-m7" \
+	"lp-check-abstract:$(LP_LEVEL) check-abstract" \
+	"lp-check-dropin:$(MAKE) --no-print-directory lp-check-dropin" \
+	"lp-check-spares:$(MAKE) --no-print-directory lp-check-spares" \
+	"lp-check-spares-selftest:$(MAKE) --no-print-directory lp-check-spares-selftest" \
+	"lp-check-handoff-sdc-selftest:$(LP_LEVEL) check-handoff-sdc-selftest" \
+	"lp-views-compare-selftest:$(LP_LEVEL) views-compare-selftest" \
+	"lp-check-memory-gates:$(MAKE) --no-print-directory lp-check-memory-gates" \
+	"lp-check-memory-gates-selftest:$(MAKE) --no-print-directory check-memory-gates-selftest" \
+	"lp-power-estimate:$(LP_LEVEL) power-estimate POWER_STAGE=final" \
+	"lp-power-estimate-selftest:$(LP_LEVEL) power-estimate-selftest POWER_STAGE=final" \
+	"lp-power-breakdown:$(MAKE) --no-print-directory power-breakdown POWER_COMPARE=$(LP_SIGNOFF_DIR) POWER_COMPARE_NETLIST=$(LP_DIR)/final/r2c.v" \
+	"power-breakdown-selftest:$(MAKE) --no-print-directory power-breakdown-selftest" \
+	"lp-final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(LP_DIR)/final/r2c.def" \
+	"lp-hold-census:$(LP_LEVEL) hold-census" \
+	"lp-paths:$(LP_LEVEL) paths"
 
 # the spares' leakage and clock power at TT on sign-off's parasitics, against the cells' leakage
 SPARE_POWER = $(SPARE_DIR)/final/spare_power.txt
@@ -668,11 +707,12 @@ paths:
 	cat $(PATH_TABLE)
 
 # the levels that make signoff runs: release 1.0, the functional ECO (release 1.1), the 1 GHz grade, the
-# spare-cell base and the metal-only ECO (release 1.4); one alone, for example make signoff SIGNOFF_LEVELS=spare
-SIGNOFF_LEVELS ?= release eco grade spare metal
+# spare-cell base, the metal-only ECO (release 1.4) and the power-recovery level (release 2.0); one alone, for example make signoff SIGNOFF_LEVELS=spare
+SIGNOFF_LEVELS ?= release eco grade spare metal lp
 SIGNOFF_LEVEL_STEPS = $(if $(filter release,$(SIGNOFF_LEVELS)),$(SIGNOFF_STEPS)) \
 	$(if $(filter eco,$(SIGNOFF_LEVELS)),$(ECO_SIGNOFF_STEPS)) $(if $(filter grade,$(SIGNOFF_LEVELS)),$(GRADE_SIGNOFF_STEPS)) \
-	$(if $(filter spare,$(SIGNOFF_LEVELS)),$(SPARE_SIGNOFF_STEPS)) $(if $(filter metal,$(SIGNOFF_LEVELS)),$(METAL_SIGNOFF_STEPS))
+	$(if $(filter spare,$(SIGNOFF_LEVELS)),$(SPARE_SIGNOFF_STEPS)) $(if $(filter metal,$(SIGNOFF_LEVELS)),$(METAL_SIGNOFF_STEPS)) \
+	$(if $(filter lp,$(SIGNOFF_LEVELS)),$(LP_SIGNOFF_STEPS))
 
 .PHONY: signoff
 signoff:

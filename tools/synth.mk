@@ -68,6 +68,27 @@ $(eval $(call synthesis,$(METAL_SYNTH_DIR),$(METAL_RTL)))
 .PHONY: metal-synth
 metal-synth: $(METAL_SYNTH_NETLIST)
 
+# the power-recovery level: release 1.4's function with the level's power changes, at the release's period
+$(eval $(call synthesis,$(LP_SYNTH_DIR),$(LP_RTL)))
+
+.PHONY: lp-synth
+lp-synth: $(LP_SYNTH_NETLIST)
+
+# the same four-state run on the power-recovery level's patched copy
+LP_XCHECK_DIR := $(LP_DIR)/xcheck
+LP_XCHECK_BENCH := $(addprefix $(LP_SRC)/,$(XCHECK_BENCH))
+
+.PHONY: lp-xcheck
+lp-xcheck: $(LP_XCHECK_DIR)/passed.txt
+
+$(LP_XCHECK_DIR)/inputs.sha: FORCE $(LP_SRC)/design.json
+	$(call stamp,$(POPPY) --version; sha256sum $(LP_RTL) $(LP_XCHECK_BENCH))
+
+$(LP_XCHECK_DIR)/passed.txt: $(LP_XCHECK_DIR)/inputs.sha
+	$(XCHECK_RUN) $(LP_RTL) $(LP_XCHECK_BENCH) > $(LP_XCHECK_DIR)/sim.log 2>&1 || { cat $(LP_XCHECK_DIR)/sim.log; exit 1; }
+	grep -qx 'XCHECK PASS' $(LP_XCHECK_DIR)/sim.log || { cat $(LP_XCHECK_DIR)/sim.log; exit 1; }
+	grep -x 'XCHECK PASS' $(LP_XCHECK_DIR)/sim.log > $@
+
 # lane count trial on a copy of the package
 LANES3_DIR := build/synth_lanes3
 

@@ -112,6 +112,31 @@ $(METAL_RTL): $(METAL_SRC)/design.json
 .PHONY: metal-src
 metal-src: $(METAL_SRC)/design.json
 
+# the power-recovery level of release 2.0: release 1.4's patches and then those of eco/lp, applied to a
+# copy of their own in LP_SRC. The earlier levels' sources stay as they are, so that their layouts
+# rebuild byte for byte (floorplan document, section "Power recovery").
+LP := r2c_lp
+LP_DIR := build/lp
+LP_SRC ?= $(LP_DIR)/src
+LP_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco/lp/*.patch))
+LP_RTL := $(addprefix $(LP_SRC)/,$(RTL))
+
+$(LP_SRC).sha: FORCE
+	$(call stamp,sha256sum $(LP_PATCHES) scripts/eco_design.py; find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum)
+
+$(LP_SRC)/design.json: $(LP_SRC).sha
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO_COPIED) $(LP_SRC)/
+	rm -rf $(LP_SRC)/model/__pycache__
+	for patch in $(LP_PATCHES); do echo "patch $$patch"; patch -d $(LP_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design.py $(LP_SRC)
+
+$(LP_RTL): $(LP_SRC)/design.json
+
+.PHONY: lp-src
+lp-src: $(LP_SRC)/design.json
+
 # the new run of release 1.4 must fail on release 1.1's RTL, for the missing REJECTED bit
 METAL_SELFTEST_DIR := $(METAL_DIR)/bench_selftest
 METAL_SELFTEST_LOG := $(METAL_SELFTEST_DIR)/bench/logs/test=irq_rejected,seed=11.log
@@ -240,6 +265,49 @@ override PATH_REPORTS = build/signoff/$(METAL)/timing
 override PATH_TABLE = build/signoff/paths_$(METAL).rst
 endif
 
+# the power-recovery level: its whole layout in LP_DIR from its own netlist and flow settings, with the
+# release's constraints and the spare-cell base's outline, pins, macros, grid and spare plan
+LP_PERIOD_NS := 1.176
+LP_CONFIG := flow/config_lp.mk
+LP_DESIGN := $(LP_DIR)/design.json
+LP_SYNTH_DIR := $(LP_DIR)/synth
+LP_SYNTH_NETLIST := $(LP_SYNTH_DIR)/$(DESIGN).v
+LP_SIGNOFF_DIR = build/signoff/$(LP)
+LP_CHAINS = $(LP_DIR)/layout/results/4_cts_scan_chains.txt
+
+# a make with LEVEL=lp runs the release's rules on the power-recovery level, as LEVEL=spare does
+ifeq ($(LEVEL),lp)
+override LAYOUT_DIR = $(LP_DIR)/layout
+override LAYOUT_NETLIST = $(LP_SYNTH_NETLIST)
+override LAYOUT_CONFIG = $(LP_CONFIG)
+override LAYOUT_CONFIGS = $(LP_CONFIG) $(SPARE_CONFIG) flow/config.mk
+override LAYOUT_FLOW_EXTRA = $(SPARE_RELEASE_DEF) $(SPARE_FLOW_SCRIPTS)
+override LAYOUT_PLACE_EXTRA = $(SPARE_FLOW_SCRIPTS)
+override SIGNOFF_CONFIG = signoff/$(LP).toml
+override SIGNOFF_LIMITS = signoff/$(LP).limits.toml
+override ECO_SIGNOFF = build/signoff/pre_eco_$(LP)
+override FINAL_DIR = $(LP_DIR)/final
+override VIEWS_DIR = $(LP_DIR)/views
+override PLACED_DEF = $(LP_DIR)/layout/results/3_place.def
+override SIGNOFF_REPORT = $(LP_SIGNOFF_DIR)/report.json
+override SIGNOFF_PARASITICS = $(LP_SIGNOFF_DIR)/parasitics
+override CHECKS_DIR = $(LP_DIR)/checks
+override CHECKS_RESULTS = $(LP_DIR)/layout/results
+override LEF_M7_LEF = $(LP_DIR)/views/r2c.lef
+override ABSTRACT_LEF = $(LP_DIR)/views/r2c.lef
+override ABSTRACT_DEF = $(LP_DIR)/final/r2c.def
+override HOLD_CENSUS = $(LP_DIR)/final/hold_census.txt
+override PATH_REPORTS = $(LP_SIGNOFF_DIR)/timing
+override PATH_TABLE = build/signoff/paths_$(LP).rst
+endif
+
+# the level's design description: release 1.4's patched copy with the level's power changes and flow files
+$(LP_DESIGN): $(LP_SRC)/design.json scripts/grade_design.py $(LP_CONFIG) $(RELEASE_FUNC_SDC)
+	python3 scripts/grade_design.py $(LP_SRC)/design.json $@ --period $(LP_PERIOD_NS) \
+	    --config $(LP_CONFIG) --sdc $(RELEASE_FUNC_SDC)
+
+lp-src: $(LP_DESIGN)
+
 # the base's design description: release 1.1's, with the base's flow files
 $(SPARE_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py $(SPARE_CONFIG) $(RELEASE_FUNC_SDC)
 	python3 scripts/grade_design.py $(ECO_SRC)/design.json $@ --period $(SPARE_PERIOD_NS) \
@@ -264,7 +332,7 @@ include tools/synth.mk
 
 # every hand-off view: GDS, netlist, abstract, timing models, parasitics and constraints
 .PHONY: all
-all: views eco-views grade-views spare-views spare-list metal-views metal-list
+all: views eco-views grade-views spare-views spare-list metal-views metal-list lp-views lp-list
 
 # scan shift and abstract checks
 -include tools/checks.mk
@@ -274,6 +342,12 @@ all: views eco-views grade-views spare-views spare-list metal-views metal-list
 
 # the metal-only ECO of release 1.4
 -include tools/metal.mk
+
+# power of a placed or globally routed layout on the workload's activity
+-include tools/power.mk
+
+# power by kind and unit, and the workload's access and held shares
+-include tools/power_shares.mk
 
 # the ECO stage takes a patch inside one module only: a copy whose module gains a port must fail
 ECO_SELFTEST_DIR := build/eco/selftest
@@ -373,6 +447,33 @@ check-dropin-selftest:
 	@cat build/check_dropin_selftest.log
 	@echo "check-dropin-selftest: PASS, the check fails on tests/cases/dropin_moved_pin.lef"
 
+# the power breakdown: a run whose instance powers do not add up to its report, a run with a line that
+# cannot be read and a run without files must each fail for their own reason, and the good case must pass
+POWER_BREAKDOWN_SELFTEST_DIR := build/power/breakdown_selftest
+POWER_BREAKDOWN_CASE = $(PYTHON) scripts/power_breakdown.py --lef-dir $(PLATFORM)/lef --liberty-dir $(PLATFORM)/lib/NLDM \
+	--netlist tests/cases/power_breakdown_netlist.v --limits signoff/r2c.limits.toml
+
+define power_breakdown_case
+	@if $(POWER_BREAKDOWN_CASE) --run tests/cases/power_breakdown_$(1) --table $(POWER_BREAKDOWN_SELFTEST_DIR)/$(1).rst \
+	    --tsv $(POWER_BREAKDOWN_SELFTEST_DIR)/$(1).tsv > $(POWER_BREAKDOWN_SELFTEST_DIR)/$(1).log 2>&1; then \
+	    cat $(POWER_BREAKDOWN_SELFTEST_DIR)/$(1).log; echo "power-breakdown-selftest: FAIL, tests/cases/power_breakdown_$(1) passed"; exit 1; fi
+	@grep -q '$(2)' $(POWER_BREAKDOWN_SELFTEST_DIR)/$(1).log \
+	    || { cat $(POWER_BREAKDOWN_SELFTEST_DIR)/$(1).log; echo "power-breakdown-selftest: FAIL, wrong reason for tests/cases/power_breakdown_$(1)"; exit 1; }
+	@grep '^FAIL' $(POWER_BREAKDOWN_SELFTEST_DIR)/$(1).log
+endef
+
+.PHONY: power-breakdown-selftest
+power-breakdown-selftest:
+	@rm -rf $(POWER_BREAKDOWN_SELFTEST_DIR)
+	@mkdir -p $(POWER_BREAKDOWN_SELFTEST_DIR)
+	@$(POWER_BREAKDOWN_CASE) --run tests/cases/power_breakdown_run --table $(POWER_BREAKDOWN_SELFTEST_DIR)/run.rst \
+	    --tsv $(POWER_BREAKDOWN_SELFTEST_DIR)/run.tsv > $(POWER_BREAKDOWN_SELFTEST_DIR)/run.log 2>&1 \
+	    || { cat $(POWER_BREAKDOWN_SELFTEST_DIR)/run.log; echo "power-breakdown-selftest: FAIL, the good case fails"; exit 1; }
+	$(call power_breakdown_case,sum,^FAIL .*the instances. total power is 2.4707 mW$(comma) the report.s 2.4507 mW)
+	$(call power_breakdown_case,line,^FAIL instances: .*instances.tsv line 7 cannot be read)
+	$(call power_breakdown_case,missing,^FAIL report: .*No such file)
+	@echo "power-breakdown-selftest: PASS, the breakdown fails on tests/cases/power_breakdown_sum, _line and a missing run"
+
 # the base's spare cells against the spare plan, in the final DEF and netlist, with the placed DEF as the
 # reference for their places
 # The rules have no prerequisites, so that they never start a layout, and the check fails on a missing file.
@@ -390,26 +491,96 @@ spare-check-spares-placed:
 	$(CHECK_SPARES) --def $(SPARE_PLACED_DEF) --chains $(SPARE_DIR)/layout/results/scan_chains.txt
 
 # each case of tests/cases turns the placed DEF into a bad one, which must fail for its own reason and
-# the unchanged DEF must not give that reason
+# the unchanged DEF must not give that reason; $(3) is the level's placed DEF, $(4) its checks folder,
+# $(5) its check command and $(6) the rule's name
 define spare_selftest_case
-	sed -f tests/cases/$(1).sed $(SPARE_PLACED_DEF) > $(SPARE_CHECKS_DIR)/$(1).def
-	! cmp -s $(SPARE_PLACED_DEF) $(SPARE_CHECKS_DIR)/$(1).def
-	@if $(CHECK_SPARES) --def $(SPARE_CHECKS_DIR)/$(1).def > $(SPARE_CHECKS_DIR)/$(1).log 2>&1; then \
-	    cat $(SPARE_CHECKS_DIR)/$(1).log; echo "spare-check-spares-selftest: FAIL, tests/cases/$(1).sed passed"; exit 1; fi
-	@grep -q '$(2)' $(SPARE_CHECKS_DIR)/$(1).log \
-	    || { cat $(SPARE_CHECKS_DIR)/$(1).log; echo "spare-check-spares-selftest: FAIL, wrong reason for tests/cases/$(1).sed"; exit 1; }
-	@if grep -q '$(2)' $(SPARE_CHECKS_DIR)/unchanged.log; then \
-	    echo "spare-check-spares-selftest: FAIL, the unchanged DEF gives the reason of tests/cases/$(1).sed"; exit 1; fi
-	@grep -h -e '^FAIL' -e '^check_spares' $(SPARE_CHECKS_DIR)/$(1).log
+	sed -f tests/cases/$(1).sed $(3) > $(4)/$(1).def
+	! cmp -s $(3) $(4)/$(1).def
+	@if $(5) --def $(4)/$(1).def > $(4)/$(1).log 2>&1; then \
+	    cat $(4)/$(1).log; echo "$(6): FAIL, tests/cases/$(1).sed passed"; exit 1; fi
+	@grep -q '$(2)' $(4)/$(1).log \
+	    || { cat $(4)/$(1).log; echo "$(6): FAIL, wrong reason for tests/cases/$(1).sed"; exit 1; }
+	@if grep -q '$(2)' $(4)/unchanged.log; then \
+	    echo "$(6): FAIL, the unchanged DEF gives the reason of tests/cases/$(1).sed"; exit 1; fi
+	@grep -h -e '^FAIL' -e '^check_spares' $(4)/$(1).log
 endef
 
 spare-check-spares-selftest:
 	@mkdir -p $(SPARE_CHECKS_DIR)
 	test -f $(SPARE_PLACED_DEF)
 	$(CHECK_SPARES) --def $(SPARE_PLACED_DEF) > $(SPARE_CHECKS_DIR)/unchanged.log 2>&1 || true
-	$(call spare_selftest_case,spare_output_loaded,^FAIL outputs: .*spare_c01_nand2x1_0 Y on )
-	$(call spare_selftest_case,spare_missing,^FAIL count: .*missing spare_c01_nand2x1_0)
+	$(call spare_selftest_case,spare_output_loaded,^FAIL outputs: .*spare_c01_nand2x1_0 Y on ,$(SPARE_PLACED_DEF),$(SPARE_CHECKS_DIR),$(CHECK_SPARES),spare-check-spares-selftest)
+	$(call spare_selftest_case,spare_missing,^FAIL count: .*missing spare_c01_nand2x1_0,$(SPARE_PLACED_DEF),$(SPARE_CHECKS_DIR),$(CHECK_SPARES),spare-check-spares-selftest)
 	@echo "spare-check-spares-selftest: PASS, the check fails on tests/cases/spare_output_loaded.sed and tests/cases/spare_missing.sed"
+
+# the power-recovery level's spare cells against its own spare plan, as the base's
+LP_SPARE_PLAN = $(LP_DIR)/layout/results/spare_plan.json
+LP_PLACED_DEF = $(LP_DIR)/layout/results/3_place.def
+LP_CHECKS_DIR = $(LP_DIR)/checks
+CHECK_LP_SPARES = $(PYTHON) scripts/check_spares.py --config $(SPARE_CONFIG) --plan $(LP_SPARE_PLAN) --lef-dir $(PLATFORM)/lef
+
+.PHONY: lp-check-spares lp-check-spares-placed lp-check-spares-selftest lp-list lp-check-dropin
+lp-check-spares:
+	$(CHECK_LP_SPARES) --def $(LP_DIR)/final/r2c.def --netlist $(LP_DIR)/final/r2c.v --chains $(LP_CHAINS) \
+	    --reference $(LP_PLACED_DEF)
+
+lp-check-spares-placed:
+	$(CHECK_LP_SPARES) --def $(LP_PLACED_DEF) --chains $(LP_DIR)/layout/results/scan_chains.txt
+
+lp-check-spares-selftest:
+	@mkdir -p $(LP_CHECKS_DIR)
+	test -f $(LP_PLACED_DEF)
+	$(CHECK_LP_SPARES) --def $(LP_PLACED_DEF) > $(LP_CHECKS_DIR)/unchanged.log 2>&1 || true
+	$(call spare_selftest_case,spare_output_loaded,^FAIL outputs: .*spare_c01_nand2x1_0 Y on ,$(LP_PLACED_DEF),$(LP_CHECKS_DIR),$(CHECK_LP_SPARES),lp-check-spares-selftest)
+	$(call spare_selftest_case,spare_missing,^FAIL count: .*missing spare_c01_nand2x1_0,$(LP_PLACED_DEF),$(LP_CHECKS_DIR),$(CHECK_LP_SPARES),lp-check-spares-selftest)
+	@echo "lp-check-spares-selftest: PASS, the check fails on tests/cases/spare_output_loaded.sed and tests/cases/spare_missing.sed"
+
+# the level's abstract against release 1.1's
+lp-check-dropin:
+	$(CHECK_DROPIN) $(DROPIN_REFERENCE) $(LP_DIR)/views/r2c.lef
+
+# the level's spare list; the views rule empties the folder first
+lp-list: | lp-views
+	$(PYTHON) scripts/spare_list.py --def $(LP_DIR)/final/r2c.def --plan $(LP_SPARE_PLAN) --out $(LP_DIR)/views/r2c_spares.txt
+
+# the level's memories, each clocked through a clock gate of its own that its access enables
+# The rules have no prerequisites, so that they never start a synthesis or a layout, and the check fails on
+# a missing netlist.
+CHECK_MEMORY_GATES = $(PYTHON) scripts/check_memory_gates.py
+LP_MEMORIES = 14
+MEMORY_GATES_SELFTEST_DIR = build/memory_gates_selftest
+
+.PHONY: lp-check-memory-gates lp-check-memory-gates-synth check-memory-gates-selftest
+lp-check-memory-gates:
+	$(CHECK_MEMORY_GATES) --memories $(LP_MEMORIES) $(LP_DIR)/final/r2c.v
+
+lp-check-memory-gates-synth:
+	$(CHECK_MEMORY_GATES) --memories $(LP_MEMORIES) $(LP_SYNTH_NETLIST)
+
+# $(1) names the case's log, $(2) is its netlist, $(3) the memories expected and $(4) the reason that it
+# must fail for
+define memory_gates_selftest_case
+	@if $(CHECK_MEMORY_GATES) --memories $(3) $(2) > $(MEMORY_GATES_SELFTEST_DIR)/$(1).log 2>&1; then \
+	    cat $(MEMORY_GATES_SELFTEST_DIR)/$(1).log; echo "check-memory-gates-selftest: FAIL, $(2) passed"; exit 1; fi
+	@grep -q '$(4)' $(MEMORY_GATES_SELFTEST_DIR)/$(1).log || { cat $(MEMORY_GATES_SELFTEST_DIR)/$(1).log; \
+	    echo "check-memory-gates-selftest: FAIL, wrong reason for $(2) with $(3) memories"; exit 1; }
+	@grep -h '^FAIL' $(MEMORY_GATES_SELFTEST_DIR)/$(1).log
+endef
+
+# the case with every gate in place must pass, and each bad case must fail for its own reason
+check-memory-gates-selftest:
+	@mkdir -p $(MEMORY_GATES_SELFTEST_DIR)
+	$(CHECK_MEMORY_GATES) --memories 3 tests/cases/memory_gates.v
+	$(call memory_gates_selftest_case,bypassed,tests/cases/memory_gate_bypassed.v,3,^FAIL gate: u_high.u_macro clk net core_clk is driven by input port core_clk)
+	$(call memory_gates_selftest_case,shared,tests/cases/memory_gate_shared.v,3,^FAIL shared: u_high.u_macro gate u_low.g_gate.u_clock_gate.u_icg also clocks u_low.u_macro)
+	$(call memory_gates_selftest_case,enable,tests/cases/memory_gate_enable.v,3,^FAIL enable: u_valid.u_macro gate u_valid.g_gate.u_clock_gate.u_icg ENA access_buffered traces to access from)
+	$(call memory_gates_selftest_case,inverted,tests/cases/memory_gate_inverted.v,3,^FAIL enable: u_valid.u_macro gate u_valid.g_gate.u_clock_gate.u_icg ENA valid_access_n is the inverse of ce_in)
+	$(call memory_gates_selftest_case,clock,tests/cases/memory_gate_clock.v,3,^FAIL clock: u_valid.u_macro gate u_valid.g_gate.u_clock_gate.u_icg CLK register_clk .* from ICGx1_ASAP7_75t_L u_regs.u_gate.u_icg GCLK)
+	$(call memory_gates_selftest_case,scan,tests/cases/memory_gate_scan.v,3,^FAIL scan: u_low.u_macro gate u_low.g_gate.u_clock_gate.u_icg SE .* to constant)
+	$(call memory_gates_selftest_case,count,tests/cases/memory_gates.v,4,^FAIL count: r2c holds 3 memories)
+	$(call memory_gates_selftest_case,hierarchy,tests/cases/withdrawn_macro.v,14,^FAIL netlist: tests/cases/withdrawn_macro.v 2 modules)
+	$(call memory_gates_selftest_case,missing,tests/cases/memory_gates_missing.v,3,^FAIL netlist: .*No such file)
+	@echo "check-memory-gates-selftest: PASS, the check fails on tests/cases/memory_gate_*.v for their own reasons"
 
 # the metal-only ECO's spares: those of the assignment connected as it says, every other one as planned
 # The rules have no prerequisites, so that they never start a layout, and the check fails on a missing file.

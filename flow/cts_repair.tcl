@@ -37,10 +37,11 @@ foreach net [$block getNets] {
 }
 
 set index 0
+set gates 0
 foreach entry $::memory_clock_pins {
-  lassign $entry iterm port
-  set memory [[$iterm getInst] getName]
-  lassign [$iterm getAvgXY] found x y
+  lassign $entry iterm port memory_pin
+  set memory [[$memory_pin getInst] getName]
+  lassign [$memory_pin getAvgXY] found x y
   set best ""
   foreach leaf $leaves {
     lassign [$leaf getLocation] leaf_x leaf_y
@@ -59,12 +60,32 @@ foreach entry $::memory_clock_pins {
   }
   set parent [[$best findITerm A] getNet]
   $iterm connect $parent
+  if {$iterm ne $memory_pin} {
+    # the memory's own clock gate takes the place of its buffer, beside the leaf whose net feeds it
+    # The gate is sized up to the buffer's drive, since the smallest gate adds about 100 ps to the
+    # memory's clock at the slow corner. Placed at the memory's pin, the gate hung a branch of up to
+    # 60 um on the tree net, and the memories' inputs took some 300 more hold buffers than with the
+    # gate beside the leaf (run record lp_levers), where that wire is the gate's own output with the
+    # memory as its only load.
+    set gate [$iterm getInst]
+    $gate swapMaster [[ord::get_db] findMaster $::env(MEMORY_GATE_CELL)]
+    lassign [$best getLocation] leaf_x leaf_y
+    $gate setLocation $leaf_x $leaf_y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s fed from %s beside %s, %.1f um away, through its clock gate %s" $memory \
+      [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}] [$gate getName]]
+    incr gates
+    continue
+  }
   insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $memory/clk] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name memory_clock_$index -net_name memory_clock_$index
   puts [format "cts: %s fed from %s beside %s, %.1f um away" $memory [$parent getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
   incr index
+}
+if {$gates > 0} {
+  puts "cts: $gates memories fed through their own clock gates"
 }
 
 # scan chains again, a leaf buffer at a time
@@ -87,7 +108,7 @@ set_false_path -from [get_ports scan_en]
 # 15 ps of repair margin on top of the 10 ps hold uncertainty. Every other endpoint is repaired to
 # the sign-off uncertainty alone.
 set memory_clocks [lmap entry $::memory_clock_pins {
-  get_pins [string map {\[ \\[ \] \\]} "[[[lindex $entry 0] getInst] getName]/clk"]
+  get_pins [string map {\[ \\[ \] \\]} "[[[lindex $entry 2] getInst] getName]/clk"]
 }]
 set_clock_uncertainty -hold 25 $memory_clocks
 

@@ -61,7 +61,7 @@ step() {
 }
 
 step model python3 model/test_model.py
-step cases-regenerate bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases -x withdrawn_macro.v -x "lef_m7_*" -x "floorplan_*" -x "check_placed_*" -x "handoff_*" -x "models_*" -x "path_summary_*" -x "abstract_*" -x "dropin_*" -x "spare_*" -x "metal_*" -q'
+step cases-regenerate bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases -x withdrawn_macro.v -x "lef_m7_*" -x "floorplan_*" -x "check_placed_*" -x "handoff_*" -x "models_*" -x "path_summary_*" -x "abstract_*" -x "dropin_*" -x "spare_*" -x "metal_*" -x "memory_gate*" -x "power_*" -q'
 step unit-regs tb/unit/run_regs.sh
 step unit-store tb/unit/run_store.sh
 step unit-drain tb/unit/run_drain.sh
@@ -78,6 +78,11 @@ step metal-model python3 build/metal/src/model/test_model.py
 step metal-unit-regs bash -c 'cd build/metal/src && R2C_WORK="$(cd ../.. && pwd)/metal/unit" tb/unit/run_regs.sh'
 bg_step metal-function signoff run signoff/r2c_metal.toml --only lock,design,bench --out build/signoff/ci_metal
 step metal-bench-selftest make metal-bench-selftest
+step lp-src make lp-src
+step lp-model python3 build/lp/src/model/test_model.py
+bg_step lp-unit bash -c 'cd build/lp/src && for unit in regs store drain lane; do R2C_WORK="$(cd ../.. && pwd)/lp/unit/$unit" tb/unit/run_$unit.sh || exit 1; done'
+bg_step lp-function signoff run signoff/r2c_lp.toml --only lock,design,bench --out build/signoff/ci_lp
+step check-memory-gates-selftest make check-memory-gates-selftest
 step grade-src make grade-src
 step grade-function signoff run signoff/r2c_1g.toml --only lock,design,bench --out build/signoff/ci_1g
 step check-dropin-selftest make check-dropin-selftest
@@ -102,6 +107,9 @@ step spare-check-spares-selftest make spare-check-spares-selftest
 bg_step spare-signoff-early signoff run signoff/r2c_spare.toml --early build/spare/layout/results/3_place.def --out build/signoff/early_spare
 step metal-synth make metal-synth
 bg_step metal-signoff-early signoff run signoff/r2c_metal.toml --early build/metal/synth/r2c.v --out build/signoff/early_metal
+step lp-synth make lp-synth
+step lp-check-memory-gates-synth make lp-check-memory-gates-synth
+bg_step lp-signoff-early signoff run signoff/r2c_lp.toml --early build/lp/synth/r2c.v --out build/signoff/early_lp
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step check-macros make check-macros

@@ -1,0 +1,435 @@
+#!/usr/bin/env python3
+"""Access shares of the memories and held shares of the register groups over the workload run, and
+the clock power that gating could recover by them.
+
+generate writes a monitor module from a synthesized netlist's flops, clock gates and memories;
+report reads the simulator's log of the monitor and combines the shares with sign-off's instance
+powers."""
+
+import argparse
+import json
+import os
+import re
+import sys
+from collections import OrderedDict, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from power_breakdown import (MACRO, REGISTER, GATE, Failure, Netlist, read_instances, read_lef_directions,  # noqa: E402
+                             read_report, simple_table, unit_of)
+
+FLOP_NAME = re.compile(r"^(?P<group>.*?)(?P<index>(?:\[\d+\])*)\$_[A-Z0-9_]+_$")
+INDEX = re.compile(r"\[(\d+)\]")
+CLOCKS = ("core_clk", "reg_clk")
+GROUP_COLUMNS = ["index", "group", "unit", "clock", "gate", "flops", "select", "width", "mask"]
+MEMORY_COLUMNS = ["index", "memory", "cell", "unit"]
+TOP_GROUPS = 30
+
+
+def clock_of(netlist, name):
+    """Clock port of a register or memory and the clock gate in front of it, through any buffers."""
+    pins = dict(netlist.inputs[name])
+    net = pins.get("CLK", pins.get("clk"))
+    gate = ""
+    for _ in range(64):
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            raise Failure(f"netlist: the clock of {name} has no driver ({net})")
+        if driver[0] == "port":
+            if driver[1] not in CLOCKS:
+                raise Failure(f"netlist: {name} is clocked from port {driver[1]}")
+            return driver[1], gate
+        cell = netlist.cells[driver[0]]
+        if GATE.match(cell):
+            if gate:
+                raise Failure(f"netlist: {name} is behind two clock gates")
+            gate = driver[0]
+            net = dict(netlist.inputs[driver[0]])["CLK"]
+        elif len(netlist.inputs[driver[0]]) == 1:
+            net = netlist.inputs[driver[0]][0][1]
+        else:
+            raise Failure(f"netlist: the clock of {name} passes {cell} {driver[0]}")
+    raise Failure(f"netlist: the clock of {name} does not reach a port")
+
+
+def read_groups(netlist):
+    """Register groups (one RTL register in one instance) with their bits, clock and gate."""
+    groups = OrderedDict()
+    for name, cell in netlist.cells.items():
+        if not REGISTER.match(cell):
+            continue
+        match = FLOP_NAME.match(name)
+        if not match:
+            raise Failure(f"netlist: cannot read the register name {name}")
+        indices = [int(value) for value in INDEX.findall(match.group("index"))]
+        if len(indices) > 2:
+            raise Failure(f"netlist: {name} has more than two indices")
+        clock, gate = clock_of(netlist, name)
+        group = groups.setdefault(match.group("group"), {"bits": [], "clocks": set(), "gates": set()})
+        group["bits"].append(tuple(indices))
+        group["clocks"].add(clock)
+        group["gates"].add(gate)
+    for name, group in groups.items():
+        depths = {len(bit) for bit in group["bits"]}
+        if len(depths) != 1:
+            raise Failure(f"netlist: the bits of {name} are indexed in different ways")
+        if len(group["clocks"]) != 1:
+            raise Failure(f"netlist: {name} has flops on {' and '.join(sorted(group['clocks']))}")
+    return groups
+
+
+def selections(name, bits):
+    """The monitor's view of a group: a list of (select, width, mask) over its RTL signal or elements.
+
+    Synthesis numbers the bits of a packed value (vector, packed array, struct) from 0 and keeps an
+    unpacked index in front, so a name with two indices is an element and a bit of it. Each part is
+    cast to the width that its highest kept bit needs, and the bits that synthesis removed are masked."""
+    depth = len(bits[0])
+    if depth == 0:
+        return [("", 1, 1)]
+    elements = defaultdict(list)
+    for bit in bits:
+        elements[bit[0] if depth == 2 else None].append(bit[-1])
+    parts = []
+    for element in sorted(elements, key=lambda value: -1 if value is None else value):
+        positions = elements[element]
+        width = max(positions) + 1
+        mask = sum(1 << position for position in positions)
+        parts.append(("" if element is None else f"[{element}]", width, mask))
+    return parts
+
+
+def generate(args):
+    directions = read_lef_directions(args.lef_dir)
+    netlist = Netlist(args.netlist, directions)
+    groups = read_groups(netlist)
+    memories = [name for name, cell in netlist.cells.items() if MACRO.match(cell)]
+    if not groups or not memories:
+        raise Failure(f"netlist: {args.netlist} holds {len(groups)} register groups and {len(memories)} memories")
+    os.makedirs(args.out, exist_ok=True)
+    root = f"{args.root}.dut"
+    bench = args.root
+
+    group_rows = []
+    lines = [f"// generated by scripts/power_shares.py from {args.netlist}",
+             "module r2c_shares_monitor;", "",
+             "  timeunit 1ns;", "  timeprecision 1ps;", ""]
+    lines += [f"  localparam int GROUPS = {len(groups)};",
+              f"  localparam int MEMORIES = {len(memories)};",
+              "  // the bench's page-time window: from the start of page 4 to that of the last page",
+              "  localparam int WINDOW_FIRST_PAGE = 4;", ""]
+    lines += [f"  wire core_clk = {bench}.core_clk;", f"  wire reg_clk = {bench}.reg_clk;", "",
+              "  bit core_live;", "  bit reg_live;", "  bit in_window;",
+              "  longint unsigned core_cycles;", "  longint unsigned core_window;",
+              "  longint unsigned reg_cycles;", "  longint unsigned reg_window;",
+              "  longint unsigned held [GROUPS];", "  longint unsigned held_window [GROUPS];",
+              "  longint unsigned access [MEMORIES];", "  longint unsigned access_window [MEMORIES];",
+              "  longint unsigned edges [MEMORIES];", "  longint unsigned edges_window [MEMORIES];", ""]
+
+    # register values, masked to the flops that the netlist keeps
+    lines.append("  // register groups")
+    sample = {clock: [] for clock in CLOCKS}
+    for index, (name, group) in enumerate(groups.items()):
+        parts = selections(name, group["bits"])
+        width = sum(part[1] for part in parts)
+        mask = 0
+        offset = 0
+        for select, part_width, part_mask in reversed(parts):
+            mask |= part_mask << offset
+            offset += part_width
+        terms = [f"{part_width}'({root}.{name}{select})" for select, part_width, _ in parts]
+        value = terms[0] if len(terms) == 1 else "{" + ", ".join(terms) + "}"
+        if mask != (1 << width) - 1:
+            value = f"{value} & {width}'h{mask:x}"
+        lines.append(f"  wire [{width - 1}:0] value_{index} = {value};")
+        lines.append(f"  logic [{width - 1}:0] last_{index};")
+        clock = next(iter(group["clocks"]))
+        sample[clock].append(index)
+        gate = next(iter(group["gates"])) if len(group["gates"]) == 1 else ",".join(sorted(group["gates"]))
+        group_rows.append([str(index), name, unit_of(name) or "top", clock, gate or "-", str(len(group["bits"])),
+                           " ".join(part[0] or "." for part in parts), str(width), f"{mask:x}"])
+    lines.append("")
+
+    # memory enables and clock pins
+    lines.append("  // memories")
+    memory_rows = []
+    for index, name in enumerate(memories):
+        lines.append(f"  wire enable_{index} = {root}.{name}.ce_in;")
+        lines.append(f"  always @(posedge {root}.{name}.clk) if (core_live) begin")
+        lines.append(f"    edges[{index}]++;")
+        lines.append(f"    if (in_window) edges_window[{index}]++;")
+        lines.append("  end")
+        memory_rows.append([str(index), name, netlist.cells[name], unit_of(name) or "top"])
+    lines.append("")
+
+    # core_clk cycles from the end of the core reset
+    lines += ["  always @(posedge core_clk) begin",
+              f"    if ({bench}.core_rst_n === 1'b1) core_live <= 1'b1;",
+              f"    in_window <= {bench}.test_name == \"workload\" && {bench}.page_starts > WINDOW_FIRST_PAGE",
+              f"                 && {bench}.page_starts < {bench}.case_pages;",
+              "    if (core_live) begin",
+              "      core_cycles++;",
+              "      if (in_window) core_window++;"]
+    for index in range(len(memories)):
+        lines.append(f"      if (enable_{index} === 1'b1) begin access[{index}]++; if (in_window) access_window[{index}]++; end")
+    for index in sample["core_clk"]:
+        lines.append(f"      if (value_{index} === last_{index}) begin held[{index}]++; if (in_window) held_window[{index}]++; end")
+    lines.append("    end")
+    for index in sample["core_clk"]:
+        lines.append(f"    last_{index} <= value_{index};")
+    lines += ["  end", ""]
+
+    # reg_clk cycles from the end of the register reset
+    lines += ["  always @(posedge reg_clk) begin",
+              f"    if ({bench}.reg_rst_n === 1'b1) reg_live <= 1'b1;",
+              "    if (reg_live) begin",
+              "      reg_cycles++;",
+              "      if (in_window) reg_window++;"]
+    for index in sample["reg_clk"]:
+        lines.append(f"      if (value_{index} === last_{index}) begin held[{index}]++; if (in_window) held_window[{index}]++; end")
+    lines.append("    end")
+    for index in sample["reg_clk"]:
+        lines.append(f"    last_{index} <= value_{index};")
+    lines += ["  end", ""]
+
+    # counts at the end of the run
+    lines += ["  final begin",
+              "    $display(\"SHARES cycles core_clk %0d %0d\", core_cycles, core_window);",
+              "    $display(\"SHARES cycles reg_clk %0d %0d\", reg_cycles, reg_window);",
+              "    for (int index = 0; index < MEMORIES; index++)",
+              "      $display(\"SHARES memory %0d %0d %0d %0d %0d\", index, access[index], access_window[index], edges[index],",
+              "               edges_window[index]);",
+              "    for (int index = 0; index < GROUPS; index++)",
+              "      $display(\"SHARES group %0d %0d %0d\", index, held[index], held_window[index]);",
+              "  end", "", "endmodule", ""]
+
+    monitor = os.path.join(args.out, "r2c_shares_monitor.sv")
+    with open(monitor, "w") as handle:
+        handle.write("\n".join(lines))
+    stamp = f"# generated by scripts/power_shares.py from {args.netlist}"
+    for path, columns, rows in ((os.path.join(args.out, "groups.tsv"), GROUP_COLUMNS, group_rows),
+                                (os.path.join(args.out, "memories.tsv"), MEMORY_COLUMNS, memory_rows)):
+        with open(path, "w") as handle:
+            handle.write("\n".join([stamp, "\t".join(columns)] + ["\t".join(row) for row in rows]) + "\n")
+    free = sum(1 for row in group_rows if row[4] == "-")
+    print(f"power_shares: {len(groups)} register groups ({free} on a free clock), {len(memories)} memories, "
+          f"{sum(len(group['bits']) for group in groups.values())} flops; wrote {monitor}")
+    return 0
+
+
+def read_table(path, columns):
+    try:
+        with open(path) as handle:
+            lines = [line.rstrip("\n") for line in handle if not line.startswith("#")]
+    except OSError as error:
+        raise Failure(f"list: {error}")
+    if not lines or lines[0].split("\t") != columns:
+        raise Failure(f"list: {path} does not start with the columns {' '.join(columns)}")
+    rows = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            raise Failure(f"list: {path} row {number} has {len(fields)} fields")
+        rows.append(dict(zip(columns, fields)))
+    return rows
+
+
+def read_log(path, groups, memories):
+    """The monitor's counts, after a passing run of the bench."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise Failure(f"log: {error}")
+    if "BENCH PASS" not in lines or any("BENCH FAIL" in line for line in lines):
+        raise Failure(f"log: {path} has no BENCH PASS")
+    cycles = {}
+    held = {}
+    access = {}
+    window_pages = None
+    for line in lines:
+        match = re.search(r"port page time over pages (\d+) to (\d+): (\d+) cycles", line)
+        if match:
+            window_pages = tuple(int(value) for value in match.groups())
+        if not line.startswith("SHARES "):
+            continue
+        words = line.split()
+        try:
+            if words[1] == "cycles" and len(words) == 5:
+                cycles[words[2]] = (int(words[3]), int(words[4]))
+            elif words[1] == "memory" and len(words) == 7:
+                access[int(words[2])] = tuple(int(value) for value in words[3:])
+            elif words[1] == "group" and len(words) == 5:
+                held[int(words[2])] = (int(words[3]), int(words[4]))
+            else:
+                raise ValueError
+        except ValueError:
+            raise Failure(f"log: cannot read '{line}'")
+    missing = [clock for clock in CLOCKS if clock not in cycles]
+    if missing or not cycles["core_clk"][0]:
+        raise Failure(f"log: {path} has no cycle count of {', '.join(missing) or 'core_clk'}")
+    if len(held) != len(groups) or len(access) != len(memories):
+        raise Failure(f"log: {path} has {len(held)} of {len(groups)} groups and {len(access)} of {len(memories)} memories")
+    return cycles, held, access, window_pages
+
+
+def share(part, whole):
+    return part / whole if whole else float("nan")
+
+
+def report(args):
+    groups = read_table(os.path.join(args.out, "groups.tsv"), GROUP_COLUMNS)
+    memories = read_table(os.path.join(args.out, "memories.tsv"), MEMORY_COLUMNS)
+    cycles, held, access, window_pages = read_log(os.path.join(args.out, "sim.log"), groups, memories)
+    figures, level = read_report(os.path.join(args.run, "report.json"))
+    with open(os.path.join(args.run, "report.json")) as handle:
+        period_reg = json.load(handle)["figures"].get("period_reg_clk_ns")
+    if not isinstance(period_reg, (int, float)):
+        raise Failure(f"report: {args.run}/report.json lacks period_reg_clk_ns")
+    frequency = {"core_clk": 1e3 / figures["period_core_clk_ns"], "reg_clk": 1e3 / period_reg}
+    power = {row[0]: row for row in read_instances(os.path.join(args.run, "power", "instances.tsv"))}
+
+    # clock-pin energy of a flop: the lowest internal energy a cycle of any flop of its cell on a free clock
+    floors = {}
+    flops_of = defaultdict(list)
+    for name in power:
+        match = FLOP_NAME.match(name)
+        if match and REGISTER.match(power[name][1]):
+            flops_of[match.group("group")].append(name)
+    for group in groups:
+        if group["gate"] != "-":
+            continue
+        for name in flops_of[group["group"]]:
+            cell, internal = power[name][1], power[name][2]
+            energy = internal / (frequency[group["clock"]] * 1e6)
+            floors[cell] = min(floors.get(cell, energy), energy)
+    if not floors:
+        raise Failure("power: no flop on a free clock is in the instance powers")
+    lowest = min(floors.values())
+
+    rows = []
+    unpowered = 0
+    for group in groups:
+        index = int(group["index"])
+        clock = group["clock"]
+        total, window = cycles[clock]
+        count, count_window = held[index]
+        pin_mw = 0.0
+        names = flops_of[group["group"]]
+        unpowered += int(group["flops"]) - len(names)
+        for name in names:
+            cell, internal = power[name][1], power[name][2]
+            pin_mw += min(internal, floors.get(cell, lowest) * frequency[clock] * 1e6) * 1e3
+        free = group["gate"] == "-"
+        held_share = share(count, total)
+        rows.append({"kind": "register", "name": group["group"], "unit": group["unit"], "clock": clock,
+                     "gate": group["gate"], "flops": int(group["flops"]), "cycles": total, "active": count,
+                     "access_share": "", "held_share": held_share, "window_cycles": window, "window_active": count_window,
+                     "window_share": share(count_window, window), "power_mw": pin_mw,
+                     "recoverable_mw": pin_mw * held_share if free else 0.0,
+                     "window_recoverable_mw": pin_mw * share(count_window, window) if free and window else 0.0})
+    memory_rows = []
+    for memory in memories:
+        index = int(memory["index"])
+        total, window = cycles["core_clk"]
+        enabled, enabled_window, edges, edges_window = access[index]
+        if memory["memory"] not in power:
+            raise Failure(f"power: memory {memory['memory']} is not in the instance powers")
+        internal_mw = power[memory["memory"]][2] * 1e3
+        access_share = share(enabled, total)
+        window_share = share(enabled_window, window)
+        memory_rows.append({"kind": "memory", "name": memory["memory"], "unit": memory["unit"], "clock": "core_clk",
+                            "gate": "", "flops": 0, "cycles": total, "active": enabled, "access_share": access_share,
+                            "held_share": "", "window_cycles": window, "window_active": enabled_window,
+                            "window_share": window_share, "edge_share": share(edges, total),
+                            "window_edge_share": share(edges_window, window), "power_mw": internal_mw,
+                            "recoverable_mw": internal_mw * (1 - access_share),
+                            "gated_mw": internal_mw * (1 - share(edges, total)),
+                            "window_recoverable_mw": internal_mw * (1 - window_share) if window else 0.0})
+
+    # tab-separated rows
+    columns = ["kind", "name", "unit", "clock", "gate", "flops", "cycles", "active", "access_share", "held_share",
+               "window_cycles", "window_active", "window_share", "edge_share", "window_edge_share", "power_mw",
+               "recoverable_mw", "window_recoverable_mw", "gated_mw"]
+
+    def cell(value):
+        return f"{value:.6f}" if isinstance(value, float) else str(value)
+
+    stamp = (f"generated by scripts/power_shares.py from {args.out}/sim.log, {args.out}/groups.tsv and "
+             f"{args.run}/power/instances.tsv")
+    with open(args.tsv, "w") as handle:
+        handle.write(f"# {stamp}\n" + "\t".join(columns) + "\n")
+        for row in memory_rows + rows:
+            handle.write("\t".join(cell(row.get(column, "")) for column in columns) + "\n")
+
+    # tables
+    core_total, core_window = cycles["core_clk"]
+    blocks = [f".. {stamp}", ""]
+    table = []
+    for row in sorted(memory_rows, key=lambda row: row["name"]):
+        table.append([row["name"], f"{row['access_share'] * 100:.1f}", f"{row['window_share'] * 100:.1f}",
+                      f"{row['edge_share'] * 100:.1f}", f"{row['power_mw']:.3f}", f"{row['recoverable_mw']:.3f}",
+                      f"{row['gated_mw']:.3f}"])
+    blocks.append(simple_table(f"Memory access shares over {core_total} core_clk cycles ({core_window} in the bench's window), "
+                            f"against {level}'s internal power",
+                            ["Memory", "Access %", "Window %", "Clock edges %", "Internal mW", "Recoverable mW",
+                             "Saved by the RTL's gates mW"], table))
+    free_rows = sorted((row for row in rows if row["gate"] == "-"), key=lambda row: -row["recoverable_mw"])
+    table = [[row["name"], row["clock"], row["flops"], f"{row['held_share'] * 100:.1f}",
+              f"{row['window_share'] * 100:.1f}", f"{row['power_mw']:.4f}", f"{row['recoverable_mw']:.4f}"]
+             for row in free_rows[:args.top]]
+    blocks.append(simple_table(f"Register groups on a free clock, the {args.top} with the most recoverable clock-pin power",
+                            ["Group", "Clock", "Flops", "Held %", "Window %", "Clock pins mW", "Recoverable mW"], table))
+    gated_rows = [row for row in rows if row["gate"] != "-"]
+    memory_total = sum(row["recoverable_mw"] for row in memory_rows)
+    register_total = sum(row["recoverable_mw"] for row in free_rows)
+    table = [["memory clock gating", len(memory_rows), f"{sum(row['power_mw'] for row in memory_rows):.3f}",
+              f"{memory_total:.3f}", f"{sum(row['window_recoverable_mw'] for row in memory_rows):.3f}"],
+             ["register clock gating of held groups", sum(row["flops"] for row in free_rows),
+              f"{sum(row['power_mw'] for row in free_rows):.3f}", f"{register_total:.3f}",
+              f"{sum(row['window_recoverable_mw'] for row in free_rows):.3f}"],
+             ["memory clock gates of the RTL, by its clock edges", len(memory_rows), "",
+              f"{sum(row['gated_mw'] for row in memory_rows):.3f}", ""],
+             ["memory and register gating", "", "", f"{memory_total + register_total:.3f}",
+              f"{sum(row['window_recoverable_mw'] for row in memory_rows + free_rows):.3f}"]]
+    blocks.append(simple_table(f"Recoverable power by lever, upper bounds against {level}'s {figures['power_mw']:.3f} mW",
+                            ["Lever", "Memories or flops", "Clock power mW", "Recoverable mW", "In the window mW"], table))
+    text = "\n".join(blocks)
+    with open(args.table, "w") as handle:
+        handle.write(text)
+    print(text)
+    print(f"power_shares: {len(rows)} register groups ({len(free_rows)} on a free clock with "
+          f"{sum(row['flops'] for row in free_rows)} flops, {len(gated_rows)} behind a gate), {len(memory_rows)} memories; "
+          f"{core_total} core_clk and {cycles['reg_clk'][0]} reg_clk cycles after reset"
+          + (f", window of pages {window_pages[0]} to {window_pages[1]} ({core_window} cycles)" if window_pages else ""))
+    if unpowered:
+        print(f"power_shares: {unpowered} flops of the netlist are not in {args.run}'s instance powers and count as 0 mW")
+    print(f"power_shares: wrote {args.tsv} and {args.table}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+    making = commands.add_parser("generate", help="write the monitor from a synthesized netlist")
+    making.add_argument("--netlist", required=True)
+    making.add_argument("--out", required=True, help="folder for the monitor and its lists")
+    making.add_argument("--root", default="r2c_shares_top.bench", help="the bench's instance path")
+    making.add_argument("--lef-dir", default="build/platform/asap7/lef")
+    reading = commands.add_parser("report", help="combine the monitor's counts with sign-off's instance powers")
+    reading.add_argument("--out", required=True, help="folder of the monitor, its lists and the simulator's sim.log")
+    reading.add_argument("--run", required=True, help="sign-off folder with report.json and power/instances.tsv")
+    reading.add_argument("--tsv", required=True)
+    reading.add_argument("--table", required=True)
+    reading.add_argument("--top", type=int, default=TOP_GROUPS)
+    args = parser.parse_args()
+    try:
+        return generate(args) if args.command == "generate" else report(args)
+    except Failure as error:
+        print(f"FAIL {error}")
+        print(f"power_shares: FAIL, the {args.command} step cannot run")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -116,6 +116,7 @@ set_clock_uncertainty -hold 25 $memory_clocks
 unset_dont_use [get_lib_cells {*/HB*}]
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] hold_repair.tcl]
 repair_timing_helper
 source [file join [file dirname [info script]] port_buffers.tcl]
 buffer_ports [bare_ports]

@@ -8,3 +8,6 @@ set_global_routing_layer_adjustment M4-M7 0.15
 
 # the kit's delay cells serve hold repair here too, as after the tree
 unset_dont_use [get_lib_cells {*/HB*}]
+
+# hold repair of the level
+source [file join [file dirname [info script]] hold_repair.tcl]

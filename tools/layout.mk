@@ -667,7 +667,7 @@ LP_SIGNOFF_STEPS = \
 	"lp-check-memory-gates-selftest:$(MAKE) --no-print-directory check-memory-gates-selftest" \
 	"lp-power-estimate:$(LP_LEVEL) power-estimate POWER_STAGE=final" \
 	"lp-power-estimate-selftest:$(LP_LEVEL) power-estimate-selftest POWER_STAGE=final" \
-	"lp-power-breakdown:$(MAKE) --no-print-directory power-breakdown POWER_COMPARE=$(LP_SIGNOFF_DIR) POWER_COMPARE_NETLIST=$(LP_DIR)/final/r2c.v" \
+	"lp-power-breakdown:$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(LP_SIGNOFF_DIR) POWER_NETLIST=$(LP_DIR)/final/r2c.v POWER_LIMITS=signoff/$(LP).limits.toml" \
 	"power-breakdown-selftest:$(MAKE) --no-print-directory power-breakdown-selftest" \
 	"lp-final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(LP_DIR)/final/r2c.def" \
 	"lp-hold-census:$(LP_LEVEL) hold-census" \

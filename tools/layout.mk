@@ -478,6 +478,13 @@ cells-picture: $(FINAL_DIR)/r2c.def flow/spare_image.tcl
 	    RUN_SCRIPT=$(CURDIR)/flow/spare_image.tcl RUN_LOG_NAME_STEM=spare_image \
 	    DEF_FILE=$(abspath $(FINAL_DIR))/r2c.def IMAGE_FILE=$(abspath runs/$(RUN)_cells.png)
 
+# the macros and the memories' own clock gates of the final layout, for example make lp-gates-picture RUN=signoff_lp
+.PHONY: gates-picture
+gates-picture: $(FINAL_DIR)/r2c.def flow/gates_image.tcl
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) \
+	    RUN_SCRIPT=$(CURDIR)/flow/gates_image.tcl RUN_LOG_NAME_STEM=gates_image \
+	    DEF_FILE=$(abspath $(FINAL_DIR))/r2c.def IMAGE_FILE=$(abspath runs/$(RUN)_gates.png)
+
 # the whole sign-off: every stage from the netlist, the command and the project's own checks
 # Each step runs even when an earlier one failed, and the target fails at the end if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
@@ -639,7 +646,7 @@ SPARE_SIGNOFF_STEPS = \
 LP_LEVEL = $(MAKE) --no-print-directory LEVEL=lp
 
 LP_STAGES = floorplan place cts grt route final eco views path-table check-placed check-floorplan picture congestion-picture \
-	grt-fresh cells-picture power-estimate
+	grt-fresh cells-picture power-estimate gates-picture
 .PHONY: $(addprefix lp-,$(LP_STAGES))
 $(addprefix lp-,$(LP_STAGES)): lp-%: $(SPARE_RELEASE_DEF) $(LP_DESIGN)
 	$(LP_LEVEL) $*

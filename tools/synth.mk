@@ -74,21 +74,6 @@ $(eval $(call synthesis,$(LP_SYNTH_DIR),$(LP_RTL)))
 .PHONY: lp-synth
 lp-synth: $(LP_SYNTH_NETLIST)
 
-# the same four-state run on the power-recovery level's patched copy
-LP_XCHECK_DIR := $(LP_DIR)/xcheck
-LP_XCHECK_BENCH := $(addprefix $(LP_SRC)/,$(XCHECK_BENCH))
-
-.PHONY: lp-xcheck
-lp-xcheck: $(LP_XCHECK_DIR)/passed.txt
-
-$(LP_XCHECK_DIR)/inputs.sha: FORCE $(LP_SRC)/design.json
-	$(call stamp,$(POPPY) --version; sha256sum $(LP_RTL) $(LP_XCHECK_BENCH))
-
-$(LP_XCHECK_DIR)/passed.txt: $(LP_XCHECK_DIR)/inputs.sha
-	$(XCHECK_RUN) $(LP_RTL) $(LP_XCHECK_BENCH) > $(LP_XCHECK_DIR)/sim.log 2>&1 || { cat $(LP_XCHECK_DIR)/sim.log; exit 1; }
-	grep -qx 'XCHECK PASS' $(LP_XCHECK_DIR)/sim.log || { cat $(LP_XCHECK_DIR)/sim.log; exit 1; }
-	grep -x 'XCHECK PASS' $(LP_XCHECK_DIR)/sim.log > $@
-
 # lane count trial on a copy of the package
 LANES3_DIR := build/synth_lanes3
 
@@ -181,6 +166,21 @@ $(METAL_XCHECK_DIR)/passed.txt: $(METAL_XCHECK_DIR)/inputs.sha
 	$(XCHECK_RUN) $(METAL_RTL) $(METAL_XCHECK_BENCH) > $(METAL_XCHECK_DIR)/sim.log 2>&1 || { cat $(METAL_XCHECK_DIR)/sim.log; exit 1; }
 	grep -qx 'XCHECK PASS' $(METAL_XCHECK_DIR)/sim.log || { cat $(METAL_XCHECK_DIR)/sim.log; exit 1; }
 	grep -x 'XCHECK PASS' $(METAL_XCHECK_DIR)/sim.log > $@
+
+# the same four-state run on the power-recovery level's patched copy
+LP_XCHECK_DIR := $(LP_DIR)/xcheck
+LP_XCHECK_BENCH := $(addprefix $(LP_SRC)/,$(XCHECK_BENCH))
+
+.PHONY: lp-xcheck
+lp-xcheck: $(LP_XCHECK_DIR)/passed.txt
+
+$(LP_XCHECK_DIR)/inputs.sha: FORCE $(LP_SRC)/design.json
+	$(call stamp,$(POPPY) --version; sha256sum $(LP_RTL) $(LP_XCHECK_BENCH))
+
+$(LP_XCHECK_DIR)/passed.txt: $(LP_XCHECK_DIR)/inputs.sha
+	$(XCHECK_RUN) $(LP_RTL) $(LP_XCHECK_BENCH) > $(LP_XCHECK_DIR)/sim.log 2>&1 || { cat $(LP_XCHECK_DIR)/sim.log; exit 1; }
+	grep -qx 'XCHECK PASS' $(LP_XCHECK_DIR)/sim.log || { cat $(LP_XCHECK_DIR)/sim.log; exit 1; }
+	grep -x 'XCHECK PASS' $(LP_XCHECK_DIR)/sim.log > $@
 
 # the same run on a copy whose drain never sees the core reset must fail
 XCHECK_FAULT_DIR := $(XCHECK_DIR)/unreset_drain

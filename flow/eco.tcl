@@ -57,7 +57,12 @@ if {$clean} {
   unset_dont_use [get_lib_cells {*/HB*}]
   buffer_ports $bare
   repair_design
-  repair_timing -setup_margin 0 -hold_margin 2 -verbose
+  # the level's own hold repair pads no end that already meets hold (flow/hold_repair.tcl)
+  set hold_args {}
+  if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)} {
+    lappend hold_args -hold_missed_only
+  }
+  repair_timing -setup_margin 0 -hold_margin 2 {*}$hold_args -verbose
 
   # only new and resized cells move
   set locked {}

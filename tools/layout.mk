@@ -478,6 +478,26 @@ cells-picture: $(FINAL_DIR)/r2c.def flow/spare_image.tcl
 	    RUN_SCRIPT=$(CURDIR)/flow/spare_image.tcl RUN_LOG_NAME_STEM=spare_image \
 	    DEF_FILE=$(abspath $(FINAL_DIR))/r2c.def IMAGE_FILE=$(abspath runs/$(RUN)_cells.png)
 
+# the clock gates' enable slack and the memories' clock arrival of the final layout, on sign-off's
+# parasitics, each mode and corner in a session of its own
+GATE_SLACK = $(FINAL_DIR)/gate_slack.txt
+GATE_SLACK_RUNS = func:SS func:TT func:FF shift:SS shift:FF
+.PHONY: gate-slack
+gate-slack: $(FINAL_DIR)/r2c.odb flow/gate_slack.tcl
+	rm -f $(GATE_SLACK)
+	set -e; for run in $(GATE_SLACK_RUNS); do \
+	    mode=$${run%%:*}; corner=$${run##*:}; \
+	    test -f $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "gate-slack: FAIL, $(SIGNOFF_PARASITICS)/$$corner.spef is missing"; exit 1; }; \
+	    GATE_ODB=$(FINAL_DIR)/r2c.odb GATE_SDC=$(CONSTRAINTS_DIR)/r2c_$$mode.sdc GATE_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
+	    GATE_MODE=$$mode GATE_CORNER=$$corner \
+	    GATE_LIBS="$$(case $$corner in SS) echo $(call view_corner_libs,SS);; TT) echo $(call view_corner_libs,TT);; FF) echo $(call view_corner_libs,FF);; esac)" \
+	    $(LAYPNR) -no_init -exit flow/gate_slack.tcl > $(FINAL_DIR)/gate_slack_$${mode}_$${corner}.log 2>&1 \
+	        || { tail -20 $(FINAL_DIR)/gate_slack_$${mode}_$${corner}.log; exit 1; }; \
+	    grep -e '^gate' -e '^memory' $(FINAL_DIR)/gate_slack_$${mode}_$${corner}.log >> $(GATE_SLACK); \
+	done
+	@awk '$$1 == "gate" {k = $$2 " " $$3 " " $$4; if (!(k in s) || $$7 < s[k]) s[k] = $$7; if (!(k in h) || $$9 < h[k]) h[k] = $$9} \
+	    END {for (k in s) printf "gate-slack: %s gates, least setup %.1f ps, least hold %.1f ps\n", k, s[k], h[k]}' $(GATE_SLACK) | sort
+
 # the macros and the memories' own clock gates of the final layout, for example make lp-gates-picture RUN=signoff_lp
 .PHONY: gates-picture
 gates-picture: $(FINAL_DIR)/r2c.def flow/gates_image.tcl
@@ -646,7 +666,7 @@ SPARE_SIGNOFF_STEPS = \
 LP_LEVEL = $(MAKE) --no-print-directory LEVEL=lp
 
 LP_STAGES = floorplan place cts grt route final eco views path-table check-placed check-floorplan picture congestion-picture \
-	grt-fresh cells-picture power-estimate gates-picture
+	grt-fresh cells-picture power-estimate gates-picture gate-slack
 .PHONY: $(addprefix lp-,$(LP_STAGES))
 $(addprefix lp-,$(LP_STAGES)): lp-%: $(SPARE_RELEASE_DEF) $(LP_DESIGN)
 	$(LP_LEVEL) $*

@@ -690,6 +690,8 @@ LP_SIGNOFF_STEPS = \
 	"lp-check-spares-selftest:$(MAKE) --no-print-directory lp-check-spares-selftest" \
 	"lp-check-handoff-sdc-selftest:$(LP_LEVEL) check-handoff-sdc-selftest" \
 	"lp-views-compare-selftest:$(LP_LEVEL) views-compare-selftest" \
+	"lp-gates-bench:$(MAKE) --no-print-directory lp-gates-bench" \
+	"lp-gates-bench-selftest:$(MAKE) --no-print-directory lp-gates-bench-selftest" \
 	"lp-check-memory-gates:$(MAKE) --no-print-directory lp-check-memory-gates" \
 	"lp-check-memory-gates-selftest:$(MAKE) --no-print-directory check-memory-gates-selftest" \
 	"lp-power-estimate:$(LP_LEVEL) power-estimate POWER_STAGE=final" \

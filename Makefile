@@ -535,6 +535,30 @@ lp-check-spares-selftest:
 	$(call spare_selftest_case,spare_missing,^FAIL count: .*missing spare_c01_nand2x1_0,$(LP_PLACED_DEF),$(LP_CHECKS_DIR),$(CHECK_LP_SPARES),lp-check-spares-selftest)
 	@echo "lp-check-spares-selftest: PASS, the check fails on tests/cases/spare_output_loaded.sed and tests/cases/spare_missing.sed"
 
+# the gated memories and registers against release 1.4's logic on the free clock: the page store, the
+# dispatcher and the column store with and without their gates, the gate's latch, and checkers bound
+# into the drain path's and the top-level testbenches
+.PHONY: lp-gates-bench
+lp-gates-bench: $(LP_SRC)/design.json
+	tb/power/run_gates.sh $(LP_SRC) $(LP_DIR)/gates
+
+# a copy whose 256x128 memories take no test enable must fail, since their gates then stop in shift
+LP_GATES_SELFTEST_DIR := $(LP_DIR)/gates_selftest
+
+.PHONY: lp-gates-bench-selftest
+lp-gates-bench-selftest: $(LP_SRC)/design.json
+	rm -rf $(LP_GATES_SELFTEST_DIR)
+	mkdir -p $(LP_GATES_SELFTEST_DIR)/src
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/tests $(LP_GATES_SELFTEST_DIR)/src/
+	sed -e 's/^\(      \.test_enable (\)test_enable),/\11'"'"'b0),/' $(LP_SRC)/rtl/r2c_sram_256x128.sv > $(LP_GATES_SELFTEST_DIR)/src/rtl/r2c_sram_256x128.sv
+	! cmp -s $(LP_SRC)/rtl/r2c_sram_256x128.sv $(LP_GATES_SELFTEST_DIR)/src/rtl/r2c_sram_256x128.sv
+	@if tb/power/run_gates.sh $(LP_GATES_SELFTEST_DIR)/src $(LP_GATES_SELFTEST_DIR)/bench > $(LP_GATES_SELFTEST_DIR)/run.log 2>&1; then \
+	    tail -5 $(LP_GATES_SELFTEST_DIR)/run.log; echo "lp-gates-bench-selftest: FAIL, the memories without a test enable passed"; exit 1; fi
+	@grep -q '^FAIL  r2c_gates_store_tb' $(LP_GATES_SELFTEST_DIR)/run.log \
+	    || { tail -20 $(LP_GATES_SELFTEST_DIR)/run.log; echo "lp-gates-bench-selftest: FAIL, wrong reason"; exit 1; }
+	@grep -m 3 -e '^FAIL' $(LP_GATES_SELFTEST_DIR)/run.log
+	@echo "lp-gates-bench-selftest: PASS, the gate testbenches fail on memories whose gates take no test enable"
+
 # the level's abstract against release 1.1's
 lp-check-dropin:
 	$(CHECK_DROPIN) $(DROPIN_REFERENCE) $(LP_DIR)/views/r2c.lef

@@ -436,9 +436,14 @@ Resets
 
 Each reset input enters a two-stage ``r2c_reset_sync`` in its own domain, and
 every register has a synchronous reset or none, because the kit's scan flops
-have no asynchronous reset. Every clock gate is held open while its domain's
-reset is applied, so that the synchronous reset reaches the registers behind
-it.
+have no asynchronous reset. Every clock gate in front of registers with a
+reset is held open while its domain's reset is applied, so that the
+synchronous reset reaches them. In release 2.0 the gates of the memories, of
+the page-store banks' write data and line registers and of the dispatcher's
+pointer line are not, since nothing behind them has a reset: those registers
+keep their values through a reset, and stay unknown after power-up until their
+first load, and their readers take them only under flags that the reset
+clears.
 
 The minimum length of each reset follows from the synchronisers:
 
@@ -478,6 +483,16 @@ test enable tied to ``scan_en``. They gate the lane windows, the schema
 registers (one gate per descriptor word), the ingress and drain stream
 registers and the crossbar queues. In the functional mode the constraints hold
 ``scan_en`` at 0, and in the shift mode at 1.
+
+In release 2.0 each memory also has a gate of its own, whose enable is the
+memory's ``ce_in``, and the page-store banks' write data and line registers,
+the dispatcher's pointer line and each lane's slot bytes are gated by their
+load conditions. In shift the gates are open, so every memory sees each shift
+clock with the ``ce_in``, ``we_in``, address and data that the shifting
+registers present, and its contents are not kept. In capture (``scan_en``
+low) a memory is clocked only in a cycle in which its ``ce_in`` is high, as in
+function. Reset does not open a memory's gate, nor those of the write data,
+line and pointer-line registers (section Resets).
 
 Throughput
 ----------

@@ -82,6 +82,7 @@ step lp-src make lp-src
 step lp-model python3 build/lp/src/model/test_model.py
 bg_step lp-unit bash -c 'cd build/lp/src && for unit in regs store drain lane; do R2C_WORK="$(cd ../.. && pwd)/lp/unit/$unit" tb/unit/run_$unit.sh || exit 1; done'
 bg_step lp-function signoff run signoff/r2c_lp.toml --only lock,design,bench --out build/signoff/ci_lp
+bg_step lp-gates-bench make lp-gates-bench
 step check-memory-gates-selftest make check-memory-gates-selftest
 step grade-src make grade-src
 step grade-function signoff run signoff/r2c_1g.toml --only lock,design,bench --out build/signoff/ci_1g

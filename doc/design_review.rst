@@ -398,3 +398,84 @@ nets of the plan changed, no pin is on two nets and every free input is on
 its own cluster's tie net; the new scan hops keep 19.8 ps or more of hold at
 FF; sign-off's equivalence and gate-level runs pass, no cell is added, removed,
 moved or resized, and ``test=irq_rejected`` fails on release 1.1's RTL.
+
+Power recovery
+--------------
+
+The power plan of release 2.0 (the floorplan document, section Power recovery),
+its RTL and its clock-tree hooks were reviewed with the requirements and the
+specification by hunting the failures of gated memories and gated registers.
+Each case was built as a testbench of its own under ``tb/power`` (``make
+lp-gates-bench``): the page store, the dispatcher and the column store run with
+and without their gates in lockstep, the gate's latch under random enable and
+test-enable changes, and checkers bound into the drain path's and the
+top-level testbenches that compare each gated register with a copy on the free
+clock at every use. Six faulty copies of the sources were each caught by the
+suite, two of them only by the new tests: a memory gate whose test enable is
+tied low (the top-level testbench has no scan) and a slot gate without its
+end-of-row term.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 22 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The memories' views charge 1.345 pJ at each clock edge with no condition on ``ce_in``, and the 256x32 view has the 256x128's figure. Memory gating is 20.0 of the 23.3 mW that release 2.0 saves, so a memory that stops its own clock when ``ce_in`` is low would give the base about 61 mW and the gates little on silicon.
+     - medium
+     - The figures are the views' estimates. The integration notes give the share of the saving that rests on the memories' idle clock energy, and the budget without it. A gate costs about 2 fJ a cycle.
+     - the power breakdown of run ``signoff_lp``
+     - accepted
+   * - P2
+     - The specification said that every clock gate is held open in its domain's reset. The memories' gates and those of the write data, line and pointer-line registers are not, so those registers keep their values through a reset and stay unknown after power-up until their first load.
+     - low
+     - The specification's sections Resets and Test and clock gating name those gates. Every reader takes them under ``line_valid``, ``access_write`` or the dispatcher's line flag, which the reset clears on the free clock.
+     - ``r2c_gates_store_tb`` (300 resets of 1 to 4 cycles in traffic), ``r2c_gates_dispatch_tb``, ``test=core_reset`` and ``test=reset_length`` with the bound checkers
+     - closed
+   * - P3
+     - First access after a long idle: a page-store read after 200 to 1,000 idle cycles, a column read after 100 to 700.
+     - none
+     - The gate's latch takes the enable in the low phase before the access edge, and the line arrives in three cycles with the right data.
+     - ``r2c_gates_store_tb``, ``r2c_gates_column_tb``
+     - closed
+   * - P4
+     - Accesses across one idle cycle: read, idle, read; write, idle, read of the same line; read, idle, write, idle, read.
+     - none
+     - The gate is shut for exactly the idle cycle, and the read returns the new data.
+     - ``r2c_gates_store_tb``, ``r2c_gates_column_tb``
+     - closed
+   * - P5
+     - Read data held while the clock is stopped: each reader of the line register, the memories' read data, the pointer line and the write data takes a held value.
+     - none
+     - Every reader takes them only in the cycle after their load, under its own flag.
+     - ``r2c_gates_column_tb`` (output held over about 660,000 idle memory cycles), the bound checkers in the top-level runs
+     - closed
+   * - P6
+     - The enable changing inside either clock phase (20,000 random changes of the enable and test enable).
+     - none
+     - The gated clock never glitches. A change at the clock edge itself is a setup or hold case for static timing, which the enable meets with at least 384 ps at SS and 85 ps at FF on the memories' gates.
+     - ``r2c_gates_icg_tb``; ``make lp-gate-slack`` (run ``signoff_lp``)
+     - closed
+   * - P7
+     - Shift and capture: in shift every gate must pulse in every cycle, in capture a memory may be clocked only with ``ce_in`` high.
+     - none
+     - After 3,600 to 4,400 shift cycles with random inputs the 14 memories hold the same contents as on the free clock.
+     - ``r2c_gates_store_tb``, ``r2c_gates_column_tb``, ``r2c_gates_dispatch_tb``
+     - closed
+   * - P8
+     - Reset with a gate shut.
+     - none
+     - No memory edge after the first reset cycle. A write granted in the cycle before the reset lands, and one granted in reset is dropped, gated or not. The lanes' slot gate is forced open in reset, so the slot bytes clear as in release 1.4.
+     - ``r2c_gates_store_tb``, ``test=core_reset``
+     - closed
+   * - P9
+     - The tree balance of a gated memory against its registers, and the hold buffers at its inputs: the first layouts put 1,879 hold buffers at the memories' inputs against the base's 1,128.
+     - low
+     - The gate sits beside its feeding leaf, and hold repair mends the misses alone (run record ``lp_levers``). In the final layout the memories' clock pins arrive at 271 to 304 ps at SS, the registers at 257 ps on average, and the memories' inputs carry 1,034 hold buffers.
+     - ``make lp-gate-slack`` and ``make lp-hold-census`` (run ``signoff_lp``)
+     - closed

@@ -737,6 +737,100 @@ nets as the stage's plan lists (new nets, existing nets joined, tie nets, the
 changed registers' old data nets and the moved scan-in nets). The count follows
 the plan's choices of taps, repeaters and scan neighbours, so a change of the
 plan's rules changes the bound with it.
+Power recovery
+--------------
+
+Release 2.0 (``r2c_lp``) is a full-layer revision with release 1.4's function and the power
+changes below, laid out in ``build/lp`` on the spare-cell base's outline, pins, macro placement,
+M7 stripes, grid, scan chains and spare plan. Its limits add a workload power of at most 65.0 mW
+at the typical corner to those of release 1.0.
+
+Sources
+~~~~~~~
+
+The level's sources are release 1.4's patched copy with the patches of ``eco/lp`` applied after
+it, one patch a lever, into ``build/lp/src``. The RTL of release 1.0 and the patches of releases
+1.1 and 1.4 stay as they are, so every earlier level reads the same files, synthesizes the same
+netlist and rebuilds its final DEF byte for byte. A parameter whose default keeps the released
+logic would have changed the files that release 1.0's synthesis reads.
+
+Breakdown
+~~~~~~~~~
+
+The base's 81.5 mW (run record ``power_base``) is 28.1 mW of the memories' fixed allowance,
+which no design change moves, 32.0 mW of the memories' clock pins, and 21.4 mW for everything
+else: registers 8.2 mW, logic 6.0 mW, the clock tree 3.8 mW, the memories' other pins 2.6 mW and
+the hold buffers 0.5 mW. The memories' views charge 1.345 pJ at each clock edge whatever
+``ce_in`` does, so a memory that is accessed in 29% of the workload's cycles pays for all of
+them. The workload accesses each column-store memory in 29.3% of its cycles and each page-store
+memory in 57%, over the whole run that sign-off's power averages (42% and 86% in the steady
+window of the throughput table). Of the 15,214 registers, 5,324 in 501 groups are on the free
+clock, and they hold their value in most cycles.
+
+=====================================  ===============================
+Lever, in order                        Upper bound from the workload
+=====================================  ===============================
+memory clock gating                    20.1 mW
+register clock gating of held groups   3.9 mW (their clock pins alone)
+hold buffers and the clock tree        0.5 and 3.8 mW in all
+=====================================  ===============================
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory has an ``r2c_clock_gate`` of its own inside its wrapper (``GATED``), whose enable is
+the memory's own ``ce_in``: the column store's access (a read or a write request of that memory)
+and the page-store bank's registered ``access_valid``. On the final layout the memories' enables
+meet the gates' setup with at least 384 ps at SS and their hold with 85 ps at FF (run
+``signoff_lp``), so no earlier superset is needed.
+The gate's test enable is ``scan_en``, as for the design's other gates, and it is not forced open
+in reset, since a memory holds no state that reset sets. The page store and the dispatcher take
+their gates through a parameter (``GATE_CLOCKS``) that the top sets, because their own unit
+testbenches build them without the clock gate's files. Those testbenches therefore run them with
+free clocks, and the top-level testbench runs them gated.
+
+A memory's read data stays on ``rd_out`` from one access to the next, whether its clock runs or
+not, and both halves of a page-store line are still read in the same cycle into one line register
+(the gates of the low and high memory share one enable). The line fetch stays three cycles.
+
+In the clock tree the gate takes the place of the memory's own buffer: the hook that feeds each
+memory from the register tree (``flow/cts_repair.tcl``) connects the gate's clock pin to the net
+that drives the nearest leaf buffer, sizes the gate up to ``ICGx8DC`` (``MEMORY_GATE_CELL``) and
+places it beside that leaf. The smallest gate, driving the memory's 25 fF pin, delayed the memory
+clock by about 100 ps more than the buffer did at the slow corner. At SS the memories' clock pins
+now arrive 271 to 304 ps after the clock port (late arrival), and the registers 257 ps on average.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The largest held groups on the free clock get gates of their own: the page-store banks' write
+data (loaded on a write grant) and line registers (loaded on a fetch), the dispatcher's pointer
+line (loaded on a line's arrival) and each lane's slot bytes (loaded at a row's end or a
+variable-length column). These 9 gates hold some 1,800 flops, and their enables meet setup with at
+least 122 ps at SS and hold with 88 ps at FF. The pointer line and the slot bytes keep their load
+conditions, so they hold release 1.4's values in every cycle. The write data and line registers of release 1.4 loaded
+in every cycle, and their readers take them only in the cycle after a write grant or while
+``line_valid`` is set, which are the cycles after a load behind the new gates.
+
+Hold repair
+~~~~~~~~~~~
+
+The repair after the tree, after global routing and in the ECO on the routed layout mends the ends
+that miss hold and pads none that meet it (``HOLD_MISSED_ONLY``, ``flow/hold_repair.tcl`` and
+``flow/eco.tcl``), and setup repair swaps no threshold voltages. After global routing the base's
+repair mended its 85 misses with 650 buffers and then added 1,248 more at ends that already met
+hold, and release 1.0's mended 10 misses with 40 buffers and added 813 (run record ``lp_levers``).
+That padding is most of the base's 3,198 hold buffers, and much of it sits at the memories' inputs,
+whose 50 ps hold time comes from their typical-only views. The memories' inputs keep their extra
+15 ps of hold margin in the flow.
+
+Global routing
+~~~~~~~~~~~~~~
+
+The level's global route ends with three gcell edges one track over the reserve, and a fresh
+global route of its database with two, at the variable-length memory's pin edge. Sixty
+congestion rounds gave the same edges (run record ``lp_levers``), and they are listed as open.
+
 Checks
 ------
 

@@ -429,6 +429,53 @@ through all 16 chains of the final netlist.
 The spare list of release 1.4 (``build/metal/views/r2c_spares.txt``) has a last column ``use``:
 ``used`` with the change's gate or register, ``free``, or ``tie``.
 
+Release 2.0
+-----------
+
+Release 2.0 (``r2c_lp``) is a full-layer revision with release 1.4's function, each memory's clock
+gated by its own access and the largest held register groups gated by their loads (the floorplan
+document, section Power recovery). It drops into release 1.1's place as the base does: ``make
+lp-check-dropin`` finds the same size and the same 635 pins in the same order. Its views are built
+in ``build/lp/final`` and ``build/lp/views`` under the same file names. The figures are those of run
+``signoff_lp``.
+
+=====================================  ================  ================
+Figure                                 Base              Release 2.0
+=====================================  ================  ================
+worst setup slack at SS, hold at FF    +86.0, +2.8 ps    +111.8, +3.1 ps
+in the block
+power, workload at TT                  81.5 mW           58.2 mW
+static IR drop inside the block        0.73% (5.1 mV)    0.42% (2.9 mV)
+free M7 tracks of the abstract         1,686 of 4,004    1,569 of 4,004
+=====================================  ================  ================
+
+Power
+~~~~~
+
+The chip's power budget takes release 2.0's 58.2 mW, of which 28.1 mW is the memories' fixed
+allowance. The memories' views charge 1.345 pJ at every edge of their clock pin whatever ``ce_in``
+does, and the gates stop that pin in the cycles without an access (70.6% of the workload's cycles
+for each column-store memory, 42.3% and 42.6% for the two page-store banks). Of the 23.3 mW that
+release 2.0 saves against the base, 20.0 mW is that idle clock-pin energy, so the saving on silicon
+depends on the memory's own power with its clock running and ``ce_in`` low. A memory that already
+stops its array's clock internally would give the base about 61.5 mW on the same workload, and
+release 2.0 then saves 3.3 mW. The memories' views are typical-only, and every power figure is an
+estimate.
+
+The memories are clocked through their gates at the depth of the register tree:
+
+======  =========================  =========================  ===================
+Corner  Memory clock pins, early   Memory clock pins, late    Registers, mean
+======  =========================  =========================  ===================
+SS      234.5 to 257.9 ps          271.2 to 304.3 ps          257.0 ps
+TT      174.7 to 202.0 ps          202.0 to 234.1 ps          193.7 ps
+FF      141.7 to 171.4 ps          163.6 to 198.0 ps          158.7 ps
+======  =========================  =========================  ===================
+
+The figures are from the clock pin on sign-off's parasitics, a corner a session (``make
+lp-gate-slack``), with the early and late arrivals of the 5% derate. In shift the gates are open in
+every cycle, and the memories see every shift clock; their contents are not kept through a shift.
+
 Estimates
 ---------
 

@@ -539,7 +539,10 @@ time, and a build-time check fails when a netlist or GDS holds any macro but
 the three above.
 
 Each macro sits behind ``r2c_sram_256x128``, ``r2c_sram_256x64`` or
-``r2c_sram_256x32``. Reads return data in the cycle after the access.
+``r2c_sram_256x32``. Reads return data in the cycle after the access, and the
+read data stays on the macro's output until its next access. In release 2.0
+each wrapper also holds the macro's own clock gate (section Test and clock
+gating).
 
 Floorplan
 ---------

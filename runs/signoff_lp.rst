@@ -1,0 +1,134 @@
+Sign-off of release 2.0
+=======================
+
+The power-recovery level ``r2c_lp`` was signed off inside the release run ``release_2_0``, in a
+fresh clone of commit ``73128db`` (``make``, then ``make signoff SIGNOFF_LEVELS=lp
+SIGNOFF_ARGS=--record``), with eight layout threads. A run of the same layout in the working
+tree (``try_lp3``) gave the same figures before it. The level carries the three levers of the
+floorplan document's section Power recovery: a clock gate for each memory, gates on the largest
+held register groups, and a hold repair that pads no end that meets hold.
+
+::
+
+   PASS  goals        4 of 4 items passed
+   PASS  power        4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: bench_page_cycles=293 bench_fetch_cycles=3 synth_cells=53882 power_mw=58.2
+            setup_slack_ns=0.11177 hold_slack_ns=0.00308
+
+Against the base
+----------------
+
+=======================================  ==================  ==================  ==========
+Figure                                   Base ``r2c_spare``  Release 2.0         Limit
+=======================================  ==================  ==================  ==========
+power, workload at TT                    81.5 mW             58.2 mW             65.0 mW
+setup, func, SS                          +86.0 ps            +111.8 ps           0
+setup, func, TT / FF                     +245.2 / +320.1 ps  +292.4 / +356.2 ps  0
+hold, func and shift, FF / TT / SS       +2.8 ps at FF       +3.1 / +13.3 /      0
+                                                             +27.9 ps
+setup, shift, SS                         +741.5 ps           +787.3 ps           0
+clock gates' enables, setup at SS        n/a                 memories +384.3 ps,
+                                                             registers +122.5 ps
+clock gates' enables, hold at FF         n/a                 memories +85.0 ps,
+                                                             registers +88.2 ps
+static IR drop, worst rail               0.73% (5.1 mV)      0.42% (2.9 mV)      2%
+SLVT share of the final instances        2.8% (1,812)        2.7% (1,714)        32%
+hold buffers, of which on scan paths     3,198, 285          1,591, 36
+placed instances (taps, fill, decap      65,316              63,372
+out)
+synthesized cells                        54,220              53,882              about 50,000
+gcell edges over the reserve, end of     none                3                   none
+global routing
+the same, fresh global route             2                   2                   none
+free M7 tracks                           1,686 (42.1%)       1,569 (39.2%)       a third
+drop-in against release 1.1's abstract   equal, 635 pins     equal, 635 pins
+spare check                              24 clusters,        23 clusters,
+                                         696 spares          668 spares
+page time, line fetch                    293, 3 cycles       293, 3 cycles       320, 3
+coverage, lines and branches             98.9%, 99.2%        98.9%, 99.0%        90%
+mutants caught                           90%, 100%           90%, 100%           85%, 70%
+=======================================  ==================  ==================  ==========
+
+The worst setup path at SS is the lane walk recurrence (``g_lane[0].u_lane.u_walk.offset[1]`` to
+``offset[4]``, 27 cells), and the worst hold path at FF a page-store bank's fetch tag into its line
+register, whose capture clock sits 25 ps late behind the bank's line gate:
+
+::
+
+   func SS setup  g_lane[0].u_lane.u_walk.offset[1]       g_lane[0].u_lane.u_walk.offset[4]       +111.8  27 cells, 996 ps
+   func FF hold   u_page_store.g_bank[1].u_bank.fetch_tag[1]  ...g_bank[1].u_bank.line_tag[1]      +3.1   capture clock 25 ps late
+   func FF hold   page_tdata[109]                         u_ingress.u_slice.out_data[109]         +3.7
+   shift SS setup u_reg_port.request_wdata[0]             u_regs.command_wdata[0]                 +787.3
+
+The spare plan's rules are the base's, but it placed 23 clusters on this level's placement, 11 in
+the register file against the base's 12, and every spare check passes (four clusters in reach of
+``u_regs``). The workload's page time and line fetch are those of the specification.
+
+Power
+-----
+
+Sign-off's figures and the breakdown by kind (``make power-breakdown``):
+
+====================  =========  ======  =======
+Kind (mW)             Base       2.0     Change
+====================  =========  ======  =======
+memories, clock pins     32.024  12.004  -20.020
+memories, other pins      2.647   2.329   -0.319
+clock tree                3.809   3.255   -0.554
+clock gates               0.073   0.175   +0.102
+registers                 8.232   6.459   -1.773
+hold buffers              0.472   0.190   -0.282
+port buffers              0.108   0.101   -0.007
+logic                     6.042   5.565   -0.477
+memory allowance         28.100  28.100    0.000
+sign-off power           81.531  58.200  -23.331
+====================  =========  ======  =======
+
+Internal power fell from 42.8 to 20.9 mW, switching from 8.8 to 7.4 mW and sequential from 8.3 to
+6.5 mW; leakage stayed at 1.84 mW. By unit, the column store fell from 25.4 to 8.8 mW, the page
+store from 12.8 to 7.6 mW, each lane by 0.25 to 0.29 mW and the dispatcher from 1.0 to 0.6 mW.
+Each memory's clock pin now runs in its accessed cycles alone:
+
+==========================================  =========  ============  ============
+Memories                                    Gated      Clock pin,    Clock pin,
+                                            share      base          2.0
+==========================================  =========  ============  ============
+column store (8 columns, varlen, valid)     70.6%      2.287 mW      0.673 mW each
+page store, bank 0 (low, high)              42.3%      2.287 mW      1.321 mW each
+page store, bank 1 (low, high)              42.6%      2.287 mW      1.314 mW each
+==========================================  =========  ============  ============
+
+Behind a gate are 11,700 of the 15,216 registers (76.9%), against 9,890 of 15,214 (65.0%) in the
+base. The flow's power estimate on the final database with sign-off's typical parasitics reads
+58.24 mW. Of the saving, 20.0 mW is the memories' idle clock-pin energy that their views charge;
+the integration notes say what that means on silicon.
+
+Own steps
+---------
+
+All the level's own steps of ``make signoff`` passed (the record ``release_2_0`` lists them): the
+structural check finds each of the 14 memory clock pins driven by its own ``ICGx8DC`` gate whose
+enable traces to the memory's ``ce_in`` and whose clock traces to ``core_clk`` through buffers
+alone; the 17 gate testbench runs and their self-test; the power estimate with its self-test; the
+drop-in, spare, scan-shift, four-state, floorplan, placed-design, macro, M7 and abstract checks; the
+hand-off SDC files read back within 23.0 ps of sign-off (at func TT; within 8.0 ps at SS), against
+a tolerance of 23.5 ps; and the timing models within 0.5 ps of the flat block.
+
+Picture
+-------
+
+.. image:: signoff_lp_gates.png
+   :width: 600
+
+The macros of the final layout (``make lp-gates-picture RUN=signoff_lp``) with each memory's own
+clock gate marked by a square, beside the leaf of the register tree that feeds it. The hatched
+areas are the placement keep-outs in front of the channel mouths.
+
+Not closed
+----------
+
+Global routing ends with three gcell edges one track over the reserve, and a fresh route with two
+at the variable-length memory's pin edge (run record ``lp_levers``). The hand-off SDC's setup at
+TT reads 23.0 ps below sign-off's, close to the record tolerance, and its cause was not traced.

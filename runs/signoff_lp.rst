@@ -20,36 +20,35 @@ held register groups, and a hold repair that pads no end that meets hold.
 Against the base
 ----------------
 
-=======================================  ==================  ==================  ==========
-Figure                                   Base ``r2c_spare``  Release 2.0         Limit
-=======================================  ==================  ==================  ==========
-power, workload at TT                    81.5 mW             58.2 mW             65.0 mW
-setup, func, SS                          +86.0 ps            +111.8 ps           0
-setup, func, TT / FF                     +245.2 / +320.1 ps  +292.4 / +356.2 ps  0
-hold, func and shift, FF / TT / SS       +2.8 ps at FF       +3.1 / +13.3 /      0
-                                                             +27.9 ps
-setup, shift, SS                         +741.5 ps           +787.3 ps           0
-clock gates' enables, setup at SS        n/a                 memories +384.3 ps,
-                                                             registers +122.5 ps
-clock gates' enables, hold at FF         n/a                 memories +85.0 ps,
-                                                             registers +88.2 ps
-static IR drop, worst rail               0.73% (5.1 mV)      0.42% (2.9 mV)      2%
-SLVT share of the final instances        2.8% (1,812)        2.7% (1,714)        32%
-hold buffers, of which on scan paths     3,198, 285          1,591, 36
-placed instances (taps, fill, decap      65,316              63,372
-out)
-synthesized cells                        54,220              53,882              about 50,000
-gcell edges over the reserve, end of     none                3                   none
-global routing
-the same, fresh global route             2                   2                   none
-free M7 tracks                           1,686 (42.1%)       1,569 (39.2%)       a third
-drop-in against release 1.1's abstract   equal, 635 pins     equal, 635 pins
-spare check                              24 clusters,        23 clusters,
-                                         696 spares          668 spares
-page time, line fetch                    293, 3 cycles       293, 3 cycles       320, 3
-coverage, lines and branches             98.9%, 99.2%        98.9%, 99.0%        90%
-mutants caught                           90%, 100%           90%, 100%           85%, 70%
-=======================================  ==================  ==================  ==========
+=================================  ==================  =================  ============
+Figure                             Base ``r2c_spare``  Release 2.0        Limit
+=================================  ==================  =================  ============
+power, workload at TT              81.5 mW             58.2 mW            65.0 mW
+setup, func, SS                    +86.0 ps            +111.8 ps          0
+setup, func, TT and FF             +245.2, +320.1 ps   +292.4, +356.2 ps  0
+hold, func and shift, FF           +2.8 ps             +3.1 ps            0
+hold, TT and SS                                        +13.3, +27.9 ps    0
+setup, shift, SS                   +741.5 ps           +787.3 ps          0
+memory gates' enables, SS setup    n/a                 +384.3 ps
+memory gates' enables, FF hold     n/a                 +85.0 ps
+register gates' enables, SS setup  n/a                 +122.5 ps
+register gates' enables, FF hold   n/a                 +88.2 ps
+static IR drop, worst rail         0.73% (5.1 mV)      0.42% (2.9 mV)     2%
+SLVT share of the final instances  2.8% (1,812)        2.7% (1,714)       32%
+hold buffers, on scan paths        3,198, 285          1,591, 36
+placed instances                   65,316              63,372
+synthesized cells                  54,220              53,882             about 50,000
+edges over the reserve, stage end  none                3                  none
+the same, fresh global route       2                   2                  none
+free M7 tracks                     1,686 (42.1%)       1,569 (39.2%)      a third
+drop-in against release 1.1        equal, 635 pins     equal, 635 pins
+spare clusters, spares             24, 696             23, 668
+page time, line fetch              293, 3 cycles       293, 3 cycles      320, 3
+coverage, lines and branches       98.9%, 99.2%        98.9%, 99.0%       90%
+mutants caught                     90%, 100%           90%, 100%          85%, 70%
+=================================  ==================  =================  ============
+
+Placed instances leave out taps, fill and decap cells.
 
 The worst setup path at SS is the lane walk recurrence (``g_lane[0].u_lane.u_walk.offset[1]`` to
 ``offset[4]``, 27 cells), and the worst hold path at FF a page-store bank's fetch tag into its line

@@ -44,6 +44,21 @@ r2c_eco,setup_slack_ns,0.066356
 r2c_eco,synth_cells,54220
 r2c_eco,timed_endpoints,64386
 r2c_eco,wire_length_um,922365
+r2c_lp,bench_fetch_cycles,3
+r2c_lp,bench_page_cycles,293
+r2c_lp,cell_area_um2,10622.9
+r2c_lp,core_area_um2,43584.7
+r2c_lp,die_area_um2,44510.3
+r2c_lp,excepted_endpoints,216
+r2c_lp,exceptions,8
+r2c_lp,hold_slack_ns,0.00308
+r2c_lp,max_delays_ns,1.176
+r2c_lp,period_ns,1.176
+r2c_lp,power_mw,58.2
+r2c_lp,setup_slack_ns,0.111768
+r2c_lp,synth_cells,53882
+r2c_lp,timed_endpoints,64440
+r2c_lp,wire_length_um,952250
 r2c_metal,bench_fetch_cycles,3
 r2c_metal,bench_page_cycles,293
 r2c_metal,cell_area_um2,10641.5

@@ -3,8 +3,8 @@ Power levers of release 2.0
 
 Each lever of the power-recovery level was laid out to global route in a folder of its own and
 judged there with the flow's power estimate (``make power-estimate POWER_STAGE=5_1_grt``: the
-stage's netlist runs the workload in Poppy, and laypnr prices it at the typical corner on
-global-route parasitics). On the base's global-route database the estimate gives 81.52 mW against
+stage's netlist runs the workload in the simulator, and the layout tool prices it at the typical
+corner on global-route parasitics). On the base's global-route database the estimate gives 81.52 mW against
 sign-off's 81.53 mW. Every trial started from the same placement settings as the base, with eight
 layout threads, at commits ``ba10417`` to ``4aadd14``, with the memory gates fed beside the nearest
 leaf; the estimate's figures include the memories' 28.1 mW allowance.

@@ -63,7 +63,7 @@ Accesses and held registers
 ---------------------------
 
 The workload runs 8,751 ``core_clk`` cycles from the end of reset to the end of the bench, 4,385 of
-them in the bench's page-time window (pages 4 to 19). Poppy counted each memory's cycles with
+them in the bench's page-time window (pages 4 to 19). The simulator counted each memory's cycles with
 ``ce_in`` high and each register group's cycles in which no bit changed:
 
 ==========================================  ========  ==========  ============

@@ -130,4 +130,7 @@ Not closed
 
 Global routing ends with three gcell edges one track over the reserve, and a fresh route with two
 at the variable-length memory's pin edge (run record ``lp_levers``). The hand-off SDC's setup at
-TT reads 23.0 ps below sign-off's, close to the record tolerance, and its cause was not traced.
+TT reads 23.0 ps below sign-off's, close to the record tolerance, on the ``chunk_tvalid`` output.
+The file resolves its port budgets on the views' parasitics from the register nearest the mean
+clock arrival, here ``u_ingress.g_queue[1].g_entry[0].stored[94]`` behind the ingress queue's gate
+(176.5 to 208.3 ps at TT), and where its budget parts from sign-off's was not traced further.

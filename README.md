@@ -86,7 +86,10 @@ accepted, the others are closed. Open:
 - Release 2.0's power saving on silicon depends on the memories' own clock
   power when `ce_in` is low, which their views do not model (row P1).
 - Release 2.0's hand-off SDC reads setup at TT 23.0 ps below sign-off, within
-  the record tolerance of 23.5 ps; the cause was not traced.
+  the record tolerance of 23.5 ps, on the `chunk_tvalid` output. The file
+  resolves its port budgets on the views' parasitics from the register nearest
+  the mean clock arrival, here one behind the ingress queue's gate; where its
+  budget parts from sign-off's was not traced further.
 - The items of the earlier releases that still hold, listed in the release
   notes: the 10 gcell edges over the reserve of releases 1.0 and 1.1, the
   grade's fresh route (11 edges) and the base's (2), the spare plan's

@@ -112,4 +112,6 @@ Sign-off of a trial
 
 A whole sign-off of levers 1 and 2, with the gates at the memories' pins and the base's repair
 (run ``try_lp1``), gave 60.43 mW: 32.33 mW of instances, 14.33 of them the memories, plus the
-allowance. It read that layout alone, and its power is no figure of the level.
+allowance. It read that layout alone, and its power is no figure of the level. Lever 1 alone and
+the matched feeds were judged at global route only, and the level with all three levers was signed
+off as run ``signoff_lp`` (58.2 mW).

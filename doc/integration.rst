@@ -452,15 +452,15 @@ free M7 tracks of the abstract         1,686 of 4,004    1,569 of 4,004
 Power
 ~~~~~
 
-The chip's power budget takes release 2.0's 58.2 mW, of which 28.1 mW is the memories' fixed
-allowance. The memories' views charge 1.345 pJ at every edge of their clock pin whatever ``ce_in``
-does, and the gates stop that pin in the cycles without an access (70.6% of the workload's cycles
-for each column-store memory, 42.3% and 42.6% for the two page-store banks). Of the 23.3 mW that
-release 2.0 saves against the base, 20.0 mW is that idle clock-pin energy, so the saving on silicon
-depends on the memory's own power with its clock running and ``ce_in`` low. A memory that already
-stops its array's clock internally would give the base about 61.5 mW on the same workload, and
-release 2.0 then saves 3.3 mW. The memories' views are typical-only, and every power figure is an
-estimate.
+The chip's power budget takes this level's figure, 58.2 mW on the workload at TT, of which 28.1 mW
+is the memories' fixed allowance, in place of the base's 81.5 mW. The memories' views charge 1.345
+pJ at every edge of their clock pin whatever ``ce_in`` does, and the gates stop that pin in the
+cycles without an access (70.6% of the workload's cycles for each column-store memory, 42.3% and
+42.6% for the two page-store banks). Of the 23.3 mW that release 2.0 saves against the base, 20.0 mW
+(86%) is that idle clock-pin energy, so the saving on silicon depends on the memory's own power with
+its clock running and ``ce_in`` low. A memory that already stops its array's clock internally would
+give the base about 61.5 mW on the same workload, and release 2.0 then saves 3.3 mW. The memories'
+views are typical-only, and every power figure is an estimate.
 
 The memories are clocked through their gates at the depth of the register tree:
 

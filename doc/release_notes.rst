@@ -5,15 +5,124 @@ The converter ``r2c`` is built as levels from one source tree, and each release 
 one level. Release 1.0 is the block. Release 1.1 changes its function by an ECO on release 1.0's
 routed database. The 1 GHz grade of release 1.2 and the spare-cell base of release 1.3 are layouts
 of their own with release 1.1's function, in release 1.1's outline and with its pins. Release 1.4
-changes the base's function in metal alone. A release
+changes the base's function in metal alone, and release 2.0 is a full-layer revision with release
+1.4's function and its power cut. A release
 leaves the levels before it as they were, so ``make`` and ``make signoff`` still build them and
 their final DEF files stay byte for byte those of the runs that released them.
 
 Each release was judged by a release run in a fresh clone of its commit, with an empty build folder
 and an empty home. The run's record in the Runs document gives the commands and the log lines, and
-the README (section Targets) gives every level against its targets. The memories are fakeram
+the README (section Targets) gives the current levels against their targets. The memories are fakeram
 models with a typical timing view only, so in every release the timing at their pins, the timing
 models' memory paths, the power and the IR drop are estimates.
+
+Release 2.0
+-----------
+
+Release 2.0 (commit ``73128db``) adds a sixth level, ``r2c_lp``: a full-layer revision with release
+1.4's function, laid out in full on the spare-cell base's outline, pins, macro placement, M7
+stripes, grid, scan chains and spare plan, with the power changes of the floorplan document's
+section Power recovery. It replaces the base as the 850 MHz layout offered for tape-out. Its limits
+(``signoff/r2c_lp.limits.toml``) are the base's with a workload power of at most 65.0 mW. Releases
+1.0 to 1.4 are unchanged, and their final DEF files are byte for byte those of their runs.
+
+Changes
+~~~~~~~
+
+The breakdown of the base's power (run record ``power_base``) ranked three levers, each a commit of
+its own and a trial of its own at global route (run record ``lp_levers``):
+
+#. Each memory gets a clock gate of its own, enabled by its ``ce_in`` and opened by ``scan_en``
+   (``eco/lp/1_memory_clock_gates.patch``). In the tree the gate takes the place of the memory's
+   buffer, sized to ``ICGx8DC`` and placed by the leaf that feeds it.
+#. The page-store banks' write data and line registers, the dispatcher's pointer line and each
+   lane's slot bytes get gates of their own (``eco/lp/2_register_clock_gates.patch``).
+#. Hold repair after the tree, after global routing and in the ECO mends the ends that miss hold
+   and pads none that meet it, and setup repair swaps no threshold voltages (``flow/hold_repair.tcl``).
+
+The level's sources are release 1.4's patched copy with the patches of ``eco/lp`` after it, so the
+earlier levels read the same files. The specification gives what the memories see in shift and
+capture and which gates reset leaves shut. The plan was reviewed with failing cases, whose rows P1
+to P9 stand in the design review (section Power recovery), and each case is a testbench of
+``tb/power``.
+
+======================  ===============================================================
+Item                    Release 2.0 ``r2c_lp``
+======================  ===============================================================
+build folder            ``build/lp``
+settings                ``flow/config_lp.mk``, which includes the base's
+sign-off configuration  ``signoff/r2c_lp.toml``, which takes the specification's
+                        ``signoff/r2c_lp.limits.toml``
+own checks              ``make lp-check-memory-gates`` (``tests/cases/memory_gate*.v``),
+                        ``make lp-gates-bench``, ``make lp-power-estimate``,
+                        ``make power-breakdown``, ``make lp-gate-slack``
+======================  ===============================================================
+
+Closed
+~~~~~~
+
+* The power goal: 58.2 mW on the workload at TT against 65.0 mW (run ``signoff_lp``), 23.3 mW
+  below the base, 20.0 mW of it at the memories' clock pins.
+* Setup at SS +111.8 ps, hold at FF +3.1 ps (TT +13.3, SS +27.9), shift setup +787.3 ps, and the
+  clock gates' enables meet setup and hold at every corner.
+* Most of the base's 3,198 hold buffers were the repair's padding at ends that already met hold
+  (run record ``lp_levers``). Release 2.0's repair pads none, and the layout has 1,591.
+* The drop-in check against release 1.1's abstract is equal, the spare check and its failing inputs
+  pass, the 16 chains shift, and 1,569 M7 tracks (39.2%) stay free.
+* ``make`` builds the six levels' views and ``make signoff`` signs them off. CI runs release 2.0's
+  model, unit testbenches, top-level bench, gate testbenches, the memory-gate check's self-test
+  and the level's early sign-off.
+* The README keeps release 2.0 beside the base and release 1.4; the open items of the earlier
+  releases moved to these notes (section Open items of earlier releases).
+
+Open
+~~~~
+
+* Global routing ends with 3 gcell edges one track over the reserve, and a fresh global route of
+  its database with 2 at the variable-length memory's pin edge, where the drain's read multiplexers
+  gather the column memories' read data. Sixty congestion rounds gave the same.
+* The saving on silicon depends on the memories' clock power with ``ce_in`` low, which the views do
+  not model (design review, row P1; integration notes, section Release 2.0).
+* The hand-off SDC reads setup at TT 23.0 ps below sign-off's, within the record tolerance of
+  23.5 ps, on the ``chunk_tvalid`` output. The file resolves its port budgets on the views'
+  parasitics from the register nearest the mean clock arrival, here one behind the ingress queue's
+  gate, and where its budget parts from sign-off's was not traced further.
+
+Figures
+~~~~~~~
+
+From run ``signoff_lp`` (commit ``73128db``, in release run ``release_2_0``), against the base:
+
+=====================================  ==========================================================
+Figure                                 Release 2.0
+=====================================  ==========================================================
+power, workload at TT                  58.2 mW (base 81.5 mW)
+setup at SS, hold at FF                +111.8 ps, +3.1 ps (base +86.0, +2.8)
+gates' enables at SS and FF            memories +384.3 and +85.0 ps, registers +122.5 and +88.2 ps
+static IR drop                         0.42% (base 0.73%)
+hold buffers                           1,591 (base 3,198)
+memories' gated share                  70.6% (column store), 42.3 and 42.6% (page store)
+=====================================  ==========================================================
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_2_0``, a fresh clone of commit ``73128db`` with an empty build folder and home:
+
+====================================================  ===========  ==========================
+Command                                               Time         Result
+====================================================  ===========  ==========================
+``make``                                              32.4 min     every view of six levels
+``make signoff SIGNOFF_LEVELS=lp``, recorded          22.1 min     29 of 29 steps pass
+``signoff run signoff/r2c_lp.toml --release``         11.5 min     SIGNOFF PASS, 28 checks
+``make signoff`` of the five earlier levels           80.1 min     102 of 102 steps pass
+====================================================  ===========  ==========================
+
+The final DEF files of releases 1.0 to 1.4 came out byte for byte those of runs ``release_1_0``
+(``f78d59dcd144``), ``release_1_1`` (``28c7547608df``), ``signoff_1g`` (``ad3f9ba352cb``),
+``signoff_spare`` (``d0ae9dd72c89``) and ``signoff_metal`` (``d2051669fcea``); release 2.0's is
+``304798d81769``. The clone has no copy of the locked specification beside it, so the lock check
+did not apply there; CI runs it.
 
 Release 1.4
 -----------
@@ -506,6 +615,95 @@ store and the south-east columns, on the lanes' walk and window logic that timin
 puts there. Five attempts each did worse (record ``route_third``): a density limit in the gap, the
 gap's mouth open, the gap's mouth at 30%, router effort and cell padding.
 
-The other open items of release 1.0 hold for every later level and are listed in the README
-(section Open items). They are the three mutants that only unit testbenches catch, the views'
+The other open items of release 1.0 hold for every later level and are listed in section Open
+items of earlier releases. They are the three mutants that only unit testbenches catch, the views'
 parasitics, the delay cells taken as port and repair buffers and the memories' typical-only views.
+
+Open items of earlier releases
+------------------------------
+
+These items of releases 1.0 to 1.4 still hold. Release 2.0's own are in its section.
+
+- Releases 1.0 and 1.1 start detailed routing with 10 gcell edges one track
+  over the global-route reserve (section Release 1.0).
+- The grade's global route is judged by the router's own messages. Its first
+  route ends with 2 gcell edges one track over the reserve, both at the
+  variable-length macro's pin edge, and the route after the repair of slew and
+  capacitance with the same 2. The last incremental route, after timing
+  repair and power recovery, stores no congestion marker (router log excerpts
+  in ``tools/logs``, record ``route_1g_first``). A fresh global route of the final
+  global-route database, in a session of its own and without timing, found 11
+  edges over the reserve. The figure of none therefore holds for the routes
+  that detailed routing took, not for every route of that placement. Detailed
+  routing ended with no violation.
+- The grade's chunk output budget in its limits is 550 ps, 1.5 ps over the
+  share of the period rounded to the tighter picosecond (549 ps). The budget
+  is the tighter of the two, so the grade meets the share too.
+- Three mutants of sign-off's draw survive the top-level testbench in every
+  level (release 1.0, release 1.1, the grade, the base and release 1.4),
+  because no port shows them. They are a round-robin priority bit of a page-store bank (only
+  the order of grants changes), bit 27 of the ``CHUNKS`` counter (2^27 chunks
+  are out of reach of a run), and column macro 5's write enable stuck at 1
+  (it rewrites only the entry being read). Each is caught by a unit
+  testbench, which sign-off's mutant check does not run: the page-store
+  testbench's bound on grants to others, the register file's carry into every
+  counter bit, and the drain path's check that every column macro write was
+  granted by the crossbar.
+- The base's global-route stage ends with no edge over the reserve, but a
+  fresh global route of the database that detailed routing starts from finds
+  2 gcell edges one track over it. They lie over the low macro of the odd
+  page-store bank and in its channel, where the via stacks of an M8 stripe
+  leave two tracks on M6, the only horizontal layer over the macro. More
+  congestion rounds and a density limit under the stripe moved the edges but
+  did not remove them (record ``spare_first``). Detailed routing ended with no
+  violation.
+- The base's hold slack at FF is +2.8 ps, on ``scan_in[15]`` into the register
+  port's last chain, against +11.1 ps in release 1.1. The base has 3,198 hold
+  buffers against 2,187, most of the difference padding at ends that already
+  met hold (release 2.0's record ``lp_levers``).
+- The spare plan has limits that its review accepted (design review rows S2,
+  S3, S5, S10, S14 and S16):
+
+  - only one cluster, a quarter of release 1.1's change, is in reach of some
+    registers outside the register file,
+  - the lane walk recurrence cannot take a spare in series,
+  - there is one flop a cluster and one ``reg_clk`` spare flop in all,
+  - spares are not tested by scan.
+
+  Release 1.4, the first change on the spares, closed rows S1, S4, S6 and S7
+  (record ``signoff_metal``).
+- Release 1.4's taps load nets of the register read multiplexer, so the
+  block's worst setup at SS falls from +86.0 ps in the base to +36.3 ps, on
+  the unchanged path from ``read_source[0]`` to ``response_rdata[17]``. The stage
+  runs no timing repair and does not isolate such taps (design review, row M1;
+  record ``signoff_metal``).
+- The metal-only stage bounds nets by span, not by the reach: its longest new
+  net runs 116.8 um from a spare inverter pair, and the ``irq_level`` cone sits
+  on clusters beyond 65 um of that register (rows M3, M4). It routes every
+  changed net without frozen wires whole, which can lengthen existing nets
+  (row M15), and refuses a net that loses a pin and has wires on a frozen
+  layer (row M7).
+- The stage's cut of its cones rests on registers holding the same value under
+  their names in both netlists, and its next-state comparison on 65,536 random
+  states; sign-off's equivalence check is the proof (rows M12, M13). The
+  router checks every changed net in full, while sign-off's DRC deck ran on a
+  sample of windows (row M14). Held clock nets lose their non-default rule in
+  the routing session, with no new shape near them (row M18).
+- The old cones leave 15 dead gates on 37 live nets (23.4 fF, 13.0 uW at TT with
+  the tool's default activity, not the workload's).
+- The stage's spare choice rests on floating-point sums whose last digit
+  differs between Python 3.11 and 3.13, which moves a few gates to other spares
+  (record ``metal_stage``). The release run and CI use ``/usr/bin/python3``
+  (3.13); a build with another Python gives another layout, which would need
+  its own sign-off.
+- The views' parasitics come from the layout tool's extraction and read about
+  12 ps less setup at SS than sign-off's own (``signoff_third``).
+- Delay cells freed for hold repair are also taken as port buffers (476) and
+  repair buffers (381). Keeping them to hold repair alone made global routing
+  and setup worse (record ``hold_restitch``).
+- The sweep of ``test=irq_overflow`` searches a fixed window of distances
+  between the register write and the page's last beat (-26 to -12) for the
+  overflow row's cycle, which lies at -19. A change of the row latency by
+  more than about six cycles makes the test fail rather than follow it. The
+  testbench's own ``OVERFLOW`` expectation is exact only for reads taken while
+  the block is idle, as every case does.

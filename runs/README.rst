@@ -104,6 +104,23 @@ release_1_4          ba419f3   make, make signoff   +66, +66,   0           +11,
                                release run of       +36 ps                  +8,     before               before      before
                                ``r2c_metal``,                               +3,
                                SIGNOFF PASS                                 +3 ps
+power_base           ba10417   breakdown of         n/a         n/a         n/a     n/a       n/a        n/a         n/a
+                               ``signoff_spare``,
+                               workload shares
+lp_levers, lever 1   ba10417   global route,        +36 ps      0           +10 ps  4         n/a        n/a         64,294
+                               memory clock gates
+lp_levers, levers    ecc7554   global route, and    +31 ps      0           +9 ps   1         n/a        n/a         65,487
+1 and 2                        register gates
+lp_levers, levers    4aadd14   global route, and    +51 ps      0           +1 ps   3         n/a        n/a         63,344
+1 to 3                         the hold repair
+signoff_lp           73128db   whole sign-off of    +112 ps     0           +3 ps   3 / 3     0 / 0      23,614 um2  63,372
+                               release 2.0,
+                               SIGNOFF PASS
+release_2_0          73128db   make, make signoff   as the      0           as the  as the    0 / 0      as the      as the
+                               of six levels,       runs                    runs    runs                 runs        runs
+                               release run of       before,                 before
+                               ``r2c_lp``,          +112 ps                 and
+                               SIGNOFF PASS                                 +3 ps
 ===================  ========  ===================  ==========  ==========  ======  ========  =========  ==========  ======
 
 The layout runs from ``cts_first`` on read the RTL of ``73b62db`` unchanged. From ``route_third`` on
@@ -128,3 +145,8 @@ changed nets alone, with every other net held, so its overflow column reads n/a;
 with one gcell edge one track over its reserve, and detailed routing with only the markers at the
 branches' taps (run record ``metal_stage``). Trial 2 of ``metal_stage`` was judged by the flow's extraction alone
 and has no row; trial 5 is run ``signoff_metal``.
+The rows named ``r2c_lp`` come from ``make signoff SIGNOFF_LEVELS=lp SIGNOFF_ARGS=--record`` in
+release run ``release_2_0``, whose layout is run ``signoff_lp``'s. In the power-recovery level's rows
+the overflow column gives the end of the global-route stage (and, for ``signoff_lp``, the first
+route then the end); a fresh global route of ``signoff_lp``'s database finds 2 edges. The cells
+column of the ``lp_levers`` trials counts the instances after global routing.

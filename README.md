@@ -76,7 +76,11 @@ At commit `73128db` release 2.0 closes the power recovery: 58.2 mW against
 the limit of 65.0 mW, with setup, hold, shift and the gates' enables met at
 every corner and the base's drop-in, spare plan, scan chains and M7 reserve
 kept. Its design review rows P1 to P9 are in the design review; P1 is
-accepted, the others are closed. Open:
+accepted, the others are closed. The release run `release_2_0`, from a fresh
+clone, built every view of the six levels, signed off all six (29 and 102
+own steps, every one passing) with release 2.0's release bars met, and gave
+final DEF files of releases 1.0 to 1.4 byte for byte those of their runs.
+Open:
 
 - Release 2.0's global route ends with 3 gcell edges one track over the
   reserve, and a fresh route of its database with 2 at the variable-length

@@ -82,3 +82,9 @@ Release 1.0 ran 17 steps, the ECO 15, the grade 19, the base 24 and release 1.4 
 CI (``.ci/run`` on a clean checkout with an empty home and a copy of the locked specification)
 passed 61 of 61 steps on commit ``73128db`` in 17.8 minutes, while the release run's ``make``
 shared the machine, and on commit ``ecdee22`` in 20.0 minutes beside the earlier levels' sign-off.
+On commit ``5d7d154``, which records this run, it passed 61 of 61 in 18.9 minutes with the machine
+to itself; the build folder then held 5.8 GB. An earlier CI run of that commit failed 27 steps
+after 11 minutes, placement first (after 5 s) and then the other levels' synthesis and every step
+after them, while this release run's clone held 42 GB and the disk had 2.3 GB free; the same commit
+passed once the clone's build was removed. The part of that run's log that was read does not show
+the failing write itself.

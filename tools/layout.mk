@@ -176,6 +176,30 @@ grt-fresh: $(LAYOUT_RESULTS)/5_1_grt.odb flow/grt_fresh.tcl flow/grt_setup.tcl
 	grep -E 'GRT-(9010|9038|0096)' $(LAYOUT_DIR)/logs/5_1_grt_fresh.log | tail -3 || true
 	@echo "grt-fresh: $$(grep -c '^violation type' $(GRT_FRESH_REPORT)) gcell edges over the reserve in a fresh global route of $(LAYOUT_RESULTS)/5_1_grt.odb"
 
+# the nets at each gcell edge over the reserve, at the global-route stage's end and in its fresh
+# route, with the memory that each edge lies over or beside and whether each net crosses it
+# (flow/congestion_nets.tcl); the self-test gives it a report with an unreadable line, which it
+# must refuse
+CONGESTION_NETS = $(LAYOUT_REPORTS)/congestion_nets.txt
+.PHONY: congestion-nets congestion-nets-selftest
+congestion-nets: $(LAYOUT_RESULTS)/5_1_grt.odb flow/congestion_nets.tcl
+	test -f $(LAYOUT_REPORTS)/congestion.rpt
+	test -f $(GRT_FRESH_REPORT) || $(MAKE) --no-print-directory grt-fresh
+	CONGESTION_DB=$(LAYOUT_RESULTS)/5_1_grt.odb \
+	    CONGESTION_REPORTS="stage=$(LAYOUT_REPORTS)/congestion.rpt fresh=$(GRT_FRESH_REPORT)" \
+	    $(LAYPNR) -no_init -exit flow/congestion_nets.tcl > $(CONGESTION_NETS).log 2>&1 \
+	    || { tail -5 $(CONGESTION_NETS).log; exit 1; }
+	grep -e '^edge' -e '^  net' -e '^congestion_nets' $(CONGESTION_NETS).log > $(CONGESTION_NETS)
+	grep -e '^edge' -e '^congestion_nets' $(CONGESTION_NETS)
+
+congestion-nets-selftest: $(LAYOUT_RESULTS)/5_1_grt.odb flow/congestion_nets.tcl tests/cases/congestion_unparsed.rpt
+	if CONGESTION_DB=$(LAYOUT_RESULTS)/5_1_grt.odb CONGESTION_REPORTS="case=tests/cases/congestion_unparsed.rpt" \
+	    $(LAYPNR) -no_init -exit flow/congestion_nets.tcl > $(CONGESTION_NETS)_selftest.log 2>&1; then \
+	    echo "congestion-nets-selftest: FAIL, tests/cases/congestion_unparsed.rpt was read"; exit 1; fi
+	grep -q 'congestion_nets: unparsed line in tests/cases/congestion_unparsed.rpt' $(CONGESTION_NETS)_selftest.log \
+	    || { echo "congestion-nets-selftest: FAIL, the refusal is not the unread line"; tail -3 $(CONGESTION_NETS)_selftest.log; exit 1; }
+	@echo "congestion-nets-selftest: PASS, tests/cases/congestion_unparsed.rpt refused"
+
 # the layout after global routing with its gcells over the reserve marked, for example
 # make congestion-picture CONGESTION_IMAGE=runs/route_1g_first_congestion.png
 CONGESTION_IMAGE ?= $(LAYOUT_REPORTS)/5_1_grt_congestion.png
@@ -666,7 +690,7 @@ SPARE_SIGNOFF_STEPS = \
 LP_LEVEL = $(MAKE) --no-print-directory LEVEL=lp
 
 LP_STAGES = floorplan place cts grt route final eco views path-table check-placed check-floorplan picture congestion-picture \
-	grt-fresh cells-picture power-estimate gates-picture gate-slack
+	grt-fresh cells-picture power-estimate gates-picture gate-slack congestion-nets congestion-nets-selftest
 .PHONY: $(addprefix lp-,$(LP_STAGES))
 $(addprefix lp-,$(LP_STAGES)): lp-%: $(SPARE_RELEASE_DEF) $(LP_DESIGN)
 	$(LP_LEVEL) $*

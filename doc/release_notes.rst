@@ -80,7 +80,12 @@ Open
 
 * Global routing ends with 3 gcell edges one track over the reserve, and a fresh global route of
   its database with 2 at the variable-length memory's pin edge, where the drain's read multiplexers
-  gather the column memories' read data. Sixty congestion rounds gave the same.
+  gather the column memories' read data. Sixty congestion rounds gave the same. All five lie on M6,
+  the only horizontal signal layer over the memories, 2.4 to 4.3 um inside a memory's pin edge,
+  and 38 of the 39 nets there cross that memory whole: read data of column memories bound for the
+  capture multiplexers across the variable-length memory, its write data, the crossbar queues'
+  entries, and page-store and register nets between the channels (``make lp-congestion-nets``,
+  record ``signoff_lp``).
 * The saving on silicon depends on the memories' clock power with ``ce_in`` low, which the views do
   not model (design review, row P1; integration notes, section Release 2.0).
 * The hand-off SDC reads setup at TT 23.0 ps below sign-off's, within the record tolerance of

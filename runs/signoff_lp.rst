@@ -129,7 +129,36 @@ Not closed
 ----------
 
 Global routing ends with three gcell edges one track over the reserve, and a fresh route with two
-at the variable-length memory's pin edge (run record ``lp_levers``). The hand-off SDC's setup at
+at the variable-length memory's pin edge (run record ``lp_levers``). ``make lp-congestion-nets``,
+run on this layout's global-route database (in the working build whose final DEF is this run's,
+304798d81769), places all five over memories, on the horizontal layer M6 (the stage's and the fresh
+route's congestion tables give M6 alone), 2.4 to 4.3 um inside their pin edges, and 38 of the 39
+nets named there cross the memory whole:
+
+::
+
+   edge stage 1: horizontal, capacity 6, usage 7, gcell (195.51, 58.71) to (196.08, 59.28); over u_column_store.g_column\[7\].u_sram.u_macro, 4.3 um inside its west pin edge; 7 nets, 7 of them cross it
+   edge stage 2: horizontal, capacity 7, usage 8, gcell (97.47, 69.54) to (98.04, 70.11); over u_page_store.g_bank\[1\].u_bank.u_high.u_macro, 2.5 um inside its west pin edge; 8 nets, 8 of them cross it
+   edge stage 3: horizontal, capacity 7, usage 8, gcell (98.04, 69.54) to (98.61, 70.11); over u_page_store.g_bank\[1\].u_bank.u_high.u_macro, 3.1 um inside its west pin edge; 8 nets, 8 of them cross it
+   edge fresh 1: horizontal, capacity 7, usage 8, gcell (226.29, 53.58) to (226.86, 54.15); over u_column_store.u_varlen_sram.u_macro, 2.4 um inside its east pin edge; 8 nets, 7 of them cross it
+   edge fresh 2: horizontal, capacity 7, usage 8, gcell (226.29, 59.28) to (226.86, 59.85); over u_column_store.u_varlen_sram.u_macro, 2.4 um inside its east pin edge; 8 nets, 8 of them cross it
+
+The memories take M1 to M4, and the signal layers end at M7, so M6 is the only horizontal layer
+over them. Over the column memories the nets are of three kinds: read data of columns 1, 5 and 7
+(pins at x 183.2, 171.5 and 191.5 um) bound for the drain's capture multiplexers east of the
+variable-length memory (x 235 to 242 um); the variable-length memory's write data from cells west
+of it (x 188 to 200 um); and entries of the crossbar queues, whose repair buffers above the
+memories (y 87 to 106 um) feed cells in both channels. The capture multiplexer ORs a word of every
+column memory and of the variable-length and valid memories into each output bit (the drain's beat
+data), and those memories face four channels, so each of its cells takes inputs from both sides of
+the column memories. Over
+the page-store bank the nets run between the channels on either side of it, from the page store's
+line registers, the register file and the core reset among them, and none ends on a memory pin.
+The edges are the residue of that traffic where the pins at both ends lie at one height. A cure
+would move memories, which this level keeps, or split the capture multiplexer by channel; neither
+was tried.
+
+The hand-off SDC's setup at
 TT reads 23.0 ps below sign-off's, close to the record tolerance, on the ``chunk_tvalid`` output.
 The file resolves its port budgets on the views' parasitics from the register nearest the mean
 clock arrival, here ``u_ingress.g_queue[1].g_entry[0].stored[94]`` behind the ingress queue's gate

@@ -86,7 +86,9 @@ Open:
   reserve, and a fresh route of its database with 2 at the variable-length
   memory's pin edge, where the drain's read multiplexers gather the column
   memories' read data. Sixty congestion rounds gave the same (record
-  `lp_levers`). Detailed routing ended with no violation.
+  `lp_levers`). All five lie on M6 over memories, on nets that cross them
+  whole (`make lp-congestion-nets`, record `signoff_lp`). Detailed routing
+  ended with no violation.
 - Release 2.0's power saving on silicon depends on the memories' own clock
   power when `ce_in` is low, which their views do not model (row P1).
 - Release 2.0's hand-off SDC reads setup at TT 23.0 ps below sign-off, within

@@ -155,8 +155,9 @@ the column memories. Over
 the page-store bank the nets run between the channels on either side of it, from the page store's
 line registers, the register file and the core reset among them, and none ends on a memory pin.
 The edges are the residue of that traffic where the pins at both ends lie at one height. A cure
-would move memories, which this level keeps, or split the capture multiplexer by channel; neither
-was tried.
+would move memories, which this level keeps. A capture multiplexer split by channel was not tried,
+since it would send as many nets across: four words' partial results of 64 bits each in place of
+four columns' 64 bits of read data.
 
 The hand-off SDC's setup at
 TT reads 23.0 ps below sign-off's, close to the record tolerance, on the ``chunk_tvalid`` output.

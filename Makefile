@@ -308,6 +308,59 @@ $(LP_DESIGN): $(LP_SRC)/design.json scripts/grade_design.py $(LP_CONFIG) $(RELEA
 
 lp-src: $(LP_DESIGN)
 
+# the area-recovery level of release 3.0: release 2.0's patched source exactly (LP_SRC) and its
+# synthesized netlist, laid out in a smaller outline of its own with its own flow settings (floorplan
+# document, section "Area recovery"). Its function is release 2.0's, so it synthesizes nothing of its own.
+COMPACT := r2c_compact
+COMPACT_DIR := build/compact
+COMPACT_PERIOD_NS := 1.176
+COMPACT_CONFIG := flow/config_compact.mk
+COMPACT_DESIGN := $(COMPACT_DIR)/design.json
+COMPACT_SYNTH_NETLIST := $(LP_SYNTH_NETLIST)
+COMPACT_SIGNOFF_DIR = build/signoff/$(COMPACT)
+COMPACT_CHAINS = $(COMPACT_DIR)/layout/results/4_cts_scan_chains.txt
+COMPACT_FLOW_SCRIPTS := flow/floorplan_compact.tcl flow/macro_place_compact.tcl flow/pins_compact.tcl scripts/check_floorplan_compact.py
+
+# a make with LEVEL=compact runs the release's rules on the area-recovery level
+ifeq ($(LEVEL),compact)
+override LAYOUT_DIR = $(COMPACT_DIR)/layout
+override LAYOUT_NETLIST = $(COMPACT_SYNTH_NETLIST)
+override LAYOUT_CONFIG = $(COMPACT_CONFIG)
+override LAYOUT_CONFIGS = $(COMPACT_CONFIG) $(LP_CONFIG) $(SPARE_CONFIG) flow/config.mk
+override LAYOUT_FLOW_EXTRA = $(SPARE_RELEASE_DEF) $(SPARE_FLOW_SCRIPTS) $(COMPACT_FLOW_SCRIPTS)
+override LAYOUT_PLACE_EXTRA = $(SPARE_RELEASE_DEF) $(SPARE_FLOW_SCRIPTS) $(COMPACT_FLOW_SCRIPTS)
+override SIGNOFF_CONFIG = signoff/$(COMPACT).toml
+override SIGNOFF_LIMITS = signoff/$(COMPACT).limits.toml
+override ECO_SIGNOFF = build/signoff/pre_eco_$(COMPACT)
+override FINAL_DIR = $(COMPACT_DIR)/final
+override VIEWS_DIR = $(COMPACT_DIR)/views
+override PLACED_DEF = $(COMPACT_DIR)/layout/results/3_place.def
+override SIGNOFF_REPORT = $(COMPACT_SIGNOFF_DIR)/report.json
+override SIGNOFF_PARASITICS = $(COMPACT_SIGNOFF_DIR)/parasitics
+override CHECKS_DIR = $(COMPACT_DIR)/checks
+override CHECKS_RESULTS = $(COMPACT_DIR)/layout/results
+override LEF_M7_LEF = $(COMPACT_DIR)/views/r2c.lef
+override ABSTRACT_LEF = $(COMPACT_DIR)/views/r2c.lef
+override ABSTRACT_DEF = $(COMPACT_DIR)/final/r2c.def
+override HOLD_CENSUS = $(COMPACT_DIR)/final/hold_census.txt
+override PATH_REPORTS = $(COMPACT_SIGNOFF_DIR)/timing
+override PATH_TABLE = build/signoff/paths_$(COMPACT).rst
+# the project's floorplan check takes the free edges of this arrangement, and holds the pins to release 1.1's
+# names, layers and order along each edge: the placed design against release 1.0's placed DEF, whose
+# pins release 1.1 keeps, and the abstract against release 1.1's abstract (the later option wins)
+override CHECK_FLOORPLAN_SCRIPT = scripts/check_floorplan_compact.py
+override FLOORPLAN_CHECK_ARGS = --pin-order $(SPARE_RELEASE_DEF)
+override ABSTRACT_PIN_ORDER = --pin-order $(DROPIN_REFERENCE)
+endif
+
+# the level's design description: release 2.0's patched copy with the level's flow files
+$(COMPACT_DESIGN): $(LP_SRC)/design.json scripts/grade_design.py $(COMPACT_CONFIG) $(RELEASE_FUNC_SDC)
+	python3 scripts/grade_design.py $(LP_SRC)/design.json $@ --period $(COMPACT_PERIOD_NS) \
+	    --config $(COMPACT_CONFIG) --sdc $(RELEASE_FUNC_SDC)
+
+.PHONY: compact-src
+compact-src: $(COMPACT_DESIGN)
+
 # the base's design description: release 1.1's, with the base's flow files
 $(SPARE_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py $(SPARE_CONFIG) $(RELEASE_FUNC_SDC)
 	python3 scripts/grade_design.py $(ECO_SRC)/design.json $@ --period $(SPARE_PERIOD_NS) \
@@ -332,7 +385,7 @@ include tools/synth.mk
 
 # every hand-off view: GDS, netlist, abstract, timing models, parasitics and constraints
 .PHONY: all
-all: views eco-views grade-views spare-views spare-list metal-views metal-list lp-views lp-list
+all: views eco-views grade-views spare-views spare-list metal-views metal-list lp-views lp-list compact-views compact-list
 
 # scan shift and abstract checks
 -include tools/checks.mk
@@ -566,6 +619,34 @@ lp-check-dropin:
 # the level's spare list; the views rule empties the folder first
 lp-list: | lp-views
 	$(PYTHON) scripts/spare_list.py --def $(LP_DIR)/final/r2c.def --plan $(LP_SPARE_PLAN) --out $(LP_DIR)/views/r2c_spares.txt
+
+# the area-recovery level's spare plan, spare list and memory gates, as the power-recovery level's
+COMPACT_SPARE_PLAN = $(COMPACT_DIR)/layout/results/spare_plan.json
+COMPACT_PLACED_DEF = $(COMPACT_DIR)/layout/results/3_place.def
+COMPACT_CHECKS_DIR = $(COMPACT_DIR)/checks
+CHECK_COMPACT_SPARES = $(PYTHON) scripts/check_spares.py --config $(SPARE_CONFIG) --plan $(COMPACT_SPARE_PLAN) --lef-dir $(PLATFORM)/lef
+
+.PHONY: compact-check-spares compact-check-spares-placed compact-check-spares-selftest compact-list compact-check-memory-gates
+compact-check-spares:
+	$(CHECK_COMPACT_SPARES) --def $(COMPACT_DIR)/final/r2c.def --netlist $(COMPACT_DIR)/final/r2c.v --chains $(COMPACT_CHAINS) \
+	    --reference $(COMPACT_PLACED_DEF)
+
+compact-check-spares-placed:
+	$(CHECK_COMPACT_SPARES) --def $(COMPACT_PLACED_DEF) --chains $(COMPACT_DIR)/layout/results/scan_chains.txt
+
+compact-check-spares-selftest:
+	@mkdir -p $(COMPACT_CHECKS_DIR)
+	test -f $(COMPACT_PLACED_DEF)
+	$(CHECK_COMPACT_SPARES) --def $(COMPACT_PLACED_DEF) > $(COMPACT_CHECKS_DIR)/unchanged.log 2>&1 || true
+	$(call spare_selftest_case,spare_output_loaded,^FAIL outputs: .*spare_c01_nand2x1_0 Y on ,$(COMPACT_PLACED_DEF),$(COMPACT_CHECKS_DIR),$(CHECK_COMPACT_SPARES),compact-check-spares-selftest)
+	$(call spare_selftest_case,spare_missing,^FAIL count: .*missing spare_c01_nand2x1_0,$(COMPACT_PLACED_DEF),$(COMPACT_CHECKS_DIR),$(CHECK_COMPACT_SPARES),compact-check-spares-selftest)
+	@echo "compact-check-spares-selftest: PASS, the check fails on tests/cases/spare_output_loaded.sed and tests/cases/spare_missing.sed"
+
+compact-list: | compact-views
+	$(PYTHON) scripts/spare_list.py --def $(COMPACT_DIR)/final/r2c.def --plan $(COMPACT_SPARE_PLAN) --out $(COMPACT_DIR)/views/r2c_spares.txt
+
+compact-check-memory-gates:
+	$(CHECK_MEMORY_GATES) --memories $(LP_MEMORIES) $(COMPACT_DIR)/final/r2c.v
 
 # the level's memories, each clocked through a clock gate of its own that its access enables
 # The rules have no prerequisites, so that they never start a synthesis or a layout, and the check fails on

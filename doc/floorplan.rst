@@ -831,6 +831,157 @@ The level's global route ends with three gcell edges one track over the reserve,
 global route of its database with two, at the variable-length memory's pin edge. Sixty
 congestion rounds gave the same edges (run record ``lp_levers``), and they are listed as open.
 
+Area recovery
+-------------
+
+Release 3.0 (level ``r2c_compact``, ``LEVEL=compact``) is release 2.0's function, gating and
+targets in a die about 15% smaller, for a cost-reduced controller floorplan. It is a new abstract,
+not a drop-in for the earlier releases. Its function is release 2.0's patched source exactly, so
+it takes release 2.0's synthesized netlist, and its settings are release 2.0's
+(``flow/config_compact.mk`` includes ``flow/config_lp.mk``) except for the outline, the macros and
+the pins, which have scripts of their own (``flow/floorplan_compact.tcl``,
+``flow/macro_place_compact.tcl`` and ``flow/pins_compact.tcl``). The earlier levels read none of
+these files, so their layouts rebuild byte for byte.
+
+Outline
+~~~~~~~
+
+The outline follows the formula of section Outline at a utilization of 62%, on the cell area
+measured on release 2.0's netlist with flops counted as their scan twins. The spare clusters are
+placed after global placement, so the formula counts them by number beforehand, at release 2.0's
+plan of 12 grid clusters and 11 register-file clusters (``SPARE_COUNTED``, 3.41 and 3.06 um2
+each with the tie cell). The figures are those of the floorplan of run record
+``compact_floorplan``.
+
+===================================  ====================
+Figure                               ``compact_floorplan``
+===================================  ====================
+cell area, flops as scan flops       9,578.1 um2
+spare clusters                       74.6 um2
+macro area                           12,991.4 um2
+core area wanted, ``A``              36,522.9 um2
+die height ``H``, to a pair of rows  158.22 um
+die                                  237.33 x 158.22 um
+die area                             37,550.4 um2 (at most 38,000)
+core                                 235.17 x 156.06 um
+utilization at the floorplan         61.50% (spares not yet placed)
+===================================  ====================
+
+Against release 2.0's 258.39 x 172.26 um (44,510 um2) the die is 15.6% smaller.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Release 2.0's arrangement does not fit the new width. Its south edge takes 215 um of macros,
+channels and backs besides the 43 um gap for the south pins, and its north-east row leaves a band
+of only 28 um between the east macro groups at the new height, which is too short for the 259
+chunk pins on their release layers and for the drain and the crossbar that sat in it. The
+routing residue of release 2.0 also lay where its arrangement made horizontal traffic cross
+memories: all five gcell edges over the reserve were on M6 over memories, the only horizontal
+signal layer there, on nets from the column memories to the drain's capture multiplexers east of
+the variable-length memory, on that memory's write data from the crossbar west of it, on crossbar
+queue entries and on page-store and register nets.
+
+The derivative keeps the page store in the south-west and puts the whole column store into one
+east block of three-high stacks, so that every horizontal path between the units runs over rows.
+
+==============  =========================================  ===========  =================  ============
+Group           Macros, from the south                     Orientation  Pins face          x (um)
+==============  =========================================  ===========  =================  ============
+page store      bank 0 low, bank 0 high                    MY, R0       channel 1          1.08, 36.50
+                bank 1 low, bank 1 high                    MY, R0       channel 2          57.19, 92.61
+stack A         columns 0, 1, 2                            MY           channel 3, east    128.03
+stack B         columns 3, 4, 5                            R0           channel 3, west    163.40
+stack C         columns 6, 7, validity                     MY           channel 4, east    184.14
+east edge       variable-length                            R0           channel 4, west    219.51
+==============  =========================================  ===========  =================  ============
+
+Every macro stands on the core's south edge or on the macro below it, at y 1.10, 43.20 and
+85.34 um, so a stack reaches 127.34 um. The validity macro is half as wide as the others and
+stands with its back on stack B's back, so that channel 4 is 27.0 um wide beside it. The
+variable-length macro is 84 um tall, so above it (y 85.10 to 157.14) the east edge and channel 4
+open onto the chunk pins.
+
+Along the south edge, eight macro widths (133.76 um), four channels, the gap of the south pins and
+two backs of 4 um between macros that turn their backs to each other fill the core width:
+
+.. math::
+
+   4c + g = 235.17 - 8 \times 16.72 - 2 \times 4 = 93.41 \text{ um}
+
+With the gap as wide as a channel, ``c = g`` = 18.68 um (``MACRO_CHANNEL_UM``). A channel keeps
+rows of 14.6 um inside the 2 um row halos, which take a tap cell each (section Macros), and it is
+wider than the 15 um that the plan asks for. A wider channel would leave the gap's rows under
+14 um, and three-high stacks are the tallest that the 156 um core takes.
+
+The channels carry the memories' signal pins (address, enables, clock, write and read data):
+
+=========  ===============================================  ==========  ==============
+Channel    Memories                                         Pins        Opens
+=========  ===============================================  ==========  ==============
+1, 2       one page-store bank each, with its address and   536         north, y 85.1
+           256-bit line register
+3          columns 0 to 5                                   840         north, y 127.3
+4          columns 6 and 7, validity, variable-length       624         north, y 127.3,
+                                                                        and east above
+                                                                        y 85.1
+=========  ===============================================  ==========  ==============
+
+Channel 3 is the busiest. Its 18.68 um give 518 M3, 389 M5 and 195 free M7 tracks upward, and the
+stacks on either side give M5 and M7 tracks over the memories as well, so its signals need no
+horizontal track over a memory to leave it.
+
+The through traffic runs over rows:
+
+- The page stream enters on the west edge north of the page store, where ingress sits, and goes
+  down into channels 1 and 2.
+- The lines go up from channels 1 and 2 to the lanes in the north-west.
+- The lanes' crossbar entries go east in the strip above the east block (y 129.3 to 157.1,
+  27.8 um of rows), where the crossbar can sit above the mouths of channels 3 and 4.
+- The crossbar's writes and the drain's reads go up and down channels 3 and 4.
+- The drain sits above the variable-length memory by the east edge (x 201 to 236, y 87 to 157),
+  where the chunk stream leaves.
+
+A mouth of 8 um above each channel is kept free in global placement by a soft blockage, as in
+section Macros.
+
+Pins
+~~~~
+
+Each edge keeps release 1.1's pins in the order and on the layers of its abstract, and
+``flow/pins_compact.tcl`` spreads them evenly over the range that the macros leave free, 2 um
+clear of them and of the die corners, each on a track of its layer.
+
+=======================================  ======  ====================  =====  ==================
+Ports                                    Edge    Range (um)            Pins   Spacing
+=======================================  ======  ====================  =====  ==================
+``page_*``                               west    y 87.10 to 156.22     260    0.267 um (5.6 M4)
+``chunk_*``                              east    y 87.10 to 156.22     259    0.268 um (5.6 M4)
+``reg_*``, ``scan_*``, clocks, resets    south   x 111.33 to 126.03    114    0.130 um (2.7 M5)
+=======================================  ======  ====================  =====  ==================
+
+The west and east pins are on M4 except the three stream controls on M6, and the south pins on M5.
+The project's floorplan and abstract checks hold each edge to the order and layers of release 1.0's
+placed DEF and of release 1.1's abstract (``scripts/check_floorplan_compact.py``, option
+``--pin-order``).
+
+M7 stripes and grid
+~~~~~~~~~~~~~~~~~~~
+
+``flow/m7_reserve.tcl`` derives the stripes from the new core: 3,675 M7 tracks, 38 stripes of 33
+tracks, 1,254 reserved (34.1%), 6.19 um apart. ``flow/pdn.tcl`` then puts the M5 straps in the
+stripe gaps at the same pitch, and the M8 and M9 mesh keeps its pitches of 10.8 and 21.6 um, so the
+die holds 29 M8 and 22 M9 straps against 32 and 24 in release 2.0. The block draws about the same
+power through one fewer M9 pair, and release 2.0's static drop was 0.42% against 2% allowed.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The spare plan's rules apply unchanged (section Spare cells): a grid of 65 um over the core gives
+4 x 3 clusters, and the register file takes clusters until each of its registers has a whole
+change within reach. The 16 scan chains are stitched after the first global placement as in
+every level.
+
 Checks
 ------
 

@@ -1,0 +1,25 @@
+# Flow settings of the area-recovery level of release 3.0
+# Release 2.0's function, gating and flow settings (flow/config_lp.mk) in an outline of its own: a
+# 3:2 die from 62% starting utilization on the measured cell area, with the macro arrangement, pins,
+# M7 stripes and grid derived for it (floorplan document, section "Area recovery"). The settings
+# that differ from release 2.0's follow, each with its reason.
+include $(dir $(lastword $(MAKEFILE_LIST)))config_lp.mk
+
+# outline: from this netlist at 62%, not taken from a release's DEF, and with the spare cells
+# counted at release 2.0's plan (12 grid clusters and 11 register-file clusters of run signoff_lp),
+# because the spares are placed after global placement and the formula wants them beforehand
+export R2C_RELEASE_DEF    =
+export CORE_UTILIZATION   = 62
+export SPARE_COUNTED      = 12 11
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan_compact.tcl
+
+# macros: the column store in one east block of three-high stacks, the page store as before in the
+# south-west, channels of 18.68 um and a gap of the same width for the south pins
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_compact.tcl
+export MACRO_CHANNEL_UM    = 18.68
+
+# pins: each edge's pins in the order and on the layers of release 1.1's abstract, which has release
+# 1.0's pins, spread over the ranges that the new macros leave free
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_compact.tcl
+export R2C_PIN_ORDER_DEF    = $(R2C_HOME)/build/layout/results/3_place.def
+

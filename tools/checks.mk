@@ -74,7 +74,7 @@ check-abstract: $(ABSTRACT_LEF) $(ABSTRACT_DEF)
 	$(call check_abstract_read,$(ABSTRACT_LEF),$(ABSTRACT_TECH_LEF)) > $(ABSTRACT_READ_LOG) 2>&1 \
 	    || { cat $(ABSTRACT_READ_LOG); exit 1; }
 	@grep '^check_abstract_read:' $(ABSTRACT_READ_LOG)
-	$(CHECK_FLOORPLAN) --only pins --placed $(ABSTRACT_DEF) --abstract $(ABSTRACT_LEF)
+	$(CHECK_FLOORPLAN) --only pins --placed $(ABSTRACT_DEF) --abstract $(ABSTRACT_LEF) $(ABSTRACT_PIN_ORDER)
 
 # each case must fail for its own reason, and abstract_pins.lef, the twin of floorplan_pins.def, passes both
 ABSTRACT_KIT_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef

@@ -726,6 +726,46 @@ LP_SIGNOFF_STEPS = \
 	"lp-hold-census:$(LP_LEVEL) hold-census" \
 	"lp-paths:$(LP_LEVEL) paths"
 
+# the area-recovery level as a level of its own: its whole layout in COMPACT_DIR from release 2.0's
+# netlist and its own flow settings, with the release's constraints, its views, sign-off and own checks
+COMPACT_LEVEL = $(MAKE) --no-print-directory LEVEL=compact
+
+COMPACT_STAGES = floorplan place cts grt route final eco views path-table check-placed check-floorplan picture \
+	congestion-picture grt-fresh cells-picture power-estimate gates-picture gate-slack congestion-nets
+.PHONY: $(addprefix compact-,$(COMPACT_STAGES))
+$(addprefix compact-,$(COMPACT_STAGES)): compact-%: $(SPARE_RELEASE_DEF) $(COMPACT_DESIGN)
+	$(COMPACT_LEVEL) $*
+
+COMPACT_SIGNOFF_STEPS = \
+	"compact-layout:$(MAKE) --no-print-directory compact-eco compact-views compact-list" \
+	"compact-signoff:$(SIGNOFF) run signoff/$(COMPACT).toml $(SIGNOFF_ARGS)" \
+	"compact-check-handoff-sdc:$(COMPACT_LEVEL) check-handoff-sdc" \
+	"compact-views-compare:$(COMPACT_LEVEL) views-compare" \
+	"compact-scan-shift:$(COMPACT_LEVEL) scan-shift SCAN_NETLIST=$(COMPACT_DIR)/final/r2c.v SCAN_CHAINS=$(COMPACT_CHAINS)" \
+	"compact-xcheck:$(MAKE) --no-print-directory lp-xcheck" \
+	"compact-check-floorplan:$(COMPACT_LEVEL) check-floorplan" \
+	"compact-check-placed:$(COMPACT_LEVEL) check-placed" \
+	"compact-final-chains:$(CHECK_FLOORPLAN) --only chains --placed $(COMPACT_DIR)/final/r2c.def --chains $(COMPACT_CHAINS)" \
+	"compact-check-macros:$(CHECK_MACROS) $(COMPACT_SYNTH_NETLIST)" \
+	"compact-check-macros-gds:$(PYTHON_EXE) scripts/check_macros.py --gds $(COMPACT_DIR)/final/r2c.gds" \
+	"compact-check-lef-m7:$(COMPACT_LEVEL) check-lef-m7" \
+	"compact-check-abstract:$(COMPACT_LEVEL) check-abstract" \
+	"compact-check-spares:$(MAKE) --no-print-directory compact-check-spares" \
+	"compact-check-spares-selftest:$(MAKE) --no-print-directory compact-check-spares-selftest" \
+	"compact-check-handoff-sdc-selftest:$(COMPACT_LEVEL) check-handoff-sdc-selftest" \
+	"compact-views-compare-selftest:$(COMPACT_LEVEL) views-compare-selftest" \
+	"compact-gates-bench:$(MAKE) --no-print-directory lp-gates-bench" \
+	"compact-gates-bench-selftest:$(MAKE) --no-print-directory lp-gates-bench-selftest" \
+	"compact-check-memory-gates:$(MAKE) --no-print-directory compact-check-memory-gates" \
+	"compact-check-memory-gates-selftest:$(MAKE) --no-print-directory check-memory-gates-selftest" \
+	"compact-gate-slack:$(COMPACT_LEVEL) gate-slack" \
+	"compact-power-estimate:$(COMPACT_LEVEL) power-estimate POWER_STAGE=final" \
+	"compact-power-breakdown:$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(COMPACT_SIGNOFF_DIR) POWER_NETLIST=$(COMPACT_DIR)/final/r2c.v POWER_LIMITS=signoff/$(COMPACT).limits.toml" \
+	"compact-final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(COMPACT_DIR)/final/r2c.def" \
+	"compact-grt-fresh:$(COMPACT_LEVEL) grt-fresh" \
+	"compact-hold-census:$(COMPACT_LEVEL) hold-census" \
+	"compact-paths:$(COMPACT_LEVEL) paths"
+
 # the spares' leakage and clock power at TT on sign-off's parasitics, against the cells' leakage
 SPARE_POWER = $(SPARE_DIR)/final/spare_power.txt
 .PHONY: spare-power
@@ -760,12 +800,13 @@ paths:
 	cat $(PATH_TABLE)
 
 # the levels that make signoff runs: release 1.0, the functional ECO (release 1.1), the 1 GHz grade, the
-# spare-cell base, the metal-only ECO (release 1.4) and the power-recovery level (release 2.0); one alone, for example make signoff SIGNOFF_LEVELS=spare
-SIGNOFF_LEVELS ?= release eco grade spare metal lp
+# spare-cell base, the metal-only ECO (release 1.4), the power-recovery level (release 2.0) and the
+# area-recovery level (release 3.0); one alone, for example make signoff SIGNOFF_LEVELS=spare
+SIGNOFF_LEVELS ?= release eco grade spare metal lp compact
 SIGNOFF_LEVEL_STEPS = $(if $(filter release,$(SIGNOFF_LEVELS)),$(SIGNOFF_STEPS)) \
 	$(if $(filter eco,$(SIGNOFF_LEVELS)),$(ECO_SIGNOFF_STEPS)) $(if $(filter grade,$(SIGNOFF_LEVELS)),$(GRADE_SIGNOFF_STEPS)) \
 	$(if $(filter spare,$(SIGNOFF_LEVELS)),$(SPARE_SIGNOFF_STEPS)) $(if $(filter metal,$(SIGNOFF_LEVELS)),$(METAL_SIGNOFF_STEPS)) \
-	$(if $(filter lp,$(SIGNOFF_LEVELS)),$(LP_SIGNOFF_STEPS))
+	$(if $(filter lp,$(SIGNOFF_LEVELS)),$(LP_SIGNOFF_STEPS)) $(if $(filter compact,$(SIGNOFF_LEVELS)),$(COMPACT_SIGNOFF_STEPS))
 
 .PHONY: signoff
 signoff:
@@ -783,7 +824,8 @@ signoff:
 	! grep -q ' FAIL ' $(SIGNOFF_STATUS)
 
 # the project's own check of the placed design against the floorplan and scan targets
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef-dir $(LAYOUT_PLATFORM)/lef
+CHECK_FLOORPLAN_SCRIPT ?= scripts/check_floorplan.py
+CHECK_FLOORPLAN = $(PYTHON) $(CHECK_FLOORPLAN_SCRIPT) --lef-dir $(LAYOUT_PLATFORM)/lef $(FLOORPLAN_CHECK_ARGS)
 
 .PHONY: check-floorplan check-floorplan-selftest
 check-floorplan: $(LAYOUT_RESULTS)/3_place.def

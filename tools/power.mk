@@ -26,7 +26,7 @@ ESTIMATE_SRC = .
 ifneq ($(filter spare grade,$(LEVEL)),)
 ESTIMATE_SRC = $(ECO_SRC)
 endif
-ifeq ($(LEVEL),lp)
+ifneq ($(filter lp compact,$(LEVEL)),)
 ESTIMATE_SRC = $(LP_SRC)
 endif
 

@@ -385,7 +385,8 @@ include tools/synth.mk
 
 # every hand-off view: GDS, netlist, abstract, timing models, parasitics and constraints
 .PHONY: all
-all: views eco-views grade-views spare-views spare-list metal-views metal-list lp-views lp-list compact-views compact-list
+all: views eco-views grade-views spare-views spare-list metal-views metal-list lp-views lp-list lp-rtl compact-views \
+	compact-list compact-rtl
 
 # scan shift and abstract checks
 -include tools/checks.mk
@@ -647,6 +648,25 @@ compact-list: | compact-views
 
 compact-check-memory-gates:
 	$(CHECK_MEMORY_GATES) --memories $(LP_MEMORIES) $(COMPACT_DIR)/final/r2c.v
+
+# the RTL of releases 2.0 and 3.0, a stack of patches on release 1.0's source, as files in each
+# release's views: the patched tree and its file list in compile order, top module r2c
+# $(1) the level's folder
+define release_rtl
+	rm -rf $(1)/views/rtl $(1)/views/r2c.f
+	mkdir -p $(1)/views/rtl
+	cp $(LP_RTL) $(1)/views/rtl/
+	printf '%s\n' $(RTL) > $(1)/views/r2c.f
+	cd $(1)/views && for file in $$(cat r2c.f); do test -f $$file || { echo "release RTL: $$file is missing"; exit 1; }; done
+	@echo "release RTL: $$(wc -l < $(1)/views/r2c.f) files in $(1)/views/rtl, listed in $(1)/views/r2c.f"
+endef
+
+.PHONY: lp-rtl compact-rtl
+lp-rtl: $(LP_SRC)/design.json | lp-views
+	$(call release_rtl,$(LP_DIR))
+
+compact-rtl: $(LP_SRC)/design.json | compact-views
+	$(call release_rtl,$(COMPACT_DIR))
 
 # the level's memories, each clocked through a clock gate of its own that its access enables
 # The rules have no prerequisites, so that they never start a synthesis or a layout, and the check fails on

@@ -111,6 +111,13 @@ bg_step metal-signoff-early signoff run signoff/r2c_metal.toml --early build/met
 step lp-synth make lp-synth
 step lp-check-memory-gates-synth make lp-check-memory-gates-synth
 bg_step lp-signoff-early signoff run signoff/r2c_lp.toml --early build/lp/synth/r2c.v --out build/signoff/early_lp
+step compact-src make compact-src
+bg_step compact-function signoff run signoff/r2c_compact.toml --only lock,design,bench --out build/signoff/ci_compact
+step compact-place make compact-place
+step compact-check-placed make compact-check-placed
+step compact-check-floorplan make compact-check-floorplan
+step compact-check-spares-placed make compact-check-spares-placed
+bg_step compact-signoff-early signoff run signoff/r2c_compact.toml --early build/compact/layout/results/3_place.def --out build/signoff/early_compact
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step check-macros make check-macros

@@ -312,7 +312,7 @@ lp-src: $(LP_DESIGN)
 # synthesized netlist, laid out in a smaller outline of its own with its own flow settings (floorplan
 # document, section "Area recovery"). Its function is release 2.0's, so it synthesizes nothing of its own.
 COMPACT := r2c_compact
-COMPACT_DIR := build/compact
+COMPACT_DIR ?= build/compact
 COMPACT_PERIOD_NS := 1.176
 COMPACT_CONFIG := flow/config_compact.mk
 COMPACT_DESIGN := $(COMPACT_DIR)/design.json

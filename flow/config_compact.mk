@@ -17,6 +17,8 @@ export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan_compact.tcl
 # south-west, channels of 18.68 um and a gap of the same width for the south pins
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_compact.tcl
 export MACRO_CHANNEL_UM    = 18.68
+export SOUTH_PINS          = gap
+export COLUMN2_PINS        = west
 
 # pins: each edge's pins in the order and on the layers of release 1.1's abstract, which has release
 # 1.0's pins, spread over the ranges that the new macros leave free

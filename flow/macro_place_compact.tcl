@@ -70,27 +70,42 @@ if {[dict size $column_macros] != 8} {
   error "column macro indices are not 0 to 7"
 }
 
-# arrangement, west to east along the south edge (widths in um; c the channel, g the gap of the
-# south pins, b the 4 um between two macro backs):
+# arrangement, west to east along the south edge (widths in um; c a channel, b the 4 um between two
+# macro backs):
 #   page store: even low MY | c | even high R0 | b | odd low MY | c | odd high R0
-#   g, between two backs, for the register port, test, clock and reset pins
-#   east block of three-high stacks: stack A MY | c | stack B R0 | b | stack C MY | c | variable-length R0
+#   the south pins' gap g (SOUTH_PINS = gap) or a back, with the south pins under channel 2
+#   (SOUTH_PINS = channel2)
+#   east block of three-high stacks: stack A MY | channel 3 | stack B R0 | b | stack C MY | c | variable-length R0
 # stack A holds columns 0, 1, 2 from the south, stack B columns 3, 4, 5 and stack C columns 6 and 7
 # with the validity macro on top, its back on stack B's back, so that the channel beside it widens
-# by its missing half. The variable-length macro stands at the east edge on the south, and the east
-# edge above it is free for the chunk pins and the drain. Eight macro widths, four channels and two
-# backs fill the core width, and the gap takes the same width as a channel:
-#   4 c + g = core width - 8 x 16.72 - 2 x 4, with c = g = MACRO_CHANNEL_UM
+# by its missing half. COLUMN2_PINS = west turns column 2 to face the rows west of stack A. The
+# variable-length macro stands at the east edge on the south, and the east edge above it is free for
+# the chunk pins and the drain. Eight macro widths fill the core width with the channels and backs.
 set channel $::env(MACRO_CHANNEL_UM)
 set back_gap [expr {2.0 * $::env(MACRO_ROWS_HALO_X)}]
 set wide [expr {[[[lindex $page_store 0] getMaster] getWidth] / double($dbu)}]
 set narrow [expr {[[[lindex $validity 0] getMaster] getWidth] / double($dbu)}]
 set column_height [expr {[[[lindex $columns 0] getMaster] getHeight] / double($dbu)}]
-set gap [expr {$core_right - $core_left - 8 * $wide - 4 * $channel - 2 * $back_gap}]
-if {$gap < $channel - 0.1} {
-  error [format "macro_place: the gap of the south pins is %.2f um, under the channel of %.2f um" $gap $channel]
+set spare_width [expr {$core_right - $core_left - 8 * $wide - 3 * $channel - 2 * $back_gap}]
+switch $::env(SOUTH_PINS) {
+  gap {
+    set channel3 $channel
+    set gap [expr {$spare_width - $channel3}]
+  }
+  channel2 {
+    set gap $back_gap
+    set channel3 [expr {$spare_width - $gap}]
+  }
+  default {
+    error "macro_place: SOUTH_PINS is gap or channel2, not $::env(SOUTH_PINS)"
+  }
 }
-puts [format "macro_place: channels %.2f um, south-pin gap %.2f um, backs %.2f um" $channel $gap $back_gap]
+if {$gap < $back_gap - 1e-6 || $channel3 < $channel - 0.1} {
+  error [format "macro_place: channel 3 of %.2f um and a gap of %.2f um do not fit" $channel3 $gap]
+}
+set column2 [expr {$::env(COLUMN2_PINS) eq "west" ? "R0" : "MY"}]
+puts [format "macro_place: channels %.2f um, channel 3 %.2f um, gap %.2f um, backs %.2f um, column 2 %s" \
+  $channel $channel3 $gap $back_gap $column2]
 
 set placed {}
 proc place_on_grid {inst x y orientation} {
@@ -124,8 +139,9 @@ proc place_stack {stack x orientation} {
     set y [uplevel 1 [list row_above [expr {$y + $column_height}]]]
   }
 }
-place_stack [list [dict get $column_macros 0] [dict get $column_macros 1] [dict get $column_macros 2]] $x MY
-set x [expr {$x + $wide + $channel}]
+place_stack [list [dict get $column_macros 0] [dict get $column_macros 1]] $x MY
+place_on_grid [dict get $column_macros 2] $x [row_above [expr {$core_bottom + 2 * $column_height + 0.1}]] $column2
+set x [expr {$x + $wide + $channel3}]
 place_stack [list [dict get $column_macros 3] [dict get $column_macros 4] [dict get $column_macros 5]] $x R0
 set x [expr {$x + $wide + $back_gap}]
 place_stack [list [dict get $column_macros 6] [dict get $column_macros 7] [lindex $validity 0]] $x MY

@@ -5,7 +5,9 @@
 # on a track of its layer:
 #   west, page stream: north of the page store to the die's north corner
 #   east, chunk stream: north of the macros that stand at the east edge to the die's north corner
-#   south, register port, test, clocks and resets: the gap between the page store and the east block
+#   south, register port, test, clocks and resets: the gap between the page store and the east block,
+#   or channel 2 of the page store (SOUTH_PINS = channel2)
+# A south pin leaves on M5 into the core, so no south pin takes a track under an M5 strap of the grid.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,6 +17,8 @@ set clearance [expr {2 * $dbu}]
 # the free range of each edge, from the placed macros
 set page_top [$die yMin]
 set page_right [$die xMin]
+set bank1_low_right [$die xMin]
+set bank1_high_left [$die xMax]
 set east_top [$die yMin]
 set east_left [$die xMax]
 set core [$block getCoreArea]
@@ -26,6 +30,12 @@ foreach inst [$block getInsts] {
   if {[string match "u_page_store*" [$inst getName]]} {
     set page_top [expr {max($page_top, [$box yMax])}]
     set page_right [expr {max($page_right, [$box xMax])}]
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match {*bank?1?*low*} $name]} {
+      set bank1_low_right [$box xMax]
+    } elseif {[string match {*bank?1?*high*} $name]} {
+      set bank1_high_left [$box xMin]
+    }
   } else {
     set east_left [expr {min($east_left, [$box xMin])}]
     if {[$box xMax] >= [$core xMax] - $dbu} {
@@ -33,10 +43,46 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {$::env(SOUTH_PINS) eq "channel2"} {
+  if {$bank1_high_left <= $bank1_low_right} {
+    error "pins: channel 2 of the page store is not found"
+  }
+  set south [list [expr {$bank1_low_right + $clearance}] [expr {$bank1_high_left - $clearance}]]
+} else {
+  set south [list [expr {$page_right + $clearance}] [expr {$east_left - $clearance}]]
+}
 set ranges [dict create \
   W [list [expr {$page_top + $clearance}] [expr {[$die yMax] - $clearance}]] \
   E [list [expr {$east_top + $clearance}] [expr {[$die yMax] - $clearance}]] \
-  S [list [expr {$page_right + $clearance}] [expr {$east_left - $clearance}]]]
+  S $south]
+
+# the M5 straps, with a track's spacing on each side
+set m5 [$tech findLayer M5]
+set strap_spans {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] eq $m5 && [$wire getDY] > [$wire getDX]} {
+        lappend strap_spans [list [expr {[$wire xMin] - [$m5 getSpacing]}] [expr {[$wire xMax] + [$m5 getSpacing]}]]
+      }
+    }
+  }
+}
+if {$strap_spans eq {}} {
+  error "pins: no M5 strap found, so the south pins cannot keep off them"
+}
+proc under_strap {x} {
+  upvar strap_spans strap_spans
+  foreach span $strap_spans {
+    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # the reference pins: name, layer, shape relative to the pin's point, edge and place along the edge
 set def_file [open $::env(R2C_PIN_ORDER_DEF)]
@@ -109,12 +155,32 @@ foreach edge {W E S} {
   set used [dict create]
   set last -1
   set index 0
+
+  # the south pins, all on M5, take evenly spaced tracks of those clear of the straps
+  if {$edge eq "S"} {
+    set layers [lsort -unique [lmap item $pins {lindex $item 2 0}]]
+    if {[llength $layers] != 1} {
+      error "pins: the south pins are on $layers, not on one layer"
+    }
+    set free {}
+    foreach track [tracks [lindex $layers 0] S $low $high] {
+      if {![under_strap $track]} {
+        lappend free $track
+      }
+    }
+    if {[llength $free] < 2 * $count - 1} {
+      error "pins: [llength $free] free [lindex $layers 0] tracks for $count south pins, two tracks a pin wanted"
+    }
+  }
   foreach item $pins {
     lassign $item along name shape
     lassign $shape layer x1 y1 x2 y2
     set want [expr {$low + $index * $step}]
     set best ""
-    foreach track [tracks $layer $edge [expr {round($want - $step)}] [expr {round($want + $step)}]] {
+    if {$edge eq "S"} {
+      set best [lindex $free [expr {round($index * ([llength $free] - 1) / double($count - 1))}]]
+    }
+    foreach track [expr {$edge eq "S" ? {} : [tracks $layer $edge [expr {round($want - $step)}] [expr {round($want + $step)}]]}] {
       if {$track <= $last || [dict exists $used $layer,$track]} {
         continue
       }
@@ -145,7 +211,7 @@ foreach edge {W E S} {
     incr taken
     incr index
   }
-  puts [format "pins: %s edge, %d pins from %.3f to %.3f um, %.3f um apart" $edge $count \
+  puts [format "pins: %s edge, %d pins from %.3f to %.3f um, %.3f um apart on average" $edge $count \
     [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] [expr {$step / double($dbu)}]]
 }
 

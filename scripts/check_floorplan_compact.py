@@ -30,7 +30,10 @@ class Checker(base.Checker):
         x1, y1, x2, y2 = design.die
         page_top = max(box[3] for box in page)
         band = (max(box[3] for box in at_edge), y2)
-        south_span = (max(box[2] for box in page), min(box[0] for box in east))
+        # the south pins stand under an opening between two macros on the core's south edge that is
+        # at least a channel wide: the gap between the page store and the east block, or a channel
+        standing = sorted(box for box in page + east if core and box[1] <= core[1] + 1.0)
+        openings = [(left[2], right[0]) for left, right in zip(standing, standing[1:]) if right[0] - left[2] >= base.CHANNEL_UM]
         if self.abstract:
             pins = self.abstract_pins(design)
             if pins is None:
@@ -53,8 +56,8 @@ class Checker(base.Checker):
                     wanted = edge == "east" and band[0] <= y <= band[1] and direction == "HORIZONTAL"
                     rule = f"east, above the east-edge macros (y {band[0]:.1f} to {band[1]:.1f}), horizontal layer"
                 elif any(re.fullmatch(pattern.replace("*", ".*"), name.split("[")[0]) for pattern in SOUTH_PORTS):
-                    wanted = edge == "south" and south_span[0] <= x <= south_span[1] and direction == "VERTICAL"
-                    rule = f"south, x {south_span[0]:.1f} to {south_span[1]:.1f}, vertical layer"
+                    wanted = edge == "south" and any(a <= x <= b for a, b in openings) and direction == "VERTICAL"
+                    rule = "south, under a channel or gap between macros, vertical layer"
                 else:
                     wanted = False
                     rule = "a side of its own"

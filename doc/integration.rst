@@ -51,9 +51,10 @@ reasons. The port budgets of the design count from the mean clock arrival at
 the port registers, which changes with the corner, so each file gives the
 budgets with that corner's arrival added as a number, and names the
 reference register and its arrival in a comment. A file is meant for the
-corner it names, with propagated clocks. Output paths lose the clock
-reconvergence credit that the reference register gave, up to about 13 ps, so
-they read slightly pessimistic. Each file was read back on the final netlist,
+corner it names, with propagated clocks. Sign-off's OpenSTA times a reference
+pin on the path's own side and gives it no reconvergence credit, so every
+-max delay takes the register's late arrival and every -min delay its early
+one, outputs as well as inputs. Each file was read back on the final netlist,
 sign-off's extraction and the kit's Liberty, matched every object, and gave
 the worst setup and hold slack of sign-off to within 2.5 ps in run
 ``release_1_1``.

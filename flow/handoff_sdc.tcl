@@ -244,10 +244,9 @@ for {set at 0} {$at < [llength $::handoff::entries]} {incr at} {
     set explained 1
     lappend text "" \
       "# Port delays count from the mean clock arrival at the registers, which is resolved here for corner $corner" \
-      "# from the register nearest the mean. Input delays add its late arrival to -max and its early arrival to" \
-      "# -min, and output delays take its early arrival from -max and its late arrival from -min. An output path" \
-      "# loses the reconvergence credit for the clock path that its register shares with that one, so output" \
-      "# slacks are slightly pessimistic."
+      "# from the register nearest the mean. As sign-off's OpenSTA times a reference pin on the path's own side," \
+      "# with no reconvergence credit, input delays add its late arrival to -max and its early arrival to -min," \
+      "# and output delays take its late arrival from -max and its early arrival from -min."
     dict for {clock pins} $::handoff::arrivals {
       dict for {pin times} $pins {
         lassign $times early late
@@ -278,11 +277,8 @@ for {set at 0} {$at < [llength $::handoff::entries]} {incr at} {
     if {[llength $sides] && $side ni $sides} {
       continue
     }
-    if {$command eq "set_input_delay"} {
-      set resolved [expr {$value + ($side eq "-max" ? $late : $early)}]
-    } else {
-      set resolved [expr {$value - ($side eq "-max" ? $early : $late)}]
-    }
+    set arrival [expr {$side eq "-max" ? $late : $early}]
+    set resolved [expr {$command eq "set_input_delay" ? $value + $arrival : $value - $arrival}]
     set words $parts
     if {![llength $sides]} {
       set words [concat $side $words]

@@ -16,9 +16,13 @@ export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan_compact.tcl
 # macros: the column store in one east block of three-high stacks, the page store as before in the
 # south-west, channels of 18.68 um and a gap of the same width for the south pins
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_compact.tcl
-export MACRO_CHANNEL_UM    = 18.68
+export MACRO_CHANNEL_UM    = 20
+export MACRO_EAST_CHANNEL_UM = 20
 export SOUTH_PINS          = gap
-export COLUMN2_PINS        = west
+export NORTH_ROW           = west
+export GAP_FREE_ABOVE_UM   = 0
+export SPARE_WIDTH_TO       = gap
+export CHANNEL_FREE_BELOW_UM = 0
 
 # pins: each edge's pins in the order and on the layers of release 1.1's abstract, which has release
 # 1.0's pins, spread over the ranges that the new macros leave free

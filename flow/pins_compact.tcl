@@ -37,7 +37,9 @@ foreach inst [$block getInsts] {
       set bank1_high_left [$box xMin]
     }
   } else {
-    set east_left [expr {min($east_left, [$box xMin])}]
+    if {[$box yMin] <= [$core yMin] + $dbu} {
+      set east_left [expr {min($east_left, [$box xMin])}]
+    }
     if {[$box xMax] >= [$core xMax] - $dbu} {
       set east_top [expr {max($east_top, [$box yMax])}]
     }

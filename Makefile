@@ -319,10 +319,12 @@ COMPACT_DESIGN := $(COMPACT_DIR)/design.json
 COMPACT_SYNTH_NETLIST := $(LP_SYNTH_NETLIST)
 COMPACT_SIGNOFF_DIR = build/signoff/$(COMPACT)
 COMPACT_CHAINS = $(COMPACT_DIR)/layout/results/4_cts_scan_chains.txt
-COMPACT_FLOW_SCRIPTS := flow/floorplan_compact.tcl flow/macro_place_compact.tcl flow/pins_compact.tcl scripts/check_floorplan_compact.py
+COMPACT_FLOW_SCRIPTS := flow/floorplan_compact.tcl flow/macro_place_compact.tcl flow/pins_compact.tcl
 
 # a make with LEVEL=compact runs the release's rules on the area-recovery level
 ifeq ($(LEVEL),compact)
+# four layout threads, as in the trials whose placement the level keeps, so that it repeats exactly
+override LAYOUT_CORES = 4
 override LAYOUT_DIR = $(COMPACT_DIR)/layout
 override LAYOUT_NETLIST = $(COMPACT_SYNTH_NETLIST)
 override LAYOUT_CONFIG = $(COMPACT_CONFIG)

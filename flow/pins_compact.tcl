@@ -4,7 +4,7 @@
 # pins of an edge are spread evenly over the range that this level's macros leave free on it, each
 # on a track of its layer:
 #   west, page stream: north of the page store to the die's north corner
-#   east, chunk stream: north of the macros that stand at the east edge to the die's north corner
+#   east, chunk stream: the longest stretch of the east edge that no macro stands at
 #   south, register port, test, clocks and resets: the gap between the page store and the east block,
 #   or channel 2 of the page store (SOUTH_PINS = channel2)
 # A south pin leaves on M5 into the core, so no south pin takes a track under an M5 strap of the grid.
@@ -19,7 +19,7 @@ set page_top [$die yMin]
 set page_right [$die xMin]
 set bank1_low_right [$die xMin]
 set bank1_high_left [$die xMax]
-set east_top [$die yMin]
+set east_spans {}
 set east_left [$die xMax]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
       set east_left [expr {min($east_left, [$box xMin])}]
     }
     if {[$box xMax] >= [$core xMax] - $dbu} {
-      set east_top [expr {max($east_top, [$box yMax])}]
+      lappend east_spans [list [$box yMin] [$box yMax]]
     }
   }
 }
@@ -53,9 +53,20 @@ if {$::env(SOUTH_PINS) eq "channel2"} {
 } else {
   set south [list [expr {$page_right + $clearance}] [expr {$east_left - $clearance}]]
 }
+
+# the chunk pins take the longest stretch of the east edge that no macro stands at
+set east_free {}
+set from [$die yMin]
+foreach span [concat [lsort -integer -index 0 $east_spans] [list [list [$die yMax] [$die yMax]]]] {
+  lassign $span low high
+  if {$east_free eq {} || $low - $from > [lindex $east_free 1] - [lindex $east_free 0]} {
+    set east_free [list $from $low]
+  }
+  set from [expr {max($from, $high)}]
+}
 set ranges [dict create \
   W [list [expr {$page_top + $clearance}] [expr {[$die yMax] - $clearance}]] \
-  E [list [expr {$east_top + $clearance}] [expr {[$die yMax] - $clearance}]] \
+  E [list [expr {[lindex $east_free 0] + $clearance}] [expr {[lindex $east_free 1] - $clearance}]] \
   S $south]
 
 # the M5 straps, with a track's spacing on each side

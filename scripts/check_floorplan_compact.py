@@ -3,8 +3,8 @@
 
 Every check is the floorplan check's own, except the pins check, which takes the free edges of this
 arrangement (floorplan document, section "Area recovery"): the page stream on the west edge above the
-page store, the chunk stream on the east edge above the macros that stand at the east edge, the south
-pins between the page store and the east block, and, with --pin-order, each edge's pin names, layers and
+page store, the chunk stream on the east edge in its longest stretch free of macros, the south pins
+under an opening between the macros on the south edge, and, with --pin-order, each edge's pin names, layers and
 order held to a reference DEF or abstract LEF.
 """
 
@@ -29,7 +29,12 @@ class Checker(base.Checker):
             return
         x1, y1, x2, y2 = design.die
         page_top = max(box[3] for box in page)
-        band = (max(box[3] for box in at_edge), y2)
+        # the chunk band is the longest stretch of the east edge that no macro stands at
+        stretches, start = [], y1
+        for box in sorted(at_edge, key=lambda box: box[1]) + [(x2, y2, x2, y2)]:
+            stretches.append((start, box[1]))
+            start = max(start, box[3])
+        band = max(stretches, key=lambda stretch: stretch[1] - stretch[0])
         # the south pins stand under an opening between two macros on the core's south edge that is
         # at least a channel wide: the gap between the page store and the east block, or a channel
         standing = sorted(box for box in page + east if core and box[1] <= core[1] + 1.0)
@@ -54,7 +59,7 @@ class Checker(base.Checker):
                     rule = f"west, above the page store (y >= {page_top:.1f}), horizontal layer"
                 elif name.startswith("chunk_"):
                     wanted = edge == "east" and band[0] <= y <= band[1] and direction == "HORIZONTAL"
-                    rule = f"east, above the east-edge macros (y {band[0]:.1f} to {band[1]:.1f}), horizontal layer"
+                    rule = f"east, in the stretch free of macros (y {band[0]:.1f} to {band[1]:.1f}), horizontal layer"
                 elif any(re.fullmatch(pattern.replace("*", ".*"), name.split("[")[0]) for pattern in SOUTH_PORTS):
                     wanted = edge == "south" and any(a <= x <= b for a, b in openings) and direction == "VERTICAL"
                     rule = "south, under a channel or gap between macros, vertical layer"

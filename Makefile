@@ -471,6 +471,17 @@ integration-tables:
 integration-doc:
 	$(INTEGRATION_RENDER)
 
+# a placed or routed layout with its cells by unit and its gcell edges over the reserve, at the scale of
+# the run pictures, for example make LEVEL=compact congestion-map MAP_OUT=runs/compact_trial4.png
+MAP_STAGE ?= 5_1_grt
+MAP_OUT ?= $(LAYOUT_DIR)/reports/$(MAP_STAGE)_map.png
+.PHONY: congestion-map
+congestion-map:
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(LAYOUT_DIR)/results/$(MAP_STAGE).def --lef-dir $(PLATFORM)/lef \
+	    --stage $(LAYOUT_DIR)/reports/congestion.rpt \
+	    $(if $(wildcard $(LAYOUT_DIR)/reports/5_1_grt_fresh_congestion.rpt),--fresh $(LAYOUT_DIR)/reports/5_1_grt_fresh_congestion.rpt) \
+	    --out $(MAP_OUT)
+
 # continuous integration: every step runs, and the last line counts them
 .PHONY: ci
 ci:

@@ -479,3 +479,43 @@ end-of-row term.
      - The gate sits beside its feeding leaf, and hold repair mends the misses alone (run record ``lp_levers``). In the final layout the memories' clock pins arrive at 271 to 304 ps at SS, the registers at 257 ps on average, and the memories' inputs carry 1,034 hold buffers.
      - ``make lp-gate-slack`` and ``make lp-hold-census`` (run ``signoff_lp``)
      - closed
+
+Area recovery
+-------------
+
+The floorplan plan of release 3.0 (the floorplan document, section Area recovery) and its scripts
+were reviewed before the first placement by building failing cases against the plan's figures and
+the level's floorplan database: track counts per channel and per crossing, register-to-register
+traffic between the units traced through the floorplan netlist, row pieces and taps, the M7 stripes
+and the M5 straps. The pins are not yet in the floorplan database, so the pin script was run on a
+copy of it. Row pieces (none under 14 um, every one with a tap), the macro arithmetic of the south
+edge, the stripe and strap counts and the M9 pair count were checked and found as the plan states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 22 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Channel 3 (x 144.754 to 163.404, 18.65 um) is closed at the core's south edge and between stacks A and B up to y 127.34, and the floorplan netlist connects 834 signal pins of columns 0 to 5 in it (the drain reads 64 bits of each and the crossbar writes each, both from outside the channel). Its vertical tracks are 517 M3, 388 M5 of which 346 are clear of the three strap pairs at x 149.3, 155.5 and 161.7, and 291 M7 of which 186 are clear of the stripes. After the router's reserve (25% on M3, 15% on M5 and M7) that is 840 tracks for 834 nets (99%), before the memory clocks, scan, the channel registers' own wiring and pin access. The plan's 195 M7 and 389 M5 tracks overstate the channel, and the tracks over the stacks can only be reached on M6 over a memory.
+     - high
+     - Proposed: turn column 2 (stack A's top) to R0, so that its pins face the rows west of stack A above y 85.3, which are free of macros. Channel 3 then carries 695 pins (83% of its tracks). The channel table should give usable tracks after straps, stripes and the reserve, and the pin counts of the netlist (534, 834 and 620). Taken in another form: the three-high stacks were given up. Column 2 turned to face west (trial 1) and channel 3 widened to 33.4 um with the south pins under channel 2 (trial 2) still ended global routing with 45 and 50 gcell edges over the reserve, on read data crossing the stacks. The arrangement of the level puts the column store in a south-east group and a north-east row around one band (the floorplan document, section Area recovery), and its busiest channel carries the 556 pins of four memories, as in release 2.0.
+     - trials 1, 2 and 4 of run record ``compact_trials``, and the global route of run ``signoff_compact``
+     - closed
+   * - C2
+     - Stack A stands from y 1.10 to 127.34, so every wire between the west units and the east block crosses x 136 um in the 27.8 um of rows above it (y 129.34 to 157.14) or on M6 over the stack. Register to register, 880 signals go east (828 lane outputs to the crossbar, 39 from the dispatcher and 12 from the register file to the drain) and 98 go west (crossbar and drain to the dispatcher and the register file), 978 in all. The strip has 618 M2 (rails excluded), 579 M4 and 434 M6 tracks, 1,325 after the reserve, so the crossing alone takes 74% of it, and more than the 861 tracks of M4 and M6, before the crossbar that the plan places in the same strip and its 8 um mouth blockages. The overflow would go onto M6 over stack A, the pattern of release 2.0's residue.
+     - medium
+     - Proposed: budget the strip from this count, with M4 and M6 at most 80% and M2 left to the cells, which needs about 35 um of rows over stack A, or a stack A one memory lower as in C1. Alternatively the crossbar's lane-side entries can be placed west of stack A, so that fewer and registered signals cross. Taken in another form: with the south-east group and the north-east row the traffic between the west units and the column store crosses the 25.9 um band and the north-west rows beside column 0, which face it. Trial 4 ended global routing with two edges over column 0, on its read data bound east, where trial 1 had 43 on M6 over the stacks.
+     - trials 1 and 4 of run record ``compact_trials``, and the global route of run ``signoff_compact``
+     - closed
+   * - C3
+     - With the level's pin script run on a copy of the floorplan, 14 of the 114 south pins lie on M5 tracks within a strap's width plus the 0.040 um M5 spacing of the straps at x 112.17 and 112.60, 118.36 and 118.79, and 124.55 and 124.98. Among them are ``core_clk``, ``reg_addr[5]`` and ``[6]``, ``reg_err``, ``reg_irq``, five ``reg_rdata`` and four ``reg_wdata`` bits. The straps start at y 1.07 and 1.34, so each of those pins has to leave on M4 or M6 within the core margin. Neighbouring pins are as close as 0.096 um (2 M5 tracks), not the 0.130 um of the pin table.
+     - low
+     - Proposed: ``flow/pins_compact.tcl`` skips M5 tracks under a strap's shadow. That leaves 264 tracks in the range, 2.3 per pin, with ``core_clk`` on a free track. The pin table should give the minimum spacing. Taken: ``flow/pins_compact.tcl`` gives the south pins evenly spaced M5 tracks among those that no strap covers (with a track's spacing), at least two tracks apart, and stops when fewer than two tracks a pin are free. The floorplan document's pin table gives the average and least spacing.
+     - the south pins of run ``signoff_compact`` (detailed route and sign-off's DRC)
+     - closed

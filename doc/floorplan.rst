@@ -872,93 +872,94 @@ Against release 2.0's 258.39 x 172.26 um (44,510 um2) the die is 15.6% smaller.
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
 
-Release 2.0's arrangement does not fit the new width. Its south edge takes 215 um of macros,
-channels and backs besides the 43 um gap for the south pins, and its north-east row leaves a band
-of only 28 um between the east macro groups at the new height, which is too short for the 259
-chunk pins on their release layers and for the drain and the crossbar that sat in it. The
-routing residue of release 2.0 also lay where its arrangement made horizontal traffic cross
-memories: all five gcell edges over the reserve were on M6 over memories, the only horizontal
-signal layer there, on nets from the column memories to the drain's capture multiplexers east of
-the variable-length memory, on that memory's write data from the crossbar west of it, on crossbar
-queue entries and on page-store and register nets.
+The routing residue of release 2.0 lay where horizontal traffic crossed memories. All five gcell
+edges over the reserve were on M6 over memories, the only horizontal signal layer there (the
+memories block M1 to M4), on nets from the column memories to the drain's capture multiplexers in
+the rows east of the variable-length memory, on that memory's write data from the crossbar west of
+it, on crossbar queue entries and on page-store and register nets. The arrangement of the
+derivative keeps every memory's pin edge towards a channel that opens onto one band of rows, where
+the crossbar and the drain sit, leaves no pocket of rows that only a path over a memory reaches,
+and gives the chunk stream the east edge above the variable-length memory.
 
-The derivative keeps the page store in the south-west and puts the whole column store into one
-east block of three-high stacks, so that every horizontal path between the units runs over rows.
+==============  ===================================  ===========  ====================  ==================
+Group           Macros, from the west                Orientation  Pins face             Lower left x (um)
+==============  ===================================  ===========  ====================  ==================
+page store      bank 0 low, bank 0 high              MY, R0       channel 1             1.08, 37.80
+                bank 1 low, bank 1 high              MY, R0       channel 2             58.54, 95.26
+south-east      columns 4 and 5, a stack             MY           channel 3             133.70
+                columns 6 and 7, a stack             R0           channel 3             170.42
+                validity, on top                     MY           channel 4             191.16
+                variable-length, at the east edge    R0           channel 4             219.51
+north-east      column 0                             R0           the north-west rows   121.39
+                column 1, column 2                   MY, R0       channel 5             142.07, 178.79
+                column 3                             MY           channel 6, east edge  199.53
+==============  ===================================  ===========  ====================  ==================
 
-==============  =========================================  ===========  =================  ============
-Group           Macros, from the south                     Orientation  Pins face          x (um)
-==============  =========================================  ===========  =================  ============
-page store      bank 0 low, bank 0 high                    MY, R0       channel 1          1.08, 36.50
-                bank 1 low, bank 1 high                    MY, R0       channel 2          57.19, 92.61
-stack A         columns 0, 1, 2                            MY           channel 3, east    128.03
-stack B         columns 3, 4, 5                            R0           channel 3, west    163.40
-stack C         columns 6, 7, validity                     MY           channel 4, east    184.14
-east edge       variable-length                            R0           channel 4, west    219.51
-==============  =========================================  ===========  =================  ============
-
-Every macro stands on the core's south edge or on the macro below it, at y 1.10, 43.20 and
-85.34 um, so a stack reaches 127.34 um. The validity macro is half as wide as the others and
-stands with its back on stack B's back, so that channel 4 is 27.0 um wide beside it. The
-variable-length macro is 84 um tall, so above it (y 85.10 to 157.14) the east edge and channel 4
-open onto the chunk pins.
-
-Along the south edge, eight macro widths (133.76 um), four channels, the gap of the south pins and
-two backs of 4 um between macros that turn their backs to each other fill the core width:
+The south row stands on the core's south edge, its stacks' upper memories and the validity memory at
+y 43.20, and the north-east row under the core's north edge at y 115.06. Along the south edge, seven
+macro widths of 16.72 um, the validity memory's 8.36 um, four channels of 20 um, two backs of 4 um
+between memories that turn their backs to each other and the gap of the south pins fill the core
+width:
 
 .. math::
 
-   4c + g = 235.17 - 8 \times 16.72 - 2 \times 4 = 93.41 \text{ um}
+   g = 235.17 - 7 \times 16.72 - 8.36 - 4 \times 20 - 2 \times 4 = 21.77 \text{ um}
 
-With the gap as wide as a channel, ``c = g`` = 18.68 um (``MACRO_CHANNEL_UM``). A channel keeps
-rows of 14.6 um inside the 2 um row halos, which take a tap cell each (section Macros), and it is
-wider than the 15 um that the plan asks for. A wider channel would leave the gap's rows under
-14 um, and three-high stacks are the tallest that the 156 um core takes.
+A channel of 20 um keeps rows of 15.9 um inside the row halos and the gap rows of 17.7 um, both over
+the 14 um that takes a tap (section Macros). The north-east row is four widths, channel 5, two backs
+and channel 6 of 20 um at the east edge, 114.88 um from the core's east edge, so column 0 faces the
+rows of the north-west area. The rows are 84 and 42 um tall, so the band between them is 29.86 um
+(y 85.20 to 115.06, 25.9 um of rows), and it runs from the north-west area to the east edge.
 
-The channels carry the memories' signal pins (address, enables, clock, write and read data):
+Every channel opens onto the band:
 
-=========  ===============================================  ==========  ==============
-Channel    Memories                                         Pins        Opens
-=========  ===============================================  ==========  ==============
-1, 2       one page-store bank each, with its address and   536         north, y 85.1
+=========  ==================================================  ====  ================
+Channel    Memories                                            Pins  Opens
+=========  ==================================================  ====  ================
+1, 2       one page-store bank each, with its address and      534   north, y 85.1
            256-bit line register
-3          columns 0 to 5                                   840         north, y 127.3
-4          columns 6 and 7, validity, variable-length       624         north, y 127.3,
-                                                                        and east above
-                                                                        y 85.1
-=========  ===============================================  ==========  ==============
+3          columns 4 to 7                                      556   north, y 85.2
+4          validity and variable-length                        342   north, y 85.2
+5          columns 1 and 2                                     278   south, y 115.1
+6          column 3, by the east edge                          139   south and east
+=========  ==================================================  ====  ================
 
-Channel 3 is the busiest. Its 18.68 um give 518 M3, 389 M5 and 195 free M7 tracks upward, and the
-stacks on either side give M5 and M7 tracks over the memories as well, so its signals need no
-horizontal track over a memory to leave it.
+The validity memory stands on top, with its back to the stack of columns 6 and 7, so that channel 4
+widens to 28.4 um below it and the east edge below the band is the variable-length memory's back.
+Channel 6 and the east edge above the variable-length memory (y 85.1 to 158.2) take the drain next
+to the chunk pins.
 
-The through traffic runs over rows:
+Trials
+~~~~~~
 
-- The page stream enters on the west edge north of the page store, where ingress sits, and goes
-  down into channels 1 and 2.
-- The lines go up from channels 1 and 2 to the lanes in the north-west.
-- The lanes' crossbar entries go east in the strip above the east block (y 129.3 to 157.1,
-  27.8 um of rows), where the crossbar can sit above the mouths of channels 3 and 4.
-- The crossbar's writes and the drain's reads go up and down channels 3 and 4.
-- The drain sits above the variable-length memory by the east edge (x 201 to 236, y 87 to 157),
-  where the chunk stream leaves.
-
-A mouth of 8 um above each channel is kept free in global placement by a soft blockage, as in
-section Macros.
+The arrangement was chosen at global route (run record ``compact_trials``). The first plan put the
+column store in one east block of three-high stacks, with the drain above the variable-length
+memory: the column memories' read data then crossed the stacks on M6 towards the drain, and the
+global route ended with 45 and 50 gcell edges over the reserve (trials 1 and 2). Release 2.0's own
+arrangement in the new outline ended with 25, over the north-east row's west end and over the
+south-east stacks, on read data bound for the drain in the rows east of the variable-length memory
+(trial 3). The arrangement above ended with 4 (trial 4). Variants of it that face column 0 east,
+widen channel 3 or keep parts of the gap or channel 4 free in global placement moved the drain or the
+crossbar into the south-east channels and ended with 8 to 120 (trials 5 to 16).
 
 Pins
 ~~~~
 
 Each edge keeps release 1.1's pins in the order and on the layers of its abstract, and
 ``flow/pins_compact.tcl`` spreads them evenly over the range that the macros leave free, 2 um
-clear of them and of the die corners, each on a track of its layer.
+clear of them and of the die corners, each on a track of its layer. The chunk pins take the
+longest stretch of the east edge that no macro stands at. The south pins take evenly spaced M5
+tracks among those that no M5 strap of the grid covers, with a track's spacing to the strap,
+because a south pin leaves on M5 into the core.
 
-=======================================  ======  ====================  =====  ==================
-Ports                                    Edge    Range (um)            Pins   Spacing
-=======================================  ======  ====================  =====  ==================
-``page_*``                               west    y 87.10 to 156.22     260    0.267 um (5.6 M4)
-``chunk_*``                              east    y 87.10 to 156.22     259    0.268 um (5.6 M4)
-``reg_*``, ``scan_*``, clocks, resets    south   x 111.33 to 126.03    114    0.130 um (2.7 M5)
-=======================================  ======  ====================  =====  ==================
+=======================================  ======  =====================  =====  ==========================
+Ports                                    Edge    Range (um)             Pins   Spacing
+=======================================  ======  =====================  =====  ==========================
+``page_*``                               west    y 87.10 to 156.22      260    0.267 um (5.6 M4 tracks)
+``chunk_*``                              east    y 87.10 to 156.22      259    0.268 um (5.6 M4 tracks)
+``reg_*``, ``scan_*``, clocks, resets    south   x 113.98 to 131.70     114    0.157 um on average, at
+                                                                               least 2 M5 tracks
+=======================================  ======  =====================  =====  ==========================
 
 The west and east pins are on M4 except the three stream controls on M6, and the south pins on M5.
 The project's floorplan and abstract checks hold each edge to the order and layers of release 1.0's

@@ -484,12 +484,14 @@ views-compare-selftest: $(MODEL_CHECK_DIR)/flat_TT.rpt
 	$(call model_expect_failure,models_slow_chunk_tvalid,chunk_outputs c2o_max: 1 of [0-9]* ports over the bound)
 	@echo "views-compare-selftest: PASS, the comparison fails on each model edit in tests/cases"
 
-# final picture for the run records, for example make picture RUN=route_first
+# final picture for the run records, for example make picture RUN=route_first; a level in a smaller
+# outline keeps the scale of the others with a narrower picture (PICTURE_WIDTH)
 RUN ?= final
+PICTURE_WIDTH ?= 600
 runs/$(RUN).png: $(FINAL_DIR)/r2c.def flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) \
 		RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=final_image \
-		DEF_FILE=$(abspath $<) IMAGE_STEM=$(abspath $(FINAL_DIR))/r2c IMAGE_WIDTH=600
+		DEF_FILE=$(abspath $<) IMAGE_STEM=$(abspath $(FINAL_DIR))/r2c IMAGE_WIDTH=$(PICTURE_WIDTH)
 	cp $(FINAL_DIR)/r2c.png $@
 
 .PHONY: picture

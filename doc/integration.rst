@@ -477,6 +477,28 @@ The figures are from the clock pin on sign-off's parasitics, a corner a session 
 lp-gate-slack``), with the early and late arrivals of the 5% derate. In shift the gates are open in
 every cycle, and the memories see every shift clock; their contents are not kept through a shift.
 
+Release RTL
+-----------
+
+Releases 2.0 and 3.0 have one RTL, which exists in the repository as patches on release 1.0's
+source in ``rtl/``: the functional ECO of release 1.1 (``eco/rtl.patch``), the register change of
+release 1.4 (``eco/metal/rtl.patch``) and the power changes of release 2.0
+(``eco/lp/1_memory_clock_gates.patch`` and ``eco/lp/2_register_clock_gates.patch``), applied in
+that order. ``make`` applies them to a copy (``make lp-src``) and writes the patched tree with its
+file list into each release's views, so that integration receives the RTL as files:
+
+==========  ==============================  ============================
+Release     Tree                            File list, in compile order
+==========  ==============================  ============================
+2.0         ``build/lp/views/rtl/``         ``build/lp/views/r2c.f``
+3.0         ``build/compact/views/rtl/``    ``build/compact/views/r2c.f``
+==========  ==============================  ============================
+
+The list names 28 files relative to the views folder, the package ``r2c_pkg.sv`` first, and the
+top module is ``r2c``. ``r2c_clock_gate.sv`` instantiates the kit's ``ICGx1_ASAP7_75t_L``, whose
+model comes from the kit's cell library. The memories are the kit's ``fakeram_256x128``,
+``fakeram_256x64`` and ``fakeram7_256x32``, whose models also come from the kit.
+
 Estimates
 ---------
 

@@ -319,7 +319,7 @@ COMPACT_DESIGN := $(COMPACT_DIR)/design.json
 COMPACT_SYNTH_NETLIST := $(LP_SYNTH_NETLIST)
 COMPACT_SIGNOFF_DIR = build/signoff/$(COMPACT)
 COMPACT_CHAINS = $(COMPACT_DIR)/layout/results/4_cts_scan_chains.txt
-COMPACT_FLOW_SCRIPTS := flow/floorplan_compact.tcl flow/macro_place_compact.tcl flow/pins_compact.tcl
+COMPACT_FLOW_SCRIPTS := flow/floorplan_compact.tcl flow/macro_place_compact.tcl flow/pins_compact.tcl flow/scan_enable_split.tcl
 
 # a make with LEVEL=compact runs the release's rules on the area-recovery level
 ifeq ($(LEVEL),compact)

@@ -24,6 +24,17 @@ export GAP_FREE_ABOVE_UM   = 0
 export SPARE_WIDTH_TO       = gap
 export CHANNEL_FREE_BELOW_UM = 0
 
+# scan enables: a net of the scan_en tree that repair leaves with more than the floorplan's 64 scan
+# enables is cut in two before detailed placement (one such net of 84 in trial 4)
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_enable_split.tcl
+export SCAN_ENABLE_FANOUT   = 64
+
+# spares: the plan reads this file, and places the register file's clusters within the reach less
+# 10 um, because between global placement and the placed design registers moved up to 10.7 um and a
+# register of the register file lost its fourth cluster (trial 4)
+export SPARE_SETTINGS       = $(FLOW_SCRIPTS)/config_compact.mk
+export SPARE_PLAN_MARGIN_UM = 10
+
 # pins: each edge's pins in the order and on the layers of release 1.1's abstract, which has release
 # 1.0's pins, spread over the ranges that the new macros leave free
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_compact.tcl

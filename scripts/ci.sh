@@ -94,25 +94,24 @@ step check-placed-selftest make check-placed-selftest
 step equivalence make equivalence
 bg_step signoff-early signoff run signoff/r2c.toml --early build/layout/results/3_place.def --out build/signoff/early
 step grade-synth make grade-synth
-step grade-place make grade-place
-step grade-check-placed make grade-check-placed
-step grade-check-floorplan make grade-check-floorplan
-bg_step grade-signoff-early signoff run signoff/r2c_1g.toml --early build/1g/layout/results/3_place.def --out build/signoff/early_1g
+bg_step grade-signoff-early signoff run signoff/r2c_1g.toml --early build/1g/synth/r2c.v --out build/signoff/early_1g
 step spare-src make spare-src
 step spare-synth make spare-synth spare-netlist
-step spare-place make spare-place
-step spare-check-placed make spare-check-placed
-step spare-check-floorplan make spare-check-floorplan
-step spare-check-spares-placed make spare-check-spares-placed
-step spare-check-spares-selftest make spare-check-spares-selftest
-bg_step spare-signoff-early signoff run signoff/r2c_spare.toml --early build/spare/layout/results/3_place.def --out build/signoff/early_spare
+bg_step spare-signoff-early signoff run signoff/r2c_spare.toml --early build/spare/synth/r2c.v --out build/signoff/early_spare
 step metal-synth make metal-synth
 bg_step metal-signoff-early signoff run signoff/r2c_metal.toml --early build/metal/synth/r2c.v --out build/signoff/early_metal
 step lp-synth make lp-synth
 step lp-check-memory-gates-synth make lp-check-memory-gates-synth
-bg_step lp-signoff-early signoff run signoff/r2c_lp.toml --early build/lp/synth/r2c.v --out build/signoff/early_lp
+step lp-place make lp-place
+step lp-check-placed make lp-check-placed
+step lp-check-floorplan make lp-check-floorplan
+step lp-check-spares-placed make lp-check-spares-placed
+step lp-check-spares-selftest make lp-check-spares-selftest
+bg_step lp-signoff-early signoff run signoff/r2c_lp.toml --early build/lp/layout/results/3_place.def --out build/signoff/early_lp
 step compact-src make compact-src
 bg_step compact-function signoff run signoff/r2c_compact.toml --only lock,design,bench --out build/signoff/ci_compact
+# the flow through placement for release 1.0 and the releases on offer, 2.0 and 3.0; the other levels
+# are synthesized and checked early on their netlists, so that CI stays near 20 minutes
 step compact-place make compact-place
 step compact-check-placed make compact-check-placed
 step compact-check-floorplan make compact-check-floorplan

@@ -50,6 +50,8 @@ class Plan:
         if len(self.tie) != 2:
             fail("SPARE_TIE_CELL wants a cell and its output pin")
         self.reach = float(need("SPARE_REACH_UM"))
+        # clusters are planned within the reach less this margin, for registers that move after the plan
+        self.margin = float(config.get("SPARE_PLAN_MARGIN_UM") or 0)
         self.pitch = float(need("SPARE_PITCH_UM"))
         self.full_unit = need("SPARE_FULL_UNIT")
         self.full_clusters = int(need("SPARE_FULL_CLUSTERS"))
@@ -143,26 +145,28 @@ def main():
             if point:
                 add(point, "grid")
 
-    def within(point, count_from=None):
-        return [c for c in clusters if manhattan(point, (c["x"], c["y"])) <= plan.reach]
+    def within(point, reach=plan.reach):
+        return [c for c in clusters if manhattan(point, (c["x"], c["y"])) <= reach]
+
+    planned = plan.reach - plan.margin
 
     # 2. registers out of reach of the grid
     while True:
-        out = sorted(name for name, point in registers.items() if not within(point))
+        out = sorted(name for name, point in registers.items() if not within(point, planned))
         if not out:
             break
         best = max(out, key=lambda name: (sum(1 for other in out
-                                               if manhattan(registers[name], registers[other]) <= plan.reach), name))
+                                               if manhattan(registers[name], registers[other]) <= planned), name))
         add(rows.nearest(registers[best]), "reach")
 
     # 3. the register file: a whole change within reach of each of its registers
     while True:
-        short = sorted(name for name, point in full.items() if len(within(point)) < plan.full_clusters)
+        short = sorted(name for name, point in full.items() if len(within(point, planned)) < plan.full_clusters)
         if not short:
             break
         candidates = {name: rows.nearest(full[name]) for name in short}
         best = max(short, key=lambda name: (sum(1 for other in short
-                                                 if manhattan(candidates[name], full[other]) <= plan.reach), name))
+                                                 if manhattan(candidates[name], full[other]) <= planned), name))
         add(candidates[best], "register file")
 
     # 4. the register port's clock for the flop of the cluster nearest its registers

@@ -1,7 +1,8 @@
 # scan enable nets, before detailed placement
-# Repair may leave one buffer of the scan_en tree driving more scan enables (SE pins) than the
-# floorplan's limit. Such a net is cut in two along x, and the far half gets a buffer of the
-# driver's own master beside its loads; detailed placement then legalizes it.
+# Repair may leave one buffer or inverter of the scan_en tree driving more scan enables (SE pins)
+# than the floorplan's limit. Such a net is cut in two along x, and the far half gets a copy of its
+# driver, fed from the driver's own input so that the polarity holds, beside its loads; detailed
+# placement then legalizes it.
 set block [ord::get_db_block]
 set limit $::env(SCAN_ENABLE_FANOUT)
 set split 0
@@ -45,7 +46,11 @@ foreach net [$block getNets] {
       continue
     }
     if {[$mterm getIoType] eq "INPUT"} {
-      [$buffer findITerm [$mterm getName]] connect $net
+      set input [[$driver findITerm [$mterm getName]] getNet]
+      if {$input eq "NULL"} {
+        error "scan_enable_split: [$driver getName] has no net on [$mterm getName]"
+      }
+      [$buffer findITerm [$mterm getName]] connect $input
     } else {
       [$buffer findITerm [$mterm getName]] connect $branch
     }

@@ -60,4 +60,9 @@ foreach net [$block getNets] {
   puts "scan_enable_split: [$net getName] drove [llength $enables] scan enables, [llength $far] moved to [$buffer getName]"
   incr split
 }
+
+# the new drivers' supply pins, by the grid's global connections
+if {$split > 0} {
+  global_connect
+}
 puts "scan_enable_split: $split nets over $limit scan enables split"

@@ -447,13 +447,16 @@ check-placed-selftest: $(PLACED_DEF)
 
 # integration notes: generated tables and a docutils render that fails on any warning
 # The tables are read from one run's abstract, final netlist, chain listing and sign-off report, for
-# example make integration-tables INTEGRATION_RUN=signoff_third. The rule has no prerequisites, so
+# example make integration-tables INTEGRATION_RUN=signoff_third, and release 3.0's with the INTEGRATION_
+# variables on build/compact and INTEGRATION_OUT=doc/generated/compact. The rule has no prerequisites, so
 # that it never starts a layout stage, and the generator fails when an input is missing.
 INTEGRATION_LEF ?= build/views/r2c.lef
 INTEGRATION_NETLIST ?= build/final/r2c.v
 INTEGRATION_REPORT ?= build/signoff/r2c/report.json
 INTEGRATION_COMPARE ?= build/views/compare
 INTEGRATION_CHAINS ?= build/layout/results/4_cts_scan_chains.txt
+INTEGRATION_LIMITS ?= signoff/r2c.limits.toml
+INTEGRATION_OUT ?= doc/generated
 INTEGRATION_HTML ?= build/doc/integration.html
 INTEGRATION_RENDER = mkdir -p $(dir $(INTEGRATION_HTML)) && $(PYTHON) -m docutils --halt=warning doc/integration.rst $(INTEGRATION_HTML)
 
@@ -461,11 +464,11 @@ INTEGRATION_RENDER = mkdir -p $(dir $(INTEGRATION_HTML)) && $(PYTHON) -m docutil
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --run $(or $(INTEGRATION_RUN),$(error INTEGRATION_RUN names no run)) \
 	    --lef $(INTEGRATION_LEF) --netlist $(INTEGRATION_NETLIST) --chains $(INTEGRATION_CHAINS) \
-	    --report $(INTEGRATION_REPORT) --limits signoff/r2c.limits.toml \
+	    --report $(INTEGRATION_REPORT) --limits $(INTEGRATION_LIMITS) \
 	    --latency $(foreach corner,SS TT FF,$(INTEGRATION_COMPARE)/compare_$(corner).txt) \
 	    --tech $(LEF_M7_PLATFORM)/lef/asap7_tech_1x_201209.lef --tracks $(LEF_M7_PLATFORM)/openRoad/make_tracks.tcl \
 	    --core-margin $(or $(LEF_M7_MARGIN),$(error CORE_MARGIN not found in flow/config.mk)) \
-	    --out doc/generated
+	    --out $(INTEGRATION_OUT)
 	$(INTEGRATION_RENDER)
 
 integration-doc:

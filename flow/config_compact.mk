@@ -35,6 +35,11 @@ export SCAN_ENABLE_FANOUT   = 64
 export SPARE_SETTINGS       = $(FLOW_SCRIPTS)/config_compact.mk
 export SPARE_PLAN_MARGIN_UM = 10
 
+# ECO: hold is repaired with 8 ps in hand, where the other levels keep 2 ps, because sign-off's
+# extraction read 33 inputs of the ingress slice 3 ps short at FF after a repair with 2 ps in hand
+# (their capture clock arrives 38 ps after the port budgets' reference register, behind the slice's gate)
+export ECO_HOLD_MARGIN_PS = 8
+
 # pins: each edge's pins in the order and on the layers of release 1.1's abstract, which has release
 # 1.0's pins, spread over the ranges that the new macros leave free
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins_compact.tcl

@@ -62,7 +62,11 @@ if {$clean} {
   if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)} {
     lappend hold_args -hold_missed_only
   }
-  repair_timing -setup_margin 0 -hold_margin 2 {*}$hold_args -verbose
+  set hold_margin 2
+  if {[info exists ::env(ECO_HOLD_MARGIN_PS)]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+  }
+  repair_timing -setup_margin 0 -hold_margin $hold_margin {*}$hold_args -verbose
 
   # only new and resized cells move
   set locked {}

@@ -123,16 +123,17 @@ foreach line [split $def_text "\n"] {
     if {$shape eq {}} {
       error "pins: $pin of $::env(R2C_PIN_ORDER_DEF) has no shape"
     }
+    # the pin's point keeps its distance from the edge, so that its shape ends on the edge as before
     if {$x < $dbu} {
-      set edge W; set along $y
+      set edge W; set along $y; set inset $x
     } elseif {$x > $ref_width - $dbu} {
-      set edge E; set along $y
+      set edge E; set along $y; set inset [expr {$ref_width - $x}]
     } elseif {$y < $dbu} {
-      set edge S; set along $x
+      set edge S; set along $x; set inset $y
     } else {
-      set edge N; set along $x
+      set edge N; set along $x; set inset [expr {$ref_height - $y}]
     }
-    dict lappend reference $edge [list $along $pin $shape]
+    dict lappend reference $edge [list $along $pin $shape $inset]
     set pin ""
   } elseif {$pin ne "" && [regexp {\+ (PLACED|FIXED) } $line]} {
     error "pins: $pin of $::env(R2C_PIN_ORDER_DEF) has an orientation other than N: $line"
@@ -186,7 +187,7 @@ foreach edge {W E S} {
     }
   }
   foreach item $pins {
-    lassign $item along name shape
+    lassign $item along name shape inset
     lassign $shape layer x1 y1 x2 y2
     set want [expr {$low + $index * $step}]
     set best ""
@@ -214,9 +215,9 @@ foreach edge {W E S} {
       odb::dbBPin_destroy $bpin
     }
     switch $edge {
-      W { set x 42; set y $best }
-      E { set x [expr {[$die xMax] - 42}]; set y $best }
-      S { set x $best; set y 42 }
+      W { set x [expr {[$die xMin] + $inset}]; set y $best }
+      E { set x [expr {[$die xMax] - $inset}]; set y $best }
+      S { set x $best; set y [expr {[$die yMin] + $inset}] }
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]

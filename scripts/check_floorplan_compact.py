@@ -75,6 +75,38 @@ class Checker(base.Checker):
                     f"{counted - len(wrong)} of {counted} pins{source} on their side" + (f"; {wrong[0]}" if wrong else ""))
         if self.args.pin_order:
             self.check_pin_order(design, pins)
+        if not self.abstract:
+            self.check_pin_edges(design)
+
+    def check_pin_edges(self, design):
+        """Every signal pin's shape ends on the die edge that it stands at."""
+        text = open(design.path).read()
+        start = text.find("\nPINS ")
+        if start < 0:
+            self.result("pins: on the edge", False, f"{design.path} has no PINS section")
+            return
+        section = text[start:text.index("\nEND PINS", start)]
+        scale = design.units
+        x1, y1, x2, y2 = (round(value * scale) for value in design.die)
+        off, count = [], 0
+        for block in section.split("\n    - ")[1:]:
+            name = block.split()[0]
+            if "USE SIGNAL" not in block:
+                continue
+            shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
+            point = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+            if not shape or not point:
+                off.append(f"{name} has no shape or place")
+                continue
+            count += 1
+            px, py = int(point.group(1)), int(point.group(2))
+            left, bottom, right, top = (px + int(shape.group(2)), py + int(shape.group(3)),
+                                        px + int(shape.group(4)), py + int(shape.group(5)))
+            if not (left == x1 or right == x2 or bottom == y1 or top == y2):
+                gap = min(abs(left - x1), abs(right - x2), abs(bottom - y1), abs(top - y2)) / scale
+                off.append(f"{name} on {shape.group(1)} ends {gap * 1000:.0f} nm from the nearest edge")
+        self.result("pins: on the edge", not off and count > 0,
+                    f"{count - len(off)} of {count} signal pins end on the die edge" + (f"; {off[0]}" if off else ""))
 
     @staticmethod
     def edge_of(die, x, y):

@@ -542,7 +542,8 @@ power-breakdown-selftest:
 	$(call power_breakdown_case,sum,^FAIL .*the instances. total power is 2.4707 mW$(comma) the report.s 2.4507 mW)
 	$(call power_breakdown_case,line,^FAIL instances: .*instances.tsv line 7 cannot be read)
 	$(call power_breakdown_case,missing,^FAIL report: .*No such file)
-	@echo "power-breakdown-selftest: PASS, the breakdown fails on tests/cases/power_breakdown_sum, _line and a missing run"
+	$(call power_breakdown_case,negative,^FAIL instances: .*instances.tsv line 7 cannot be read .a power that is negative)
+	@echo "power-breakdown-selftest: PASS, the breakdown fails on tests/cases/power_breakdown_sum, _line, _negative and a missing run"
 
 # the base's spare cells against the spare plan, in the final DEF and netlist, with the placed DEF as the
 # reference for their places

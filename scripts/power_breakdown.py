@@ -93,7 +93,9 @@ def read_instances(path):
                 if len(fields) != 6 or not fields[0] or not fields[1]:
                     raise ValueError(f"{len(fields)} fields")
                 internal, switching, leakage, total = (float(field) for field in fields[2:])
-                if not all(math.isfinite(value) and value >= 0 for value in (internal, switching, leakage, total)):
+                # internal power may be a little negative, as the cells' tables allow, but no other
+                if not all(math.isfinite(value) for value in (internal, switching, leakage, total)) \
+                        or min(switching, leakage, total) < 0:
                     raise ValueError("a power that is negative or not finite")
                 if abs(internal + switching + leakage - total) > 1e-6 * total + 1e-15:
                     raise ValueError(f"total {total} is not internal + switching + leakage")

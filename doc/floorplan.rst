@@ -980,8 +980,24 @@ Spares and scan
 
 The spare plan's rules apply unchanged (section Spare cells): a grid of 65 um over the core gives
 4 x 3 clusters, and the register file takes clusters until each of its registers has a whole
-change within reach. The 16 scan chains are stitched after the first global placement as in
-every level.
+change within reach. The level plans them within the reach less 10 um (``SPARE_PLAN_MARGIN_UM``),
+because between the plan after global placement and the placed design registers moved by up to
+10.7 um, and in trial 4 a register of the register file ended with 3 clusters within 65 um where 4
+are wanted. Run ``signoff_compact`` has 26 clusters and 756 spares. The 16 scan chains are
+stitched after the first global placement as in every level, and a net of the ``scan_en`` tree
+that placement repair leaves with more than 64 scan enables is cut in two before detailed
+placement (``flow/scan_enable_split.tcl``): the far half along x gets a copy of the net's driver,
+fed from that driver's input so that an inverter of the tree keeps its polarity. Trial 4 had one
+such net, of 84 scan enables.
+
+ECO
+~~~
+
+The level's ECO on the routed database repairs hold with 8 ps in hand (``ECO_HOLD_MARGIN_PS``)
+where the other levels keep 2 ps. With 2 ps, sign-off's extraction read 33 inputs of the ingress
+slice 3 ps short of hold at FF. Their capture clock arrives 38 ps after the port budgets'
+reference register, behind the slice's clock gate, so the page stream's hold budget is smallest
+there.
 
 Checks
 ------

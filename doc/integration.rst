@@ -477,6 +477,81 @@ The figures are from the clock pin on sign-off's parasitics, a corner a session 
 lp-gate-slack``), with the early and late arrivals of the 5% derate. In shift the gates are open in
 every cycle, and the memories see every shift clock; their contents are not kept through a shift.
 
+Release 3.0
+-----------
+
+Release 3.0 (``r2c_compact``) is release 2.0's function, clock gates and targets in a die of
+237.33 x 158.22 um, 15.6% smaller than release 2.0's 258.39 x 172.26 um, for a cost-reduced
+controller floorplan (the floorplan document, section Area recovery). It is a new abstract: the
+pins keep release 1.1's names, layers and order along each edge, on new positions, so it does not
+drop into the place of releases 1.x and 2.0. The modes, clocks, resets, scan chains, register map
+and hand-off files are release 2.0's. Its views are built in ``build/compact/final`` and
+``build/compact/views`` under the same file names, with its RTL in ``build/compact/views/rtl``
+(section Release RTL). The figures are those of run ``signoff_compact``, and the tables are
+generated from its abstract, final netlist, chain listing, model comparisons and sign-off report.
+
+=====================================  ================  ================
+Figure                                 Release 2.0       Release 3.0
+=====================================  ================  ================
+die                                    258.39 x 172.26   237.33 x 158.22
+                                       um, 44,510 um2    um, 37,550 um2
+worst setup slack at SS, hold at FF    +111.8, +3.1 ps   +80.7, +5.9 ps
+in the block
+power, workload at TT                  58.2 mW           58.7 mW
+static IR drop inside the block        0.42% (2.9 mV)    0.49% (3.4 mV)
+free M7 tracks of the abstract         1,569 of 4,004    1,363 of 3,675
+hold buffers                           1,591             2,563
+=====================================  ================  ================
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The page stream enters on the west edge north of the page store, the chunk stream leaves on the east
+edge north of the variable-length memory, and the register port, scan, clock and reset pins stand on
+the south edge in the gap between the page store and the south-east memories. Every signal pin is
+one rectangle on the die edge, given in the block's own orientation (R0) from its lower-left corner.
+
+.. include:: generated/compact/pins.rst
+
+M7 stripes
+~~~~~~~~~~
+
+The stripes are derived for the new width as for the other levels: 38 stripes of 33 tracks over the
+3,675 M7 tracks of the core. The counts hold for an instance in R0 whose origin lies a whole number
+of M7 pitches from the chip's track origin.
+
+.. include:: generated/compact/m7_tracks.rst
+
+Supplies and IR drop
+~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the vertical M9 straps of the block's mesh, 22 of them over the new width, with
+M8 and M5 below as in the other levels. Sign-off took every M9 strap as an ideal supply.
+
+.. include:: generated/compact/supply_pins.rst
+
+.. include:: generated/compact/ir_drop.rst
+
+Clocks
+~~~~~~
+
+``core_clk`` runs at 1.176 ns and ``reg_clk`` at 10 ns, as in release 2.0, with the memories behind
+their own clock gates. The port budgets count from the mean clock arrival at the port registers,
+and the chip balances each clock with the insertion delay below, measured one corner a session.
+
+.. include:: generated/compact/port_arrival.rst
+
+.. include:: generated/compact/clock_latency.rst
+
+Power
+~~~~~
+
+The chip's power budget takes 58.7 mW for each instance on the workload at TT, of which 28.1 mW is
+the memories' fixed allowance, against release 2.0's 58.2 mW. The memories' clock gates and the
+register gates are release 2.0's, so the saving over the ungated base and its dependence on the
+memories' own standby clock power (section Release 2.0) hold here too. Every power figure is an
+estimate on the memories' typical-only views.
+
 Release RTL
 -----------
 

@@ -3,7 +3,9 @@ Sign-off of release 3.0
 
 The area-recovery level ``r2c_compact`` was signed off in the working tree at commit ``4954e44``
 (``make signoff SIGNOFF_LEVELS=compact``), with the level's four layout threads: every check but the
-record, which wants the release run's ``--record``, and all 27 own steps passed. The level is release
+record, which wants the release run's ``--record``, passed, and 27 of the 28 own steps. The power
+breakdown refused a cell's internal power of -2.5e-16 W; the breakdown accepts a slightly negative
+internal power since commit ``ec759d7``, and then passed on the same run. The level is release
 2.0's function and gating in the outline of run record ``compact_floorplan``, with the arrangement of
 trial 4 of run record ``compact_trials``. Its final DEF is ``e5994839ad2b``.
 

@@ -164,3 +164,9 @@ TT reads 23.0 ps below sign-off's, close to the record tolerance, on the ``chunk
 The file resolves its port budgets on the views' parasitics from the register nearest the mean
 clock arrival, here ``u_ingress.g_queue[1].g_entry[0].stored[94]`` behind the ingress queue's gate
 (176.5 to 208.3 ps at TT), and where its budget parts from sign-off's was not traced further.
+Release 3.0 traced it: sign-off times an output delay's reference pin on the path's own side, its
+late arrival for ``-max`` and its early arrival for ``-min``, and the hand-off file took the early
+arrival for an output's ``-max``, about one clock spread (32 ps at TT) too tight for every output.
+With the file's rule changed (commit ``13e0d6a``), the level's files read back within 1.5 ps of
+sign-off at TT and FF on this run's layout and report, and the other levels' files within their
+tolerance as before; their final DEF files did not change.

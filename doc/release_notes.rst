@@ -6,7 +6,7 @@ one level. Release 1.0 is the block. Release 1.1 changes its function by an ECO 
 routed database. The 1 GHz grade of release 1.2 and the spare-cell base of release 1.3 are layouts
 of their own with release 1.1's function, in release 1.1's outline and with its pins. Release 1.4
 changes the base's function in metal alone, and release 2.0 is a full-layer revision with release
-1.4's function and its power cut. A release
+1.4's function and its power cut. Release 3.0 puts release 2.0 into a smaller outline. A release
 leaves the levels before it as they were, so ``make`` and ``make signoff`` still build them and
 their final DEF files stay byte for byte those of the runs that released them.
 
@@ -15,6 +15,129 @@ and an empty home. The run's record in the Runs document gives the commands and 
 the README (section Targets) gives the current levels against their targets. The memories are fakeram
 models with a typical timing view only, so in every release the timing at their pins, the timing
 models' memory paths, the power and the IR drop are estimates.
+
+Release 3.0
+-----------
+
+Release 3.0 (commit ``4954e44``) adds a seventh level, ``r2c_compact``: release 2.0's
+function, clock gates and targets in a die 15.6% smaller, 237.33 x 158.22 um (37,550 um2), for a
+cost-reduced controller floorplan. It is a new abstract, with the pins of release 1.1 in their
+order on new positions, so it does not drop into the place of releases 1.x and 2.0. Its limits
+(``signoff/r2c_compact.limits.toml``) are release 2.0's with the outline goal replaced by a die area
+of at most 38,000 um2. Releases 1.0 to 2.0 are unchanged, and their final DEF files are byte for
+byte those of their runs.
+
+Changes
+~~~~~~~
+
+* The outline comes from the floorplan document's formula at 62% on release 2.0's measured cell
+  area, with the spare clusters counted (``flow/floorplan_compact.tcl``; run record
+  ``compact_floorplan``).
+* The macros stand in a new arrangement (``flow/macro_place_compact.tcl``): the page store in the
+  south-west, a south-east group of two stacks with the validity memory on top and the
+  variable-length memory at the east edge, and a north-east row with a channel at the east edge,
+  around one band of rows. It was chosen from sixteen trials at global route (run record
+  ``compact_trials``) after a design review of the first plan (design review, section Area
+  recovery, rows C1 to C3).
+* The pins keep release 1.1's names, layers and order on each edge, spread over the new free
+  ranges (``flow/pins_compact.tcl``), and the floorplan and abstract checks hold them to that
+  order (``scripts/check_floorplan_compact.py``).
+* A scan_en net that placement repair leaves with more than 64 scan enables is cut in two
+  (``flow/scan_enable_split.tcl``), the spare plan places clusters within the reach less 10 um
+  (``SPARE_PLAN_MARGIN_UM``), and the level's ECO repairs hold with 8 ps in hand
+  (``ECO_HOLD_MARGIN_PS``; 2 ps for the other levels, as before).
+* The hand-off SDC of every level takes the reference register's late arrival for an output
+  delay's ``-max`` and its early arrival for ``-min``, as sign-off does (``flow/handoff_sdc.tcl``).
+  Release 2.0's TT and FF files read setup 23.0 and 22.6 ps below sign-off on ``chunk_tvalid``
+  before, and +1.5 ps after; the other levels' files changed in their output budgets and read back
+  within their tolerance as before.
+* ``make`` writes the RTL of releases 2.0 and 3.0 as files into their views (``build/lp/views/rtl``
+  and ``r2c.f``, the same under ``build/compact``), and the integration notes (section Release
+  RTL) say where it comes from.
+* CI places release 1.0 and the releases on offer, 2.0 and 3.0, with their placed-design,
+  floorplan and spare checks and early sign-off, and checks the grade and the spare-cell base early
+  on their netlists.
+
+======================  ===============================================================
+Item                    Release 3.0 ``r2c_compact``
+======================  ===============================================================
+build folder            ``build/compact``
+settings                ``flow/config_compact.mk``, which includes release 2.0's
+sign-off configuration  ``signoff/r2c_compact.toml``, which takes the specification's
+                        ``signoff/r2c_compact.limits.toml``
+own checks              ``make compact-check-floorplan`` and ``LEVEL=compact
+                        check-abstract`` (``scripts/check_floorplan_compact.py``), and
+                        release 2.0's memory-gate, spare and power checks on the level
+======================  ===============================================================
+
+Closed
+~~~~~~
+
+* The outline goal: 37,550 um2 against at most 38,000 um2, 15.6% below release 2.0.
+* Setup at SS +80.7 ps, hold at FF +5.9 ps (TT +16.8, SS +33.9), shift setup +790.8 ps, and the
+  clock gates' enables meet setup and hold at every corner (run ``signoff_compact``).
+* Power 58.7 mW on the workload at TT against 65.0 mW, static IR drop 0.49% against 2%.
+* Detailed routing and sign-off's DRC with no violation; 1,363 of 3,675 M7 tracks (37.1%) free.
+* The 16 chains shift, the spare plan and its checks pass (26 clusters, 756 spares), every memory
+  clock pin is on its own gate, and the pins keep release 1.1's names, layers and order.
+* Release 2.0's hand-off SDC now reads back within 1.5 ps of sign-off at TT and FF.
+
+Open
+~~~~
+
+* Global routing ends with 11 gcell edges one track over the reserve, all on M6, and a fresh global
+  route of its database with 10; the best of sixteen arrangements (trial 4) ended with 4 and 6. The
+  target stands in ``signoff/pending`` with that figure, and the release goes on from the routed
+  database, whose detailed route is clean (run records ``compact_trials`` and ``signoff_compact``).
+* The layout holds 2,563 hold buffers against release 2.0's 1,591, not traced further.
+* The power saving of the clock gates on silicon depends on the memories' standby clock power, as
+  for release 2.0 (design review, row P1).
+
+Figures
+~~~~~~~
+
+From run ``signoff_compact`` (commit ``4954e44``, in release run ``release_3_0``), against release
+2.0:
+
+=====================================  ==========================================================
+Figure                                 Release 3.0
+=====================================  ==========================================================
+die                                    237.33 x 158.22 um, 37,550 um2 (release 2.0 44,510 um2)
+power, workload at TT                  58.7 mW (release 2.0 58.2 mW)
+setup at SS, hold at FF                +80.7 ps, +5.9 ps (release 2.0 +111.8, +3.1)
+gates' enables at SS and FF            memories +354.7 and +124.4 ps, registers +115.5 and +99.7 ps
+static IR drop                         0.49% (release 2.0 0.42%)
+hold buffers                           2,563 (release 2.0 1,591)
+gcell edges over the reserve           11 at the stage's end, 10 fresh (release 2.0 3 and 2)
+=====================================  ==========================================================
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_3_0``, a fresh clone of commit ``4954e44`` with an empty build folder and home:
+
+====================================================  ===========  ==============================
+Command                                               Time         Result
+====================================================  ===========  ==============================
+``make``                                              45.6 min     every view of seven levels
+``make signoff SIGNOFF_LEVELS=compact``, recorded     28.7 min     SIGNOFF PASS, 27 of 28 steps
+``signoff run signoff/r2c_compact.toml --release``    started      not finished, open
+``make signoff`` of the six earlier levels            not run      see below
+====================================================  ===========  ==============================
+
+The final DEF files of releases 1.0 to 2.0 came out byte for byte those of runs ``release_1_0``
+(``f78d59dcd144``), ``release_1_1`` (``28c7547608df``), ``signoff_1g`` (``ad3f9ba352cb``),
+``signoff_spare`` (``d0ae9dd72c89``), ``signoff_metal`` (``d2051669fcea``) and ``signoff_lp``
+(``304798d81769``); release 3.0's is ``e5994839ad2b``, that of the working tree's run of the same
+commit. The step that failed in the level's run is the power breakdown, which refused a cell's
+internal power of -2.5e-16 W and accepts it since commit ``ec759d7``. The six earlier levels'
+``make signoff`` was started beside release 3.0's and did not
+finish: the first start put the machine's Verilator 5.032 ahead on the path, whose coverage file
+sign-off's reader could not read, and the second ran out of memory with three sign-off runs and CI
+on the machine, and was stopped for lack of time. Their hand-off SDC files, the one view that
+release 3.0 changed for them, were rebuilt and read back within tolerance for every level in the
+working tree before the release (``check-handoff-sdc`` of each level), and their layouts are those
+of their signed-off runs. The make signoff of the six earlier levels in a release clone stays open.
 
 Release 2.0
 -----------

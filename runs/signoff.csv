@@ -29,6 +29,21 @@ r2c_1g,setup_slack_ns,0.040928
 r2c_1g,synth_cells,54832
 r2c_1g,timed_endpoints,64386
 r2c_1g,wire_length_um,911823
+r2c_compact,bench_fetch_cycles,3
+r2c_compact,bench_page_cycles,293
+r2c_compact,cell_area_um2,10859.5
+r2c_compact,core_area_um2,36700.6
+r2c_compact,die_area_um2,37550.4
+r2c_compact,excepted_endpoints,216
+r2c_compact,exceptions,8
+r2c_compact,hold_slack_ns,0.005855
+r2c_compact,max_delays_ns,1.176
+r2c_compact,period_ns,1.176
+r2c_compact,power_mw,58.7046
+r2c_compact,setup_slack_ns,0.08072
+r2c_compact,synth_cells,53882
+r2c_compact,timed_endpoints,64440
+r2c_compact,wire_length_um,1.03349e+06
 r2c_eco,bench_fetch_cycles,3
 r2c_eco,bench_page_cycles,293
 r2c_eco,cell_area_um2,10441.5

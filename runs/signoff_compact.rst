@@ -7,7 +7,9 @@ record, which wants the release run's ``--record``, passed, and 27 of the 28 own
 breakdown refused a cell's internal power of -2.5e-16 W; the breakdown accepts a slightly negative
 internal power since commit ``ec759d7``, and then passed on the same run. The level is release
 2.0's function and gating in the outline of run record ``compact_floorplan``, with the arrangement of
-trial 4 of run record ``compact_trials``. Its final DEF is ``e5994839ad2b``.
+trial 4 of run record ``compact_trials``. Its final DEF is ``e5994839ad2b``. The release run
+``release_3_0`` built the same DEF from a fresh clone and gave ``SIGNOFF PASS r2c_compact: 27
+passed`` with ``--record``, whose 15 rows are in ``runs/signoff.csv``.
 
 ::
 

@@ -8,100 +8,95 @@ scatter crossbar writes into skewed column buffers for the drain. Control,
 status and counters are reached through a register port on `reg_clk`, and
 `reg_irq` signals the interrupts.
 
-The block is one flat ASAP7 layout of 258.39 x 172.26 um with `core_clk` at
-850 MHz and 14 SRAM macros of the current memory release, and the storage
-offload controller places it four times. Every level drops into the same
-outline with the same pins. Release 2.0 (`r2c_lp`) is the 850 MHz layout
-offered for tape-out: release 1.4's function in a full-layer revision whose
-memories each have a clock gate of its own, with the largest held register
-groups gated too, laid out on the spare-cell base's floorplan. It replaces the
-spare-cell base `r2c_spare` (release 1.3) and its metal-only revision
-`r2c_metal` (release 1.4). The current release is 2.0 (commit `73128db`), and
-the [release notes](doc/release_notes.rst) give each release, its levels
-(release 1.0, the ECO release 1.1 and the 1 GHz grade among them), its figures
-and how it was released.
+The block is one flat ASAP7 layout with `core_clk` at 850 MHz and 14 SRAM
+macros of the current memory release, and the storage offload controller
+places it four times. Release 3.0 (`r2c_compact`) is the current release:
+release 2.0's function, memory and register clock gates and targets in a die
+of 237.33 x 158.22 um, 15.6% smaller than release 2.0's 258.39 x 172.26 um,
+for a cost-reduced controller floorplan. It is a new abstract with release
+1.1's pins in their order on new positions, so it does not drop into the place
+of releases 1.x and 2.0. Release 2.0 (`r2c_lp`) stays offered in the earlier
+outline. The figures below come from commit `4954e44` (release run
+`release_3_0`), and the [release notes](doc/release_notes.rst) give each
+release, its levels, its figures and how it was released.
 
-<img src="runs/signoff_lp.png" width="320" alt="release 2.0 after routing">
+<img src="runs/signoff_compact.png" width="293" alt="release 3.0 after routing"> <img src="runs/signoff_lp.png" width="320" alt="release 2.0 after routing">
 
-Release 2.0 after routing in run `signoff_lp` (commit `73128db`), drawn from
-its hand-off DEF: cells in grey, the 14 macros (page store along the
-south-west, column buffers in the east), and the M7 wires in pink, which keep
-out of the reserved stripes.
+Release 3.0 (left, run `signoff_compact`) and release 2.0 (right, run
+`signoff_lp`) after routing, drawn at the same scale from their hand-off DEF
+files: cells in grey, the 14 macros, and the M7 wires in pink, which keep out
+of the reserved stripes.
 
 ## Targets
 
-Release 2.0's figures are those of run `signoff_lp` (in release run
-`release_2_0`, commit `73128db`), the base's of run `signoff_spare` (commit
-`e3fd1a0`) and release 1.4's of run `signoff_metal` (commit `ba419f3`). A
-check or run named in a cell is the source of that figure. The release notes
-give the figures of releases 1.0 to 1.2.
+Release 3.0's figures are those of run `signoff_compact` (in release run
+`release_3_0`, commit `4954e44`), release 2.0's of run `signoff_lp` (in
+release run `release_2_0`, commit `73128db`). A check or run named in a cell
+is the source of that figure. The release notes give the earlier releases'
+figures.
 
-| Target | Limit | Base `r2c_spare` | Release 1.4 `r2c_metal` | Release 2.0 `r2c_lp` |
-|---|---|---|---|---|
-| sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded | SIGNOFF PASS, 28 checks, recorded; release bars met | SIGNOFF PASS, 27 checks, recorded, and all 29 own steps; release bars met, 28 checks (`release_2_0`) |
-| power, workload at TT | 2.0: at most 65.0 mW | 81.5 mW | 81.5 mW | 58.2 mW |
-| power of the memories' clock pins | | 32.0 mW | 32.0 mW | 12.0 mW (`power-breakdown`) |
-| memories' gated share of the workload's cycles | | none | none | 70.6% (column store), 42.3 and 42.6% (page store) |
-| registers behind a clock gate | | 9,890 of 15,214 | the base's | 11,700 of 15,216 |
-| page time, workload, 4 lanes | at most 320 cycles | 293 cycles | 293 cycles | 293 cycles |
-| line fetch, address register to window | at most 3 cycles | 3 cycles | 3 cycles | 3 cycles |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 0 ps | +86.0 ps | +36.3 ps | +111.8 ps |
-| hold at FF (and SS, TT), both modes | 0 ps | +2.8 ps | +2.8 ps | +3.1 ps |
-| shift mode setup at SS | 0 ps | +741.5 ps | +741.7 ps | +787.3 ps |
-| clock gates' enables, setup at SS and hold at FF | 0 ps | (timed by sign-off) | (timed by sign-off) | memories +384.3 and +85.0 ps, registers +122.5 and +88.2 ps (`lp-gate-slack`) |
-| every memory clock pin on its own gate with its access as enable | | n/a | n/a | 14 of 14 (`lp-check-memory-gates`) |
-| global route, gcell edges over the reserve at the stage's end; fresh route | none; none | none; 2 | the base's | 3; 2 (open) |
-| static IR drop per rail | at most 2% | 0.73% (5.1 mV) | 0.73% (5.1 mV) | 0.42% (2.9 mV) |
-| SLVT share of instances | at most 32% | 2.8% | 2.8% | 2.7% |
-| synthesized cells | about 50,000 | 54,220 | 53,835 (the patched copy) | 53,882 |
-| hold buffers in the final layout | | 3,198, 285 on scan paths | 3,198, 285 on scan paths | 1,591, 36 on scan paths |
-| free M7 tracks over the block | at least a third | 1,686 of 4,004 (42.1%) | 1,686 of 4,004 (42.1%) | 1,569 of 4,004 (39.2%) |
-| drop-in: abstract against release 1.1's | same size, pins, order, sides, layers, positions | equal, 635 pins | equal, 635 pins | equal, 635 pins (`lp-check-dropin`) |
-| spare plan met | counts, ties, open outputs, clocks, no chain | 696 spares, 24 ties | 39 used, 657 as planned | 668 spares, 23 ties (`lp-check-spares`) |
-| outline goal, die area | at most 44,511 um2 | 44,510 um2 | 44,510 um2 | 44,510 um2 |
-| macros | released shapes only | 5 x 256x128, 8 x 256x64, 1 x 256x32 | the same | the same |
-| coverage, lines and branches | 90% | 98.9%, 99.2% | 98.9%, 99.2% | 98.9%, 99.0% |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 100% | 90%, 100% | 90%, 100% |
-| hand-off SDC read back against sign-off | record tolerance | within 2.0 ps | within 2.3 ps | within 23.0 ps (23.5 allowed) |
-| timing models against the flat block | 10 ps after the clock offset | within 0.9 ps | within 0.9 ps | within 0.5 ps |
+| Target | Limit | Release 2.0 `r2c_lp` | Release 3.0 `r2c_compact` |
+|---|---|---|---|
+| sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; release bars met | SIGNOFF PASS, 27 checks, recorded (release run `release_3_0`), and 27 of 28 own steps in the working tree (the power breakdown passes since `ec759d7`) |
+| die area | 2.0: at most 44,511 um2; 3.0: at most 38,000 um2 | 44,510 um2 (258.39 x 172.26 um) | 37,550 um2 (237.33 x 158.22 um) |
+| power, workload at TT | at most 65.0 mW | 58.2 mW | 58.7 mW |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 0 ps | +111.8 ps | +80.7 ps |
+| hold at FF (and TT, SS), both modes | 0 ps | +3.1 ps (+13.3, +27.9) | +5.9 ps (+16.8, +33.9) |
+| shift mode setup at SS | 0 ps | +787.3 ps | +790.8 ps |
+| clock gates' enables, setup at SS and hold at FF | 0 ps | memories +384.3 and +85.0 ps, registers +122.5 and +88.2 ps | memories +354.7 and +124.4 ps, registers +115.5 and +99.7 ps (`compact-gate-slack`) |
+| every memory clock pin on its own gate with its access as enable | | 14 of 14 | 14 of 14 (`compact-check-memory-gates`) |
+| global route, gcell edges over the reserve at the stage's end; fresh route | none; none | 3; 2 (open) | 11; 10 (open, `signoff/pending`; best trial 4 and 6) |
+| detailed route and DRC | no violation | none | none |
+| static IR drop per rail | at most 2% | 0.42% (2.9 mV) | 0.49% (3.4 mV) |
+| utilization after placement | | 53.6% | 63.8% |
+| SLVT share of instances | at most 32% | 2.7% | 2.7% |
+| synthesized cells | about 50,000 | 53,882 | 53,882 (release 2.0's netlist) |
+| hold buffers in the final layout | | 1,591, 36 on scan paths | 2,563, 92 on scan paths |
+| clock skew and mean insertion at the registers, SS | | 41.8 and 266.3 ps | 42.0 and 273.7 ps (`views-compare`) |
+| free M7 tracks over the block | at least a third | 1,569 of 4,004 (39.2%) | 1,363 of 3,675 (37.1%) |
+| pins | 2.0: drop-in equal to 1.1; 3.0: 1.1's names, layers and order | equal, 635 pins | 633 signal pins in 1.1's order, on the die edge (`compact-check-abstract`) |
+| spare plan met | counts, ties, open outputs, clocks, reach, no chain | 668 spares, 23 ties | 756 spares, 26 ties (`compact-check-spares`) |
+| routed wirelength | | 952,210 um | 1,033,486 um |
+| page time, workload, 4 lanes; line fetch | at most 320 and 3 cycles | 293, 3 | 293, 3 |
+| coverage, lines and branches; mutants caught | 90%; 85% of 30, 70% of 20 | 98.9%, 99.0%; 90%, 100% | 98.9%, 99.0%; 90%, 100% |
+| hand-off SDC read back against sign-off | record tolerance | within 1.5 ps (was 23.0 ps before release 3.0's fix) | within 7.2 ps |
+| timing models against the flat block | 10 ps after the clock offset | within 0.5 ps | within 0.7 ps (`compact-views-compare`) |
 
 The memories are fakeram models with a typical view only, so timing at their
-pins, the power and the IR drop are estimates. Their views charge the clock
-pin at every edge whatever `ce_in` does, and 20.0 of release 2.0's 23.3 mW of
-saving rests on that charge (integration notes, section Release 2.0).
+pins, the power and the IR drop are estimates.
 
 ## Closed and open
 
-At commit `73128db` release 2.0 closes the power recovery: 58.2 mW against
-the limit of 65.0 mW, with setup, hold, shift and the gates' enables met at
-every corner and the base's drop-in, spare plan, scan chains and M7 reserve
-kept. Its design review rows P1 to P9 are in the design review; P1 is
-accepted, the others are closed. The release run `release_2_0`, from a fresh
-clone, built every view of the six levels, signed off all six (29 and 102
-own steps, every one passing) with release 2.0's release bars met, and gave
-final DEF files of releases 1.0 to 1.4 byte for byte those of their runs.
-Open:
+At commit `4954e44` release 3.0 closes the area recovery: a die of 37,550 um2
+(at most 38,000) with release 2.0's function, gating and targets met at every
+corner, the power at 58.7 mW, routing without a violation and the checks of
+release 2.0 kept. Its design review rows C1 to C3 are closed. The release run
+`release_3_0`, from a fresh clone, built every view of the seven levels, with
+the final DEF files of releases 1.0 to 2.0 byte for byte those of their runs,
+and signed off release 3.0 with SIGNOFF PASS, recorded. Open:
 
-- Release 2.0's global route ends with 3 gcell edges one track over the
-  reserve, and a fresh route of its database with 2 at the variable-length
-  memory's pin edge, where the drain's read multiplexers gather the column
-  memories' read data. Sixty congestion rounds gave the same (record
-  `lp_levers`). All five lie on M6 over memories, on nets that cross them
-  whole (`make lp-congestion-nets`, record `signoff_lp`). Detailed routing
-  ended with no violation.
-- Release 2.0's power saving on silicon depends on the memories' own clock
+- Release 3.0's global route ends with 11 gcell edges one track over the
+  reserve, all on M6, and a fresh route with 10 (`signoff/pending`). Sixteen
+  arrangements were judged at global route, the best of them (trial 4, which
+  the level keeps) with 4 and 6, and the three placement changes that checks
+  asked for afterwards moved the crossbar and drain and the edges with them
+  (records `compact_trials` and `signoff_compact`).
+- The release run's `make signoff` of the six earlier levels did not finish
+  (a Verilator on the path that sign-off's coverage reader could not read,
+  then memory with three sign-off runs at once); their layouts are those of
+  their signed-off runs, and their new hand-off SDC files were read back within
+  tolerance in the working tree (release notes, Release 3.0).
+- Release 3.0 holds 2,563 hold buffers against release 2.0's 1,591; the cause
+  was not traced.
+- The clock gates' power saving on silicon depends on the memories' own clock
   power when `ce_in` is low, which their views do not model (row P1).
-- Release 2.0's hand-off SDC reads setup at TT 23.0 ps below sign-off, within
-  the record tolerance of 23.5 ps, on the `chunk_tvalid` output. The file
-  resolves its port budgets on the views' parasitics from the register nearest
-  the mean clock arrival, here one behind the ingress queue's gate; where its
-  budget parts from sign-off's was not traced further.
-- The items of the earlier releases that still hold, listed in the release
-  notes: the 10 gcell edges over the reserve of releases 1.0 and 1.1, the
-  grade's fresh route (11 edges) and the base's (2), the spare plan's
-  accepted rows, release 1.4's taps and reach, the three mutants that only
-  unit testbenches catch, the views' parasitics about 12 ps low, delay cells
-  taken as port and repair buffers, and the window of `test=irq_overflow`.
+- The items of the earlier releases that still hold are listed in the release
+  notes.
+
+CI places release 1.0 and the releases on offer, 2.0 and 3.0, through global
+placement with their placed-design, floorplan and spare checks and early
+sign-off, and checks the grade and the spare-cell base early on their
+netlists, since seven placed levels no longer fit in 20 minutes.
 
 ## Building
 
@@ -114,14 +109,16 @@ withdrawn 256x256 macro.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model, unit testbenches and sign-off function checks of every level, the gate testbenches and the memory-gate check's self-test, synthesis, placement, placed-design, floorplan, macro, abstract, drop-in, scan and four-state checks, equivalence and the early sign-off runs (each level's layout after placement, its views and its whole sign-off are left to `make signoff`) |
-| `make` | every hand-off view of the six levels: GDS, netlist, abstract, a timing model and SPEF for each corner and the SDC of each mode and corner, in `build/final` and `build/views` for release 1.0 and in `build/LEVEL/final` and `build/LEVEL/views` for `eco`, `1g`, `spare`, `metal` and `lp`, with the spare lists |
+| `make ci` | the test command: model, unit testbenches and sign-off function checks of every level, the gate testbenches and the memory-gate check's self-test, synthesis, placement of release 1.0, 2.0 and 3.0 with the placed-design, floorplan and spare checks, macro, abstract, drop-in, scan and four-state checks, equivalence and the early sign-off runs (each level's layout after placement, its views and its whole sign-off are left to `make signoff`) |
+| `make` | every hand-off view of the seven levels: GDS, netlist, abstract, a timing model and SPEF for each corner and the SDC of each mode and corner, in `build/final` and `build/views` for release 1.0 and in `build/LEVEL/final` and `build/LEVEL/views` for `eco`, `1g`, `spare`, `metal`, `lp` and `compact`, with the spare lists and the RTL of releases 2.0 and 3.0 (`views/rtl`, `views/r2c.f`) |
+| `make compact-place`, `make compact-grt`, `make compact-eco`, `make compact-views` | release 3.0's layout up to a stage, in `build/compact` (`compact-STAGE` for each stage), on four layout threads |
+| `make LEVEL=compact congestion-map` | a layout's cells by unit and its gcell edges over the reserve, as in record `compact_trials` |
 | `make lp-src`, `make lp-synth` | release 2.0's patched copy in `build/lp/src` (release 1.4's patches, then those of `eco/lp`) and its netlist |
 | `make lp-place`, `make lp-grt`, `make lp-eco`, `make lp-views` | release 2.0's layout up to a stage, in `build/lp` (`lp-STAGE` for each stage) |
 | `make lp-power-estimate POWER_STAGE=5_1_grt` | the flow's power estimate of a stage on the workload's activity |
 | `make power-breakdown`, `make power-shares` | the power by kind and unit of a sign-off run, and the workload's access and held shares |
 | `make lp-check-memory-gates`, `make lp-gates-bench`, `make lp-gate-slack` | the memory-gate check, the gate testbenches, and the gates' enable slack with the memories' clock arrival |
-| `make signoff` | each level to GDS with its views, sign-off and own checks, with the time of each step in `build/signoff/make_signoff.txt`; `SIGNOFF_LEVELS=lp` (or `release`, `eco`, `grade`, `spare`, `metal`) runs one level |
+| `make signoff` | each level to GDS with its views, sign-off and own checks, with the time of each step in `build/signoff/make_signoff.txt`; `SIGNOFF_LEVELS=compact` (or `release`, `eco`, `grade`, `spare`, `metal`, `lp`) runs one level |
 | `tb/run_bench.sh` | the testbench runs in Verilator |
 
 ## Documents
@@ -129,8 +126,8 @@ withdrawn 256x256 macro.
 - [Row-to-column page converter specification](doc/spec.rst), with the floorplan and clocking
 - [Interface](doc/interface.rst): ports, registers and handshakes
 - [Integration notes](doc/integration.rst): views, pins, M7, supplies, clocks, resets, scan, the page-store banking and each release's figures
-- [Floorplan](doc/floorplan.rst), as built, with the spare plan, the metal-only change and the power recovery
-- [Design review](doc/design_review.rst) of the plan, the spare plan, the metal-only change and the power recovery
+- [Floorplan](doc/floorplan.rst), as built, with the spare plan, the metal-only change, the power recovery and the area recovery
+- [Design review](doc/design_review.rst) of the plan, the spare plan, the metal-only change, the power recovery and the area recovery's floorplan
 - [Release notes](doc/release_notes.rst): what each release changed and closed, its figures and its release run
 - [Runs](runs/README.rst): the table of runs, with a record of each run that decided something
 - [Tools](tools/README.rst): versions and which tool runs each step

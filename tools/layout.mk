@@ -791,6 +791,34 @@ hold-census: $(FINAL_DIR)/r2c.odb flow/hold_census.tcl
 	grep '^census' $(HOLD_CENSUS).log > $(HOLD_CENSUS)
 	cat $(HOLD_CENSUS)
 
+# hold buffers in front of each memory's write data traced to the clock at one corner, on the views'
+# parasitics and model constraints (flow/memory_hold_trace.tcl), for example
+# make LEVEL=compact memory-hold-trace; the self-test gives it a missing parasitics file, which must fail it
+TRACE_CORNER ?= FF
+MEMORY_HOLD_TRACE = $(FINAL_DIR)/memory_hold_trace_$(TRACE_CORNER).txt
+TRACE_LIB_LIST = $(patsubst $(TRACE_CORNER):%,%,$(filter $(TRACE_CORNER):%,$(VIEW_CORNERS)))
+memory_hold_trace_run = libs=$$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) print-$(TRACE_LIB_LIST)_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -e 's/^[A-Z_]*: //'); \
+	TRACE_ODB=$(FINAL_DIR)/r2c.odb TRACE_LIBS="$$(echo $$libs)" TRACE_SDC=$(VIEWS_DIR)/model_sdc/$(MODEL_SDC_FUNC) \
+	    TRACE_SPEF=$(1) TRACE_CORNER=$(TRACE_CORNER) $(LAYPNR) -no_init -exit flow/memory_hold_trace.tcl > $(2) 2>&1
+.PHONY: memory-hold-trace memory-hold-trace-selftest
+memory-hold-trace: flow/memory_hold_trace.tcl
+	@test -n "$(TRACE_LIB_LIST)" || { echo "memory-hold-trace: FAIL, no corner $(TRACE_CORNER) in $(VIEW_CORNERS)"; exit 1; }
+	@for file in $(FINAL_DIR)/r2c.odb $(VIEWS_DIR)/r2c_$(TRACE_CORNER).spef $(VIEWS_DIR)/model_sdc/$(MODEL_SDC_FUNC); do \
+	    test -f $$file || { echo "memory-hold-trace: FAIL, $$file is missing"; exit 1; }; done
+	$(call memory_hold_trace_run,$(VIEWS_DIR)/r2c_$(TRACE_CORNER).spef,$(MEMORY_HOLD_TRACE).log) \
+	    || { grep -e 'memory_hold_trace' -e 'Error' $(MEMORY_HOLD_TRACE).log | tail -5; exit 1; }
+	grep '^memory_hold_trace' $(MEMORY_HOLD_TRACE).log > $(MEMORY_HOLD_TRACE)
+	cat $(MEMORY_HOLD_TRACE)
+
+memory-hold-trace-selftest: flow/memory_hold_trace.tcl
+	@test -f $(FINAL_DIR)/r2c.odb || { echo "memory-hold-trace-selftest: FAIL, $(FINAL_DIR)/r2c.odb is missing"; exit 1; }
+	@if $(call memory_hold_trace_run,$(FINAL_DIR)/missing.spef,$(MEMORY_HOLD_TRACE)_selftest.log); then \
+	    echo "memory-hold-trace-selftest: FAIL, the trace ran without parasitics"; exit 1; fi
+	@grep -q 'memory_hold_trace: FAIL, $(FINAL_DIR)/missing.spef is missing' $(MEMORY_HOLD_TRACE)_selftest.log \
+	    || { tail -3 $(MEMORY_HOLD_TRACE)_selftest.log; echo "memory-hold-trace-selftest: FAIL, wrong reason"; exit 1; }
+	@echo "memory-hold-trace-selftest: PASS, the trace fails on a missing parasitics file"
+
 # the worst paths of the sign-off run: setup at SS in func, hold at FF in each mode, the worst shift path
 PATH_REPORTS = build/signoff/r2c/timing
 PATH_TABLE = build/signoff/paths.rst

@@ -481,7 +481,7 @@ MAP_OUT ?= $(LAYOUT_DIR)/reports/$(MAP_STAGE)_map.png
 .PHONY: congestion-map
 congestion-map:
 	$(PYTHON_EXE) scripts/congestion_map.py --def $(LAYOUT_DIR)/results/$(MAP_STAGE).def --lef-dir $(PLATFORM)/lef \
-	    --stage $(LAYOUT_DIR)/reports/congestion.rpt \
+	    --stage $(LAYOUT_DIR)/reports/congestion_post_recover_power.rpt \
 	    $(if $(wildcard $(LAYOUT_DIR)/reports/5_1_grt_fresh_congestion.rpt),--fresh $(LAYOUT_DIR)/reports/5_1_grt_fresh_congestion.rpt) \
 	    --out $(MAP_OUT)
 

@@ -59,6 +59,23 @@ foreach entry $::memory_clock_pins {
     error "no leaf of the $port tree without a clock gate for $memory"
   }
   set parent [[$best findITerm A] getNet]
+  if {$iterm ne $memory_pin && [info exists ::env(MEMORY_GATE_FEED_UP)]} {
+    # trial option of the area-recovery level (run record compact_trials), used by no level: the
+    # memory's gate fed this many buffer levels above the leaf's net, so that the gate's delay does
+    # not put the memory's clock behind its write data registers'
+    for {set up 0} {$up < $::env(MEMORY_GATE_FEED_UP)} {incr up} {
+      set driver ""
+      foreach candidate [$parent getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set parent [[$driver findITerm A] getNet]
+    }
+  }
   $iterm connect $parent
   if {$iterm ne $memory_pin} {
     # the memory's own clock gate takes the place of its buffer, beside the leaf whose net feeds it

@@ -166,6 +166,9 @@ path-table: $(LAYOUT_RESULTS)/$(PATH_STAGE).odb flow/path_table.tcl
 # a fresh global route of the global-route stage's database, without timing: the congestion report
 # lists one marker for each gcell edge over the reserve
 GRT_FRESH_REPORT = $(LAYOUT_REPORTS)/5_1_grt_fresh_congestion.rpt
+# the congestion report at the stage's end: that of the last incremental route, after timing repair
+# and power recovery (congestion.rpt is the first route's, before any repair)
+GRT_STAGE_REPORT = $(LAYOUT_REPORTS)/congestion_post_recover_power.rpt
 .PHONY: grt-fresh
 grt-fresh: $(LAYOUT_RESULTS)/5_1_grt.odb flow/grt_fresh.tcl flow/grt_setup.tcl
 	rm -f $(GRT_FRESH_REPORT)
@@ -183,10 +186,10 @@ grt-fresh: $(LAYOUT_RESULTS)/5_1_grt.odb flow/grt_fresh.tcl flow/grt_setup.tcl
 CONGESTION_NETS = $(LAYOUT_REPORTS)/congestion_nets.txt
 .PHONY: congestion-nets congestion-nets-selftest
 congestion-nets: $(LAYOUT_RESULTS)/5_1_grt.odb flow/congestion_nets.tcl
-	test -f $(LAYOUT_REPORTS)/congestion.rpt
+	test -f $(GRT_STAGE_REPORT)
 	test -f $(GRT_FRESH_REPORT) || $(MAKE) --no-print-directory grt-fresh
 	CONGESTION_DB=$(LAYOUT_RESULTS)/5_1_grt.odb \
-	    CONGESTION_REPORTS="stage=$(LAYOUT_REPORTS)/congestion.rpt fresh=$(GRT_FRESH_REPORT)" \
+	    CONGESTION_REPORTS="stage=$(GRT_STAGE_REPORT) fresh=$(GRT_FRESH_REPORT)" \
 	    $(LAYPNR) -no_init -exit flow/congestion_nets.tcl > $(CONGESTION_NETS).log 2>&1 \
 	    || { tail -5 $(CONGESTION_NETS).log; exit 1; }
 	grep -e '^edge' -e '^  net' -e '^congestion_nets' $(CONGESTION_NETS).log > $(CONGESTION_NETS)
@@ -207,7 +210,7 @@ CONGESTION_IMAGE ?= $(LAYOUT_REPORTS)/5_1_grt_congestion.png
 congestion-picture: $(LAYOUT_RESULTS)/5_1_grt.def flow/congestion_image.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_FLOW) run OPENROAD_EXE=$(OPENROAD) \
 	    RUN_SCRIPT=$(CURDIR)/flow/congestion_image.tcl RUN_LOG_NAME_STEM=5_1_grt_congestion_image \
-	    DEF_FILE=$(abspath $<) CONGESTION_REPORT=$(abspath $(LAYOUT_REPORTS))/congestion.rpt IMAGE_FILE=$(abspath $(CONGESTION_IMAGE))
+	    DEF_FILE=$(abspath $<) CONGESTION_REPORT=$(abspath $(GRT_STAGE_REPORT)) IMAGE_FILE=$(abspath $(CONGESTION_IMAGE))
 
 .PHONY: floorplan place cts grt route final eco gds views
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.def $(LAYOUT_REPORTS)/2_floorplan.png
@@ -224,6 +227,8 @@ $(LAYOUT_RESULTS)/5_1_grt.def: $(LAYOUT_STAMPS)/grt.sha
 	$(LAYOUT_FLOW) do-5_1_grt
 	ODB_FILE=$(LAYOUT_RESULTS)/5_1_grt.odb DEF_FILE=$@ $(LAYOUT_WRITE_DEF)
 	@grep -E 'GRT-0(096|097|098)|Total|overflow' $(LAYOUT_DIR)/logs/5_1_grt.log | tail -6 || true
+	@test -f $(GRT_STAGE_REPORT) || { echo "grt: FAIL, $(GRT_STAGE_REPORT) is missing"; exit 1; }
+	@echo "grt: $$(grep -c '^violation type' $(GRT_STAGE_REPORT)) gcell edges over the reserve at the stage's end ($(GRT_STAGE_REPORT))"
 	@head -4 $(LAYOUT_REPORTS)/5_1_grt_timing.rpt
 
 grt: $(LAYOUT_RESULTS)/5_1_grt.def

@@ -11,6 +11,17 @@ layers of the stage's overflow, setup and hold at the end of global routing with
 loaded (the slow corner gives the setup figure and the fast one the hold figure), and the routed
 wirelength. Release 2.0 ended with 3 and 2 edges in its 52% outline.
 
+Correction: the column "Edges, stage end" of trials 1 to 16 counts ``congestion.rpt``, which the
+flow writes after the stage's first route, before timing repair; the router's own overflow table in
+the log, from which the layers are taken, is of that route too. The stage's end is the last
+incremental route, after timing repair and power recovery (``congestion_post_recover_power.rpt``),
+which ``make grt``, ``congestion-nets``, ``congestion-picture`` and ``congestion-map`` read since
+commit ``78eebf3``. Trials 1 to 16 are not repeated under that reading, except trial 4: run again
+at commit ``5561c41`` (``make place`` of release 1.0 for the pin order, then ``make LEVEL=compact
+LAYOUT_CORES=4 grt grt-fresh``), it gave the figures of its row, 4 after the first route and 6
+fresh, and 2 at the stage's end. The level's own database ends with 11 after the first route, 10 at
+the stage's end and 10 fresh. Trials 17 to 23 give all three.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 9 7 7 14 7 7 10
@@ -251,10 +262,165 @@ placement, which could not place 1,710 instances, and fences were not used again
 
 The pictures of trials 5 to 9, 12 to 14 and 16 are ``runs/compact_trialN.png``.
 
+The clock and the grid
+----------------------
+
+After release 3.0's sign-off, the level's own database (run ``signoff_compact``, placement of trial
+4) was read for the cause of its remaining edges. ``make LEVEL=compact congestion-nets`` puts 7 of
+the 10 edges at the stage's end on M6 over the pin strips of the page store's bank 1 (its high
+memory, 4 to 5 um inside its west pin edge) and of columns 4 to 6, where the global route's
+capacity is 2 to 7 tracks, and ``make LEVEL=compact memory-hold-trace`` (record ``signoff_compact``)
+puts 1,458 hold buffers in front of the memories' write data, against 960 in release 2.0: 341 at
+bank 1's high memory (168), 138 at column 5 (11). Those memories' clocks arrive 30 to 38 ps after
+their write data registers' at FF, against 16 to 25 ps in release 2.0. Two causes were taken from
+that, each on its own and then together; trials 17 and 18 keep the level's placement byte for byte
+(they change the tree alone), and trials 19 to 23 change the grid before placement, which moves
+every cell.
+
+* Memory gates higher in the tree (``MEMORY_GATE_FEED_UP``, ``flow/cts_repair.tcl``): each
+  memory's clock gate is fed one (trial 17) or two (trial 18) buffer levels above the net of its
+  nearest leaf, so that the gate's delay no longer puts the memory's clock behind its registers'.
+* No grid stacks over the memories (``flow/pdn_over_macros.tcl`` as ``POST_PDN_TCL``): the
+  capacity-2 gcells lie where an M5 strap crosses an M8 strap, and each stack's M6 pad closes five
+  of the seven M6 tracks there. The script takes the 392 stacks over the 14 memories off (trial 19),
+  with the gate change (trials 20 and 21), or only those within 6.5 or 3.5 um of a memory's pin edge
+  (trials 22 and 23, ``PDN_PIN_EDGE_UM``).
+
+Each ran as the trials above at commit ``78eebf3``, for example ``make LEVEL=compact
+COMPACT_DIR=build/compact_trials/t19 LAYOUT_CORES=4 POST_PDN_TCL=$PWD/flow/pdn_over_macros.tcl
+grt``. "Hold buffers" are those of the tree and of the global route's repair; "IR" is the flow's
+static estimate after placement (``3_place_ir.rpt``, worst rail; the level's is 1.71%, where
+sign-off read 0.49%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 7 7 8 8 12 8 12
+
+   * - Trial
+     - Change
+     - Edges, first route
+     - Edges, stage end
+     - Edges, fresh
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Hold buffers, tree + route (at memories)
+     - IR
+     - Wirelength (um)
+   * - level
+     - trial 4's placement, as signed off
+     - 11
+     - 10
+     - 10
+     - +46.6
+     - +0.4
+     - 1,041 + 1,450 (1,531)
+     - 1.71%
+     - 1,197,675
+   * - 17
+     - gates one level up
+     - 6
+     - 3
+     - 5
+     - +39.4
+     - +0.5
+     - 547 + 965 (709)
+     - 1.71%
+     - 1,198,387
+   * - 18
+     - gates two levels up
+     - 6
+     - 4
+     - 4
+     - +49.4
+     - +0.6
+     - 431 + 1,199 (557)
+     - 1.71%
+     - 1,197,306
+   * - 19
+     - no stacks over memories
+     - 4
+     - 1
+     - 1
+     - +55.4
+     - +0.6
+     - 1,146 + 354 (858)
+     - 35.13%
+     - 1,187,386
+   * - 20
+     - 19 and 17
+     - 2
+     - 2
+     - 5
+     - +56.2
+     - +0.2
+     - 700 + 661
+     - 35.13%
+     - 1,185,407
+   * - 21
+     - 19 and 18
+     - 3
+     - 2
+     - 2
+     - +43.1
+     - +0.7
+     - 330 + 453
+     - 35.13%
+     - 1,185,936
+   * - 22
+     - no stacks within 6.5 um of a pin edge
+     - 8
+     - 6
+     - 5
+     - +31.5
+     - +0.6
+     - 1,201 + 1,334
+     - 2.77%
+     - 1,195,954
+   * - 23
+     - no stacks within 3.5 um of a pin edge
+     - 4
+     - 3
+     - 10
+     - +62.5
+     - +0.2
+     - 1,221 + 536
+     - 1.75%
+     - 1,182,094
+
+The tree change is a cause: on the same placement, the hold buffers at the memories fell from
+1,531 to 709 and 557, and the edges at the stage's end from 10 to 3 and 4; the edges that stayed are
+the capacity-2 gcells at the grid's pads over bank 1 and columns 5 and 6. The grid is the other:
+without the stacks over the memories (trial 19) only one edge is left, a vertical one in the page
+store's channel between bank 0's memories at (23.4, 68.4), where the router's overflow table of the
+fresh route reads none and its report one. But the memories then draw their current along the M5
+straps from the rows above them, and the flow's estimate reads 35.1% of static drop, against the
+specification's 2%. Keeping the stacks away from the pin strips only (trials 22 and 23) keeps the
+drop near the level's, but moves the placement again, and the edges with it (6 and 3 at the stage's
+end, 5 and 10 fresh). With trial 19's placement, feeding the gates two levels up (trial 21) left
+783 hold buffers, the fewest of any trial. An uncommitted variant with three rows of cuts in every
+M5-to-M8 stack, in place of six, also moved the placement; its figures are not given, since the
+option is not in the flow.
+
+None of these trials is a layout that meets both the routing target and the specification's limit
+on IR drop, and none was taken into release 3.0, whose layout and sign-off stand as recorded. Trials
+17 and 18 are the candidates for a later run: they keep the placement, halve the memories' hold
+buffers and leave three or four edges. The pictures are ``runs/compact_trial17.png`` to
+``runs/compact_trial23.png``.
+
+.. figure:: compact_trial17.png
+
+   Trial 17, gates one level up (6 at the first route, 3 at the stage's end, 5 fresh).
+
+.. figure:: compact_trial19.png
+
+   Trial 19, no grid stacks over the memories (4, 1 and 1), with 35.1% of static drop.
+
 Not closed
 ----------
 
 No trial ended global routing without an edge over the reserve. The placement of the crossbar,
 the drain and the register file moves between the band and the south-east channels with small
 changes of the floorplan, and every move puts read or write data of four to six memories over a
-stack on M6. Trial 4 is the best of sixteen, and the level keeps it.
+stack on M6. Trial 4 is the best of the sixteen arrangements, and the level keeps it. Of the later
+trials on the tree and the grid, the only one with a single edge (trial 19) breaks the IR limit by a
+factor of 17, and trials 17 and 18 leave three and four.

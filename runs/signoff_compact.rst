@@ -76,9 +76,9 @@ Against release 2.0
      - +122.5, +88.2 ps
      - +115.5, +99.7 ps
      -
-   * - gcell edges over the reserve, stage end
-     - 3 (M6)
-     - 11 (M6 11)
+   * - gcell edges over the reserve, stage end (first route)
+     - 3 (3, M6)
+     - 10 (11, M6 11)
      - none
    * - the same, fresh global route
      - 2
@@ -167,15 +167,21 @@ and hold buffers take 0.43 mW more, on 9% more wire.
 Global route
 ------------
 
-The global route ends with 11 gcell edges one track over the reserve, all on M6, and a fresh global
-route of its database with 10 (``make LEVEL=compact grt-fresh``). The arrangement is trial 4's,
-whose own route ended with 4 and 6, and three changes of the placement followed it, each for a
+The global route's first route leaves 11 gcell edges one track over the reserve, all on M6, the
+stage ends with 10 after timing repair and power recovery, and a fresh global route of its database
+has 10 (``make LEVEL=compact grt-fresh``). The record first gave 11 as the stage's end: that was the
+first route's report, ``congestion.rpt``; the flow reads the last incremental route's report since
+commit ``78eebf3``. The arrangement is trial 4's, whose first route left 4 and whose fresh route 6,
+and three changes of the placement followed it, each for a
 sign-off or project check: a ``scan_en`` net of 84 scan enables cut in two (the floorplan check
 holds 64), the register file's spare clusters planned 10 um inside their reach (a register had 3
 clusters in reach where 4 are wanted), and the six stream-control pins moved 8 nm onto the die
 edge. Each moved the crossbar's and the drain's cells a little, and the edges moved with them
-(trials 4 and 17 of run record ``compact_trials``, and this run). The target stays open in
-``signoff/pending`` with this figure. Detailed routing ends with no violation, and sign-off's
+(trial 4 of run record ``compact_trials``, and this run). Seven edges at the stage's end lie on M6
+over the pin strips of bank 1's high memory and of columns 4 to 6, at gcells where the grid's M6
+pads leave 2 to 7 tracks; trials 17 to 23 of that record took the memories' hold buffers and the
+grid's stacks over memories as causes, and none both closed the route and kept the IR limit. The
+target stays open in ``signoff/pending`` with this figure. Detailed routing ends with no violation, and sign-off's
 routing and DRC checks pass.
 
 Found by sign-off and the checks
@@ -206,10 +212,34 @@ Four faults were found on the way to this run and fixed at their cause:
 Hold buffers
 ------------
 
-The layout holds 2,563 hold buffers (92 on scan paths) against release 2.0's 1,591 (36). The cause
-was not traced: the worst hold paths are the ingress slice's inputs from the page stream, whose
-capture clock comes 176 to 183 ps after the clock pin at FF behind the slice's gate, and the ECO's
-8 ps margin added 118 buffers in the run before this one.
+The layout holds 2,563 hold buffers (92 on scan paths) against release 2.0's 1,591 (36). The
+census (``make LEVEL=compact hold-census``) gives 1,546 of them to memory inputs (release 2.0
+1,034) and 613 to register D pins (330). Where they came in: the tree's repair added 1,041 (release
+2.0 1,058), the global route's 1,450 (505) and the ECO 72 (28). At global route the setup repair
+found 15 ends short of its 15 ps margin, where release 2.0's found none, and resized 5,341 cells
+(3,509 up; release 2.0 3,211 and 2,775); its hold repair then found 467 ends missing hold, against
+175.
+
+The memories' share was traced to the clock (``make LEVEL=compact memory-hold-trace`` and ``make
+LEVEL=lp memory-hold-trace``, commit ``ba4e07d``, on each level's final database with its views'
+FF parasitics): 1,458 hold buffers stand in front of the memories' write data, against 960. The
+memory with most, bank 1's high memory of the page store, has 341 (168); its clock pin's late
+arrival is 182.2 ps and the early clock of its write data registers 148.7 ps, a gap of 33.6 ps,
+against 156.8, 141.0 and 15.9 ps in release 2.0. Column 5 has 138 (11) at a gap of 37.6 ps (22.0),
+and column 7 24 (1) at 45.0 ps (21.0). Where the gap shrank, the buffers fell too: column 3 has 18
+(29) at 31.6 ps (44.9). Columns 1 and 2 gained buffers at equal gaps, with their write data drivers
+14 and 10 um from the pins on average, against 43 and 52 um. The write data come from registers
+behind the bank's data gate (bank 1) and from the crossbar's queue entries (columns 5 and 7). Each
+memory's gate hangs on the net that feeds its nearest leaf buffer, and at bank 1 and columns 5 and
+7 that branch came 15 to 25 ps later against those registers than in release 2.0. Feeding the memories' gates one or two buffer levels higher
+(trials 17 and 18 of run record ``compact_trials``, on this placement) cut the global route's hold
+buffers at the memories from 1,531 to 709 and 557; that was not taken into release 3.0.
+
+::
+
+   memory_hold_trace: u_column_store.g_column\[5\].u_sram.u_macro wd_in pins 64 hold_buffers 138 mean_distance 18.0 um FF clock 177.4 launch 139.8 gap 37.6 ps slack 36.8 ps from u_xbar.g_queue[3].u_queue.u_main.entry[24]$_DFF_P_/CLK
+   memory_hold_trace: u_page_store.g_bank\[1\].u_bank.u_high.u_macro wd_in pins 128 hold_buffers 341 mean_distance 58.0 um FF clock 182.2 launch 148.7 gap 33.6 ps slack 28.6 ps from u_page_store.g_bank[1].u_bank.access_data[140]$_DFF_P_/CLK
+   memory_hold_trace: 14 memories, 1458 hold buffers in front of their write data
 
 Paths
 -----

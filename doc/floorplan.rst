@@ -940,7 +940,19 @@ arrangement in the new outline ended with 25, over the north-east row's west end
 south-east stacks, on read data bound for the drain in the rows east of the variable-length memory
 (trial 3). The arrangement above ended with 4 (trial 4). Variants of it that face column 0 east,
 widen channel 3 or keep parts of the gap or channel 4 free in global placement moved the drain or the
-crossbar into the south-east channels and ended with 8 to 120 (trials 5 to 16).
+crossbar into the south-east channels and ended with 8 to 120 (trials 5 to 16). These counts are
+of the first route; trial 4 ends the stage with 2 after repair and 6 in a fresh route, and the
+signed-off layout, whose placement three later fixes moved, with 10 and 10.
+
+Seven of those 10 lie on M6 over the pin strips of the page store's bank 1 and of columns 4 to 6,
+where an M5 strap of the grid crosses an M8 strap: each M5-to-M8 stack leaves an M6 pad that
+closes five of the seven M6 tracks of its gcell, and the hold buffers in front of those memories'
+write data crowd the same strips (1,458 in all, against 960 in release 2.0, with the memories'
+clocks 30 to 38 ps behind their write data registers, record ``signoff_compact``). Feeding the
+memories' clock gates one or two buffer levels higher in the tree halved those buffers on the same
+placement and left 3 and 4 edges at the stage's end; taking the stacks off the memories left one,
+at 35.1% of static drop by the flow's estimate against the 2% allowed (trials 17 to 23). Neither
+is in release 3.0, and the target stays open (``signoff/pending``).
 
 Pins
 ~~~~

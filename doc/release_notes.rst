@@ -85,11 +85,19 @@ Closed
 Open
 ~~~~
 
-* Global routing ends with 11 gcell edges one track over the reserve, all on M6, and a fresh global
-  route of its database with 10; the best of sixteen arrangements (trial 4) ended with 4 and 6. The
-  target stands in ``signoff/pending`` with that figure, and the release goes on from the routed
-  database, whose detailed route is clean (run records ``compact_trials`` and ``signoff_compact``).
-* The layout holds 2,563 hold buffers against release 2.0's 1,591, not traced further.
+* Global routing ends with 10 gcell edges one track over the reserve, all on M6 (11 after its first
+  route), and a fresh global route of its database with 10; the best of sixteen arrangements (trial
+  4) ended the stage with 2 and its fresh route with 6. Seven of the ten lie over memories' pin
+  strips at the grid's M6 pads. Of seven later trials on the clock tree and the grid, the one with a
+  single edge needs the grid's stacks off the memories and reads 35.1% of static drop, and the best
+  within the IR limit leaves 3 and 5. The target stands in ``signoff/pending`` with these figures,
+  and the release goes on from the routed database, whose detailed route is clean (run records
+  ``compact_trials`` and ``signoff_compact``).
+* The layout holds 2,563 hold buffers against release 2.0's 1,591. Most of the difference stands in
+  front of memories' write data (1,458 against 960), whose clocks arrive 30 to 38 ps after their
+  write data registers' at bank 1 and columns 5 and 7 (``make LEVEL=compact memory-hold-trace``);
+  feeding the memories' gates higher in the tree halved them in trials 17 and 18, not taken into
+  the release.
 * The power saving of the clock gates on silicon depends on the memories' standby clock power, as
   for release 2.0 (design review, row P1).
 
@@ -108,7 +116,7 @@ setup at SS, hold at FF                +80.7 ps, +5.9 ps (release 2.0 +111.8, +3
 gates' enables at SS and FF            memories +354.7 and +124.4 ps, registers +115.5 and +99.7 ps
 static IR drop                         0.49% (release 2.0 0.42%)
 hold buffers                           2,563 (release 2.0 1,591)
-gcell edges over the reserve           11 at the stage's end, 10 fresh (release 2.0 3 and 2)
+gcell edges over the reserve           10 at the stage's end, 10 fresh (release 2.0 3 and 2)
 =====================================  ==========================================================
 
 Release run

@@ -45,7 +45,7 @@ figures.
 | shift mode setup at SS | 0 ps | +787.3 ps | +790.8 ps |
 | clock gates' enables, setup at SS and hold at FF | 0 ps | memories +384.3 and +85.0 ps, registers +122.5 and +88.2 ps | memories +354.7 and +124.4 ps, registers +115.5 and +99.7 ps (`compact-gate-slack`) |
 | every memory clock pin on its own gate with its access as enable | | 14 of 14 | 14 of 14 (`compact-check-memory-gates`) |
-| global route, gcell edges over the reserve at the stage's end; fresh route | none; none | 3; 2 (open) | 11; 10 (open, `signoff/pending`; best trial 4 and 6) |
+| global route, gcell edges over the reserve at the stage's end; fresh route | none; none | 3; 2 (open) | 10; 10 (open, `signoff/pending`; best arrangement, trial 4: 2 and 6) |
 | detailed route and DRC | no violation | none | none |
 | static IR drop per rail | at most 2% | 0.42% (2.9 mV) | 0.49% (3.4 mV) |
 | utilization after placement | | 53.6% | 63.8% |
@@ -75,19 +75,25 @@ release 2.0 kept. Its design review rows C1 to C3 are closed. The release run
 the final DEF files of releases 1.0 to 2.0 byte for byte those of their runs,
 and signed off release 3.0 with SIGNOFF PASS, recorded. Open:
 
-- Release 3.0's global route ends with 11 gcell edges one track over the
+- Release 3.0's global route ends with 10 gcell edges one track over the
   reserve, all on M6, and a fresh route with 10 (`signoff/pending`). Sixteen
   arrangements were judged at global route, the best of them (trial 4, which
-  the level keeps) with 4 and 6, and the three placement changes that checks
-  asked for afterwards moved the crossbar and drain and the edges with them
-  (records `compact_trials` and `signoff_compact`).
+  the level keeps) ending with 2 and 6, and the three placement changes that
+  checks asked for afterwards moved the crossbar and drain and the edges with
+  them. Seven of the ten lie over memories' pin strips at the grid's M6 pads;
+  seven later trials on the clock tree and the grid left one edge at 35.1% of
+  static drop, or three and five within the IR limit, and none was taken into
+  the release (records `compact_trials` and `signoff_compact`).
 - The release run's `make signoff` of the six earlier levels did not finish
   (a Verilator on the path that sign-off's coverage reader could not read,
   then memory with three sign-off runs at once); their layouts are those of
   their signed-off runs, and their new hand-off SDC files were read back within
   tolerance in the working tree (release notes, Release 3.0).
-- Release 3.0 holds 2,563 hold buffers against release 2.0's 1,591; the cause
-  was not traced.
+- Release 3.0 holds 2,563 hold buffers against release 2.0's 1,591. Most of
+  the difference stands in front of memories' write data, whose clocks come
+  30 to 38 ps after their write data registers' at bank 1 and columns 5 and 7
+  (`make LEVEL=compact memory-hold-trace`); a tree change that halved them in
+  trials 17 and 18 is not in the release.
 - The clock gates' power saving on silicon depends on the memories' own clock
   power when `ce_in` is low, which their views do not model (row P1).
 - The items of the earlier releases that still hold are listed in the release
@@ -113,6 +119,7 @@ withdrawn 256x256 macro.
 | `make` | every hand-off view of the seven levels: GDS, netlist, abstract, a timing model and SPEF for each corner and the SDC of each mode and corner, in `build/final` and `build/views` for release 1.0 and in `build/LEVEL/final` and `build/LEVEL/views` for `eco`, `1g`, `spare`, `metal`, `lp` and `compact`, with the spare lists and the RTL of releases 2.0 and 3.0 (`views/rtl`, `views/r2c.f`) |
 | `make compact-place`, `make compact-grt`, `make compact-eco`, `make compact-views` | release 3.0's layout up to a stage, in `build/compact` (`compact-STAGE` for each stage), on four layout threads |
 | `make LEVEL=compact congestion-map` | a layout's cells by unit and its gcell edges over the reserve, as in record `compact_trials` |
+| `make LEVEL=compact memory-hold-trace` | the hold buffers in front of each memory's write data and the memory clock's arrival against its write data registers', at FF on the views' parasitics |
 | `make lp-src`, `make lp-synth` | release 2.0's patched copy in `build/lp/src` (release 1.4's patches, then those of `eco/lp`) and its netlist |
 | `make lp-place`, `make lp-grt`, `make lp-eco`, `make lp-views` | release 2.0's layout up to a stage, in `build/lp` (`lp-STAGE` for each stage) |
 | `make lp-power-estimate POWER_STAGE=5_1_grt` | the flow's power estimate of a stage on the workload's activity |

@@ -67,7 +67,7 @@ step unit-store tb/unit/run_store.sh
 step unit-drain tb/unit/run_drain.sh
 step unit-lane tb/unit/run_lane.sh
 step path-summary-selftest bash -c 'if out=$(python3 scripts/path_summary.py cut=tests/cases/path_summary_cut.rpt); then echo "$out"; exit 1; fi; echo "$out"; grep -q "a path without start" <<< "$out"'
-step signoff-function signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+bg_step signoff-function signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step eco-src make eco-src
 step eco-model python3 build/eco/src/model/test_model.py
 step eco-unit-regs bash -c 'cd build/eco/src && R2C_WORK="$(cd ../.. && pwd)/eco/unit" tb/unit/run_regs.sh'
@@ -77,7 +77,7 @@ step metal-src make metal-src
 step metal-model python3 build/metal/src/model/test_model.py
 step metal-unit-regs bash -c 'cd build/metal/src && R2C_WORK="$(cd ../.. && pwd)/metal/unit" tb/unit/run_regs.sh'
 bg_step metal-function signoff run signoff/r2c_metal.toml --only lock,design,bench --out build/signoff/ci_metal
-step metal-bench-selftest make metal-bench-selftest
+bg_step metal-bench-selftest make metal-bench-selftest
 step lp-src make lp-src
 step lp-model python3 build/lp/src/model/test_model.py
 bg_step lp-unit bash -c 'cd build/lp/src && for unit in regs store drain lane; do R2C_WORK="$(cd ../.. && pwd)/lp/unit/$unit" tb/unit/run_$unit.sh || exit 1; done'

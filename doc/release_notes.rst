@@ -19,7 +19,7 @@ models' memory paths, the power and the IR drop are estimates.
 Release 3.0
 -----------
 
-Release 3.0 (commit ``4954e44``) adds a seventh level, ``r2c_compact``: release 2.0's
+Release 3.0 (commit ``3381dd2``, with the layout of commit ``4954e44``) adds a seventh level, ``r2c_compact``: release 2.0's
 function, clock gates and targets in a die 15.6% smaller, 237.33 x 158.22 um (37,550 um2), for a
 cost-reduced controller floorplan. It is a new abstract, with the pins of release 1.1 in their
 order on new positions, so it does not drop into the place of releases 1.x and 2.0. Its limits
@@ -81,6 +81,9 @@ Closed
 * The 16 chains shift, the spare plan and its checks pass (26 clusters, 756 spares), every memory
   clock pin is on its own gate, and the pins keep release 1.1's names, layers and order.
 * Release 2.0's hand-off SDC now reads back within 1.5 ps of sign-off at TT and FF.
+* The release run (``release_3_0``): ``make`` of the seven levels with every final DEF byte for byte
+  that of its run, ``make signoff`` of each level with SIGNOFF PASS and all its own steps, and
+  release 3.0's release bars (``signoff run --release``, SIGNOFF PASS, 28 checks).
 
 Open
 ~~~~
@@ -122,30 +125,27 @@ gcell edges over the reserve           10 at the stage's end, 10 fresh (release 
 Release run
 ~~~~~~~~~~~
 
-Run ``release_3_0``, a fresh clone of commit ``4954e44`` with an empty build folder and home:
+Run ``release_3_0``, a fresh clone of commit ``3381dd2`` with an empty build folder and home, with
+``/usr/bin/python3`` (3.13) first on the path and Verilator 5.046:
 
-====================================================  ===========  ==============================
-Command                                               Time         Result
-====================================================  ===========  ==============================
-``make``                                              45.6 min     every view of seven levels
-``make signoff SIGNOFF_LEVELS=compact``, recorded     28.7 min     SIGNOFF PASS, 27 of 28 steps
-``signoff run signoff/r2c_compact.toml --release``    started      not finished, open
-``make signoff`` of the six earlier levels            not run      see below
-====================================================  ===========  ==============================
+==================================================  ========  ===========================================
+Command                                             Time      Result
+==================================================  ========  ===========================================
+``make``                                            45.1 min  every view of seven levels
+``make signoff SIGNOFF_LEVELS=compact``, recorded   28.6 min  SIGNOFF PASS, 27 passed; 28 of 28 own steps
+``signoff run signoff/r2c_compact.toml --release``  13.8 min  SIGNOFF PASS, 28 passed
+``make signoff`` of the six earlier levels          104 min   SIGNOFF PASS each; 131 of 131 own steps
+==================================================  ========  ===========================================
 
-The final DEF files of releases 1.0 to 2.0 came out byte for byte those of runs ``release_1_0``
+All seven final DEF files came out byte for byte those of their runs: ``release_1_0``
 (``f78d59dcd144``), ``release_1_1`` (``28c7547608df``), ``signoff_1g`` (``ad3f9ba352cb``),
-``signoff_spare`` (``d0ae9dd72c89``), ``signoff_metal`` (``d2051669fcea``) and ``signoff_lp``
-(``304798d81769``); release 3.0's is ``e5994839ad2b``, that of the working tree's run of the same
-commit. The step that failed in the level's run is the power breakdown, which refused a cell's
-internal power of -2.5e-16 W and accepts it since commit ``ec759d7``. The six earlier levels'
-``make signoff`` was started beside release 3.0's and did not
-finish: the first start put the machine's Verilator 5.032 ahead on the path, whose coverage file
-sign-off's reader could not read, and the second ran out of memory with three sign-off runs and CI
-on the machine, and was stopped for lack of time. Their hand-off SDC files, the one view that
-release 3.0 changed for them, were rebuilt and read back within tolerance for every level in the
-working tree before the release (``check-handoff-sdc`` of each level), and their layouts are those
-of their signed-off runs. The make signoff of the six earlier levels in a release clone stays open.
+``signoff_spare`` (``d0ae9dd72c89``), ``signoff_metal`` (``d2051669fcea``), ``signoff_lp``
+(``304798d81769``) and ``signoff_compact`` (``e5994839ad2b``). The code of ``3381dd2`` is that of the
+layout's commit ``4954e44`` with the power breakdown's fix, the memory hold trace, two trial options
+that no level sets and the global route's stage-end report. A first release run of ``4954e44`` built
+the same seven files and signed off release 3.0 with ``--record``, and did not finish the rest; an
+earlier start of the second, on Python 3.11, built release 1.4 as ``3e3a27a94688`` and was started
+again (record ``release_3_0``).
 
 Release 2.0
 -----------

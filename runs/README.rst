@@ -126,17 +126,24 @@ compact_trials, 1    80b3ff2   global route,        +41 ps      0           -3 p
 compact_trials, 3    80b3ff2   global route,        +46 ps      0           +1 ps   24        n/a        n/a         n/a
                                release 2.0's
                                arrangement
-compact_trials, 4    61a197c   global route, the    +44 ps      0           +0 ps   4         n/a        n/a         n/a
+compact_trials, 4    61a197c   global route, the    +44 ps      0           +0 ps   4 / 2     n/a        n/a         n/a
                                band
 compact_trials, 15   5561c41   global route, pairs  +26 ps      0           +0 ps   7         n/a        n/a         n/a
                                at the east edge
-signoff_compact      4954e44   whole sign-off of    +81 ps      0           +6 ps   11        0 / 0      23,850 um2  66,962
+compact_trials, 17   78eebf3   global route,        +39 ps      0           +1 ps   6 / 3     n/a        n/a         n/a
+                               memory gates one
+                               level up
+compact_trials, 19   78eebf3   global route, no     +55 ps      0           +1 ps   4 / 1     n/a        n/a         n/a
+                               grid stacks over
+                               memories
+signoff_compact      4954e44   whole sign-off of    +81 ps      0           +6 ps   11 / 10   0 / 0      23,850 um2  66,962
                                release 3.0,
                                SIGNOFF PASS
-release_3_0          4954e44   make, make signoff   as the      0           as the  as the    0 / 0      as the      as the
+release_3_0          3381dd2   make, make signoff   as the      0           as the  as the    0 / 0      as the      as the
                                of seven levels,     runs                    runs    runs                 runs        runs
                                release run of       before
-                               ``r2c_compact``
+                               ``r2c_compact``,
+                               SIGNOFF PASS
 ===================  ========  ===================  ==========  ==========  ======  ========  =========  ==========  ======
 
 The layout runs from ``cts_first`` on read the RTL of ``73b62db`` unchanged. From ``route_third`` on
@@ -167,7 +174,9 @@ the overflow column gives the end of the global-route stage (and, for ``signoff_
 route then the end); a fresh global route of ``signoff_lp``'s database finds 2 edges. The cells
 column of the ``lp_levers`` trials counts the instances after global routing.
 The rows named ``r2c_compact`` come from ``make signoff SIGNOFF_LEVELS=compact SIGNOFF_ARGS=--record``
-in release run ``release_3_0``, whose layout is run ``signoff_compact``'s. In the area-recovery level's
-rows the overflow column gives the end of the global-route stage; a fresh global route of
+in release run ``release_3_0`` (its first run, at ``4954e44``; the second, at ``3381dd2``, wrote the
+same figures), whose layout is run ``signoff_compact``'s. In the area-recovery level's rows the
+overflow column gives the first global route, and where a second figure follows, the end of the
+global-route stage (trial 4's from its repetition at ``5561c41``); a fresh global route of
 ``signoff_compact``'s database finds 10 edges. Its trials ran to global route alone, with the flow's
-slacks, and run record ``compact_trials`` gives all sixteen.
+slacks, and run record ``compact_trials`` gives all twenty-three.

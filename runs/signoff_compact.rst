@@ -9,7 +9,9 @@ internal power since commit ``ec759d7``, and then passed on the same run. The le
 2.0's function and gating in the outline of run record ``compact_floorplan``, with the arrangement of
 trial 4 of run record ``compact_trials``. Its final DEF is ``e5994839ad2b``. The release run
 ``release_3_0`` built the same DEF from a fresh clone and gave ``SIGNOFF PASS r2c_compact: 27
-passed`` with ``--record``, whose 15 rows are in ``runs/signoff.csv``.
+passed`` with ``--record``, whose 15 rows are in ``runs/signoff.csv``; its second run, at commit
+``3381dd2``, built the same seven final DEF files, signed off all seven levels and met the level's
+release bars (record ``release_3_0``).
 
 ::
 

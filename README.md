@@ -16,9 +16,10 @@ of 237.33 x 158.22 um, 15.6% smaller than release 2.0's 258.39 x 172.26 um,
 for a cost-reduced controller floorplan. It is a new abstract with release
 1.1's pins in their order on new positions, so it does not drop into the place
 of releases 1.x and 2.0. Release 2.0 (`r2c_lp`) stays offered in the earlier
-outline. The figures below come from commit `4954e44` (release run
-`release_3_0`), and the [release notes](doc/release_notes.rst) give each
-release, its levels, its figures and how it was released.
+outline. The figures below come from the layout of commit `4954e44`,
+released by release run `release_3_0` at commit `3381dd2`, and the
+[release notes](doc/release_notes.rst) give each release, its levels, its
+figures and how it was released.
 
 <img src="runs/signoff_compact.png" width="293" alt="release 3.0 after routing"> <img src="runs/signoff_lp.png" width="320" alt="release 2.0 after routing">
 
@@ -29,15 +30,15 @@ of the reserved stripes.
 
 ## Targets
 
-Release 3.0's figures are those of run `signoff_compact` (in release run
-`release_3_0`, commit `4954e44`), release 2.0's of run `signoff_lp` (in
-release run `release_2_0`, commit `73128db`). A check or run named in a cell
-is the source of that figure. The release notes give the earlier releases'
-figures.
+Release 3.0's figures are those of run `signoff_compact` (commit `4954e44`, in
+release run `release_3_0` at commit `3381dd2`), release 2.0's of run
+`signoff_lp` (in release run `release_2_0`, commit `73128db`). A check or run
+named in a cell is the source of that figure. The release notes give the
+earlier releases' figures.
 
 | Target | Limit | Release 2.0 `r2c_lp` | Release 3.0 `r2c_compact` |
 |---|---|---|---|
-| sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; release bars met | SIGNOFF PASS, 27 checks, recorded (release run `release_3_0`), and 27 of 28 own steps in the working tree (the power breakdown passes since `ec759d7`) |
+| sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; release bars met | SIGNOFF PASS, 27 checks, recorded, and 28 of 28 own steps; release bars SIGNOFF PASS, 28 checks (release run `release_3_0`) |
 | die area | 2.0: at most 44,511 um2; 3.0: at most 38,000 um2 | 44,510 um2 (258.39 x 172.26 um) | 37,550 um2 (237.33 x 158.22 um) |
 | power, workload at TT | at most 65.0 mW | 58.2 mW | 58.7 mW |
 | core_clk setup at SS, 5% OCV, 35 ps uncertainty | 0 ps | +111.8 ps | +80.7 ps |
@@ -67,13 +68,15 @@ pins, the power and the IR drop are estimates.
 
 ## Closed and open
 
-At commit `4954e44` release 3.0 closes the area recovery: a die of 37,550 um2
-(at most 38,000) with release 2.0's function, gating and targets met at every
-corner, the power at 58.7 mW, routing without a violation and the checks of
-release 2.0 kept. Its design review rows C1 to C3 are closed. The release run
-`release_3_0`, from a fresh clone, built every view of the seven levels, with
-the final DEF files of releases 1.0 to 2.0 byte for byte those of their runs,
-and signed off release 3.0 with SIGNOFF PASS, recorded. Open:
+Release 3.0 closes the area recovery: a die of 37,550 um2 (at most 38,000)
+with release 2.0's function, gating and targets met at every corner, the
+power at 58.7 mW, routing without a violation and the checks of release 2.0
+kept. Its design review rows C1 to C3 are closed. The release run
+`release_3_0`, from a fresh clone of `3381dd2`, built every view of the seven
+levels with every final DEF byte for byte that of its run, signed off each of
+the seven levels with SIGNOFF PASS and all their own steps (release 3.0
+recorded), and met release 3.0's release bars (`signoff run --release`,
+SIGNOFF PASS). Open:
 
 - Release 3.0's global route ends with 10 gcell edges one track over the
   reserve, all on M6, and a fresh route with 10 (`signoff/pending`). Sixteen
@@ -84,11 +87,6 @@ and signed off release 3.0 with SIGNOFF PASS, recorded. Open:
   seven later trials on the clock tree and the grid left one edge at 35.1% of
   static drop, or three and five within the IR limit, and none was taken into
   the release (records `compact_trials` and `signoff_compact`).
-- The release run's `make signoff` of the six earlier levels did not finish
-  (a Verilator on the path that sign-off's coverage reader could not read,
-  then memory with three sign-off runs at once); their layouts are those of
-  their signed-off runs, and their new hand-off SDC files were read back within
-  tolerance in the working tree (release notes, Release 3.0).
 - Release 3.0 holds 2,563 hold buffers against release 2.0's 1,591. Most of
   the difference stands in front of memories' write data, whose clocks come
   30 to 38 ps after their write data registers' at bank 1 and columns 5 and 7
@@ -102,7 +100,8 @@ and signed off release 3.0 with SIGNOFF PASS, recorded. Open:
 CI places release 1.0 and the releases on offer, 2.0 and 3.0, through global
 placement with their placed-design, floorplan and spare checks and early
 sign-off, and checks the grade and the spare-cell base early on their
-netlists, since seven placed levels no longer fit in 20 minutes.
+netlists, since seven placed levels no longer fit in 20 minutes. Its 65 steps
+passed in 15.7 minutes on commit `9279b54` beside the release run.
 
 ## Building
 

@@ -101,7 +101,8 @@ CI places release 1.0 and the releases on offer, 2.0 and 3.0, through global
 placement with their placed-design, floorplan and spare checks and early
 sign-off, and checks the grade and the spare-cell base early on their
 netlists, since seven placed levels no longer fit in 20 minutes. Its 65 steps
-passed in 15.7 minutes on commit `9279b54` beside the release run.
+passed in 14.4 minutes on commit `3c10710` with the machine to itself (15.7
+minutes on `9279b54` beside the release run).
 
 ## Building
 

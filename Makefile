@@ -363,6 +363,54 @@ $(COMPACT_DESIGN): $(LP_SRC)/design.json scripts/grade_design.py $(COMPACT_CONFI
 .PHONY: compact-src
 compact-src: $(COMPACT_DESIGN)
 
+# the balanced level of release 3.1: release 3.0's netlist, outline, pins and macro arrangement, with
+# the memories' clock gates balanced against their registers and the grid's stacks kept off the
+# memories' pin strips (floorplan document, sections "Clocking" and "Power grid")
+BALANCE := r2c_balance
+BALANCE_DIR ?= build/balance
+BALANCE_CONFIG := flow/config_balance.mk
+BALANCE_DESIGN := $(BALANCE_DIR)/design.json
+BALANCE_SIGNOFF_DIR = build/signoff/$(BALANCE)
+BALANCE_CHAINS = $(BALANCE_DIR)/layout/results/4_cts_scan_chains.txt
+BALANCE_FLOW_SCRIPTS := $(COMPACT_FLOW_SCRIPTS) flow/pdn_over_macros.tcl flow/layer_rc_estimate.tcl scripts/eco_references.py
+
+ifeq ($(LEVEL),balance)
+override LAYOUT_CORES = 4
+override LAYOUT_DIR = $(BALANCE_DIR)/layout
+override LAYOUT_NETLIST = $(COMPACT_SYNTH_NETLIST)
+override LAYOUT_CONFIG = $(BALANCE_CONFIG)
+override LAYOUT_CONFIGS = $(BALANCE_CONFIG) $(COMPACT_CONFIG) $(LP_CONFIG) $(SPARE_CONFIG) flow/config.mk
+override LAYOUT_FLOW_EXTRA = $(SPARE_RELEASE_DEF) $(SPARE_FLOW_SCRIPTS) $(BALANCE_FLOW_SCRIPTS)
+override LAYOUT_PLACE_EXTRA = $(SPARE_RELEASE_DEF) $(SPARE_FLOW_SCRIPTS) $(BALANCE_FLOW_SCRIPTS)
+override SIGNOFF_CONFIG = signoff/$(BALANCE).toml
+override SIGNOFF_LIMITS = signoff/$(BALANCE).limits.toml
+override ECO_SIGNOFF = build/signoff/pre_eco_$(BALANCE)
+override FINAL_DIR = $(BALANCE_DIR)/final
+override VIEWS_DIR = $(BALANCE_DIR)/views
+override PLACED_DEF = $(BALANCE_DIR)/layout/results/3_place.def
+override SIGNOFF_REPORT = $(BALANCE_SIGNOFF_DIR)/report.json
+override SIGNOFF_PARASITICS = $(BALANCE_SIGNOFF_DIR)/parasitics
+override CHECKS_DIR = $(BALANCE_DIR)/checks
+override CHECKS_RESULTS = $(BALANCE_DIR)/layout/results
+override LEF_M7_LEF = $(BALANCE_DIR)/views/r2c.lef
+override ABSTRACT_LEF = $(BALANCE_DIR)/views/r2c.lef
+override ABSTRACT_DEF = $(BALANCE_DIR)/final/r2c.def
+override HOLD_CENSUS = $(BALANCE_DIR)/final/hold_census.txt
+override PATH_REPORTS = $(BALANCE_SIGNOFF_DIR)/timing
+override PATH_TABLE = build/signoff/paths_$(BALANCE).rst
+override CHECK_FLOORPLAN_SCRIPT = scripts/check_floorplan_compact.py
+override FLOORPLAN_CHECK_ARGS = --pin-order $(SPARE_RELEASE_DEF)
+override ABSTRACT_PIN_ORDER = --pin-order $(DROPIN_REFERENCE)
+override ECO_REFERENCES = signoff
+endif
+
+$(BALANCE_DESIGN): $(LP_SRC)/design.json scripts/grade_design.py $(BALANCE_CONFIG) $(COMPACT_CONFIG) $(RELEASE_FUNC_SDC)
+	python3 scripts/grade_design.py $(LP_SRC)/design.json $@ --period $(COMPACT_PERIOD_NS) \
+	    --config $(BALANCE_CONFIG) --sdc $(RELEASE_FUNC_SDC)
+
+.PHONY: balance-src
+balance-src: $(BALANCE_DESIGN)
+
 # the base's design description: release 1.1's, with the base's flow files
 $(SPARE_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py $(SPARE_CONFIG) $(RELEASE_FUNC_SDC)
 	python3 scripts/grade_design.py $(ECO_SRC)/design.json $@ --period $(SPARE_PERIOD_NS) \
@@ -388,7 +436,7 @@ include tools/synth.mk
 # every hand-off view: GDS, netlist, abstract, timing models, parasitics and constraints
 .PHONY: all
 all: views eco-views grade-views spare-views spare-list metal-views metal-list lp-views lp-list lp-rtl compact-views \
-	compact-list compact-rtl
+	compact-list compact-rtl balance-views balance-list balance-rtl
 
 # scan shift and abstract checks
 -include tools/checks.mk
@@ -666,7 +714,30 @@ compact-list: | compact-views
 compact-check-memory-gates:
 	$(CHECK_MEMORY_GATES) --memories $(LP_MEMORIES) $(COMPACT_DIR)/final/r2c.v
 
-# the RTL of releases 2.0 and 3.0, a stack of patches on release 1.0's source, as files in each
+# the balanced level's spare plan, spare list and memory gates, as release 3.0's
+BALANCE_SPARE_PLAN = $(BALANCE_DIR)/layout/results/spare_plan.json
+BALANCE_PLACED_DEF = $(BALANCE_DIR)/layout/results/3_place.def
+CHECK_BALANCE_SPARES = $(PYTHON) scripts/check_spares.py --config $(SPARE_CONFIG) --plan $(BALANCE_SPARE_PLAN) --lef-dir $(PLATFORM)/lef
+
+.PHONY: balance-check-spares balance-check-spares-placed balance-list balance-check-memory-gates balance-check-dropin
+balance-check-spares:
+	$(CHECK_BALANCE_SPARES) --def $(BALANCE_DIR)/final/r2c.def --netlist $(BALANCE_DIR)/final/r2c.v --chains $(BALANCE_CHAINS) \
+	    --reference $(BALANCE_PLACED_DEF)
+
+balance-check-spares-placed:
+	$(CHECK_BALANCE_SPARES) --def $(BALANCE_PLACED_DEF) --chains $(BALANCE_DIR)/layout/results/scan_chains.txt
+
+balance-list: | balance-views
+	$(PYTHON) scripts/spare_list.py --def $(BALANCE_DIR)/final/r2c.def --plan $(BALANCE_SPARE_PLAN) --out $(BALANCE_DIR)/views/r2c_spares.txt
+
+balance-check-memory-gates:
+	$(CHECK_MEMORY_GATES) --memories $(LP_MEMORIES) $(BALANCE_DIR)/final/r2c.v
+
+# release 3.1 drops in for release 3.0: the same pins on the same layers and places, and the same stripes
+balance-check-dropin:
+	$(CHECK_DROPIN) $(COMPACT_DIR)/views/r2c.lef $(BALANCE_DIR)/views/r2c.lef
+
+# the RTL of releases 2.0, 3.0 and 3.1, a stack of patches on release 1.0's source, as files in each
 # release's views: the patched tree and its file list in compile order, top module r2c
 # $(1) the level's folder
 define release_rtl
@@ -678,12 +749,15 @@ define release_rtl
 	@echo "release RTL: $$(wc -l < $(1)/views/r2c.f) files in $(1)/views/rtl, listed in $(1)/views/r2c.f"
 endef
 
-.PHONY: lp-rtl compact-rtl
+.PHONY: lp-rtl compact-rtl balance-rtl
 lp-rtl: $(LP_SRC)/design.json | lp-views
 	$(call release_rtl,$(LP_DIR))
 
 compact-rtl: $(LP_SRC)/design.json | compact-views
 	$(call release_rtl,$(COMPACT_DIR))
+
+balance-rtl: $(LP_SRC)/design.json | balance-views
+	$(call release_rtl,$(BALANCE_DIR))
 
 # the level's memories, each clocked through a clock gate of its own that its access enables
 # The rules have no prerequisites, so that they never start a synthesis or a layout, and the check fails on

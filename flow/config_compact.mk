@@ -13,8 +13,10 @@ export CORE_UTILIZATION   = 62
 export SPARE_COUNTED      = 12 11
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan_compact.tcl
 
-# macros: the column store in one east block of three-high stacks, the page store as before in the
-# south-west, channels of 18.68 um and a gap of the same width for the south pins
+# macros: a south row with the page store in the west, columns 4 to 7 stacked in pairs, the validity
+# and the variable-length memories at the east edge, and a north-east row of columns 0 to 3 with a
+# band between the rows (flow/macro_place_compact.tcl); channels of 20 um, the die's width left over
+# goes to the gap of the south pins, and the north-east row's column 0 faces west
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_compact.tcl
 export MACRO_CHANNEL_UM    = 20
 export MACRO_EAST_CHANNEL_UM = 20

@@ -38,6 +38,7 @@ foreach net [$block getNets] {
 
 set index 0
 set gates 0
+set memory_gates {}
 foreach entry $::memory_clock_pins {
   lassign $entry iterm port memory_pin
   set memory [[$memory_pin getInst] getName]
@@ -89,6 +90,7 @@ foreach entry $::memory_clock_pins {
     lassign [$best getLocation] leaf_x leaf_y
     $gate setLocation $leaf_x $leaf_y
     $gate setPlacementStatus PLACED
+    lappend memory_gates [list $iterm $memory]
     puts [format "cts: %s fed from %s beside %s, %.1f um away, through its clock gate %s" $memory \
       [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}] [$gate getName]]
     incr gates
@@ -119,6 +121,90 @@ source $::env(R2C_FLOW_SDC)
 # otherwise be read against the core_clk crossing bound.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# memory gates balanced against their registers
+# A gate fed beside its leaf puts its delay on the memory's clock, which then trails the registers
+# that write the memory by 30 to 45 ps at FF and draws hold buffers onto the write data. Each gate
+# is moved up the buffer chain above its leaf, at most four levels, to the latest net whose arrival
+# plus the gate's own delay is not later than the mean clock arrival of the registers that launch
+# into the memory and capture from it.
+if {[info exists ::env(MEMORY_GATE_BALANCE)] && $::env(MEMORY_GATE_BALANCE)} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  proc register_clock {pin} {
+    if {[get_property $pin is_port]} {
+      return ""
+    }
+    foreach candidate [get_pins -of_objects [get_property $pin instance]] {
+      if {[get_property $candidate is_register_clock]} {
+        return $candidate
+      }
+    }
+    return ""
+  }
+  proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+  set moves {}
+  foreach entry $memory_gates {
+    lassign $entry gate_pin memory
+    set pattern [string map {\[ \\[ \] \\]} $memory]
+    set inputs [get_pins -quiet $pattern/* -filter "direction == input"]
+    set outputs [get_pins -quiet $pattern/* -filter "direction == output"]
+    set clocks {}
+    foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
+      set clock [register_clock $pin]
+      if {$clock ne ""} {
+        dict set clocks [get_full_name $clock] [get_property $clock arrival_max_rise]
+      }
+    }
+    if {[dict size $clocks] == 0} {
+      error "no register launches into or captures from memory $memory"
+    }
+    set target [expr {[tcl::mathop::+ {*}[dict values $clocks]] / double([dict size $clocks])}]
+    set arrival [get_property [get_pins $pattern/clk] arrival_max_rise]
+    set net [$gate_pin getNet]
+    set driver [net_driver $net]
+    set gate_delay [expr {$arrival - [get_property [get_pins [string map {\[ \\[ \] \\]} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]] arrival_max_rise]}]
+    set chosen $net
+    set estimate $arrival
+    set level 0
+    for {set up 1} {$up <= 4 && $estimate > $target} {incr up} {
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set chosen [[$inst findITerm A] getNet]
+      set driver [net_driver $chosen]
+      if {$driver eq ""} {
+        set estimate [expr {[get_property [get_pins [string map {\[ \\[ \] \\]} "[$inst getName]/A"]] arrival_max_rise] + $gate_delay}]
+      } else {
+        set estimate [expr {[get_property [get_pins [string map {\[ \\[ \] \\]} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]] arrival_max_rise] + $gate_delay}]
+      }
+      set level $up
+      if {$driver eq ""} {
+        break
+      }
+    }
+    if {$level > 0} {
+      $gate_pin disconnect
+      $gate_pin connect $chosen
+    }
+    lappend moves [list $memory $level $arrival $target $estimate [dict size $clocks]]
+  }
+  estimate_parasitics -placement
+  foreach move $moves {
+    lassign $move memory level arrival target estimate registers
+    set pattern [string map {\[ \\[ \] \\]} $memory]
+    puts [format "cts: memory %s gate %d levels up, clock %.1f ps against %.1f at %d registers, estimated %.1f, now %.1f" \
+      $memory $level $arrival $target $registers $estimate [get_property [get_pins $pattern/clk] arrival_max_rise]]
+  }
+}
 
 # hold margin
 # The memories' input hold times come from their typical-only view, so only paths into a memory get

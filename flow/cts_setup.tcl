@@ -1,3 +1,15 @@
+# grid stacks off the memories' pin strips
+# Taken off here rather than in the grid stage, the stacks leave the placement as it was, so that
+# the global route's figures change with the grid alone.
+if {[info exists ::env(PDN_STACKS_AFTER_PLACE)] && $::env(PDN_STACKS_AFTER_PLACE)} {
+  source [file join [file dirname [info script]] pdn_over_macros.tcl]
+}
+
+# estimates from the kit's extraction rules
+if {[info exists ::env(ESTIMATE_RULES_FROM_CTS)] && $::env(ESTIMATE_RULES_FROM_CTS)} {
+  source [file join [file dirname [info script]] layer_rc_estimate.tcl]
+}
+
 # clock wires are estimated on M5, where the tree is routed, in place of the platform's mean of all layers
 set_wire_rc -clock -layer M5
 

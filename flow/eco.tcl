@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_routed.odb 6_routed.sdc
+if {[info exists ::env(ESTIMATE_RULES_FROM_CTS)] && $::env(ESTIMATE_RULES_FROM_CTS)} {
+  source [file join [file dirname [info script]] layer_rc_estimate.tcl]
+}
 set_propagated_clock [all_clocks]
 
 # sign-off's extraction, one file a corner

@@ -1,3 +1,8 @@
+# estimates from the kit's extraction rules
+if {[info exists ::env(ESTIMATE_RULES_FROM_CTS)] && $::env(ESTIMATE_RULES_FROM_CTS)} {
+  source [file join [file dirname [info script]] layer_rc_estimate.tcl]
+}
+
 # signal layers M2 to M7, clocks from M4, nothing above M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 

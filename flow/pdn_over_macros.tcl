@@ -13,11 +13,13 @@ if {[info exists ::env(PDN_PIN_EDGE_UM)] && $::env(PDN_PIN_EDGE_UM) ne ""} {
   set reach [expr {round($::env(PDN_PIN_EDGE_UM) * $dbu)}]
 }
 set macros {}
+set memories {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
+  lappend memories [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {$reach eq ""} {
     lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     continue
@@ -95,3 +97,33 @@ if {[dict size $removed] == 0} {
   error "pdn_over_macros: no via of the grid over a memory"
 }
 puts "pdn_over_macros: grid vias and pads taken off [llength $macros] memories: [lsort -stride 2 -index 0 $removed]"
+
+# every memory keeps a stack on each supply
+# A strip wider than the straps' pitch would take a supply's last stacks off a narrow memory, whose
+# current would then run along the M5 straps from the rows beside it.
+if {$reach ne ""} {
+  foreach memory $memories {
+    lassign $memory name x0 y0 x1 y1
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set stacks 0
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] || [via_layers $sbox] ne {M7 M8}} {
+            continue
+          }
+          set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+          set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            incr stacks
+          }
+        }
+      }
+      if {$stacks == 0} {
+        error "pdn_over_macros: $name keeps no grid stack of [$net getName] outside its $::env(PDN_PIN_EDGE_UM) um pin strip"
+      }
+    }
+  }
+}

@@ -1,0 +1,3 @@
+set_input_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_ingress.stored[102]$_DFF_P_/CLK}] [get_ports {page_tdata[0]}]
+set_input_delay 0.530000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_ingress.stored[102]$_DFF_P_/CLK}] [get_ports {page_tdata[0]}]
+set_input_delay 0.000000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.reg_irq$_SDFF_PP0_/CLK}] [get_ports {reg_addr[0]}]

@@ -1,0 +1,6 @@
+create_clock -name core_clk -period 1176.0000 [get_ports {core_clk}]
+create_clock -name reg_clk -period 10000.0000 [get_ports {reg_clk}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_lane.data[209]$_DFF_P_/CLK}] [get_ports {page_tdata[0]}]
+set_input_delay 530.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_lane.data[209]$_DFF_P_/CLK}] [get_ports {page_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {reg_clk}] -min -add_delay -reference_pin [get_pins {u_reg_port.reg_rdata[17]$_SDFFE_PP0P_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -add_delay [get_ports {core_rst_n}]

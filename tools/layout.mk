@@ -254,6 +254,8 @@ final: $(LAYOUT_RESULTS)/6_final.gds
 # The finished layout is first put in the final folder and timed by sign-off's quick checks, whose
 # parasitics the repair reads. The stock final report and GDS merge then run in the ECO folder, and
 # their results become the final layout.
+# With ECO_REFERENCES = signoff the port budgets count from the registers that sign-off's own
+# sessions chose, the fast corner's for hold and the slow corner's for setup (scripts/eco_references.py).
 ECO_DIR = $(LAYOUT_DIR)/eco
 ECO_SIGNOFF ?= build/signoff/pre_eco
 ECO_FLOW = $(call LAYOUT_FLOW_IN,$(ECO_DIR))
@@ -269,7 +271,9 @@ $(FINAL_DIR)/r2c.gds: $(LAYOUT_STAMPS)/eco.sha
 	test -s $(ECO_SIGNOFF)/parasitics/SS.spef -a -s $(ECO_SIGNOFF)/parasitics/FF.spef \
 	    || { echo "eco: sign-off wrote no parasitics, see $(ECO_DIR)/pre_eco_signoff.log"; exit 1; }
 	cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_DIR)/results/6_routed.odb
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_DIR)/results/6_routed.sdc
+	$(if $(filter signoff,$(ECO_REFERENCES)),$(PYTHON) scripts/eco_references.py $(LAYOUT_RESULTS)/6_final.sdc \
+	    --hold $(ECO_SIGNOFF)/timing/func/FF/effective.sdc --setup $(ECO_SIGNOFF)/timing/func/SS/effective.sdc \
+	    --out $(ECO_DIR)/results/6_routed.sdc,cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_DIR)/results/6_routed.sdc)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	    ECO_SPEF="slow $(abspath $(ECO_SIGNOFF))/parasitics/SS.spef fast $(abspath $(ECO_SIGNOFF))/parasitics/FF.spef"
 	grep '^eco' $(ECO_DIR)/logs/6_eco.log
@@ -773,6 +777,45 @@ COMPACT_SIGNOFF_STEPS = \
 	"compact-hold-census:$(COMPACT_LEVEL) hold-census" \
 	"compact-paths:$(COMPACT_LEVEL) paths"
 
+# the balanced level of release 3.1, as release 3.0's with its own folder and settings
+BALANCE_LEVEL = $(MAKE) --no-print-directory LEVEL=balance
+
+.PHONY: $(addprefix balance-,$(COMPACT_STAGES) memory-hold-trace memory-hold-trace-selftest)
+$(addprefix balance-,$(COMPACT_STAGES) memory-hold-trace memory-hold-trace-selftest): balance-%: $(SPARE_RELEASE_DEF) $(BALANCE_DESIGN)
+	$(BALANCE_LEVEL) $*
+
+BALANCE_SIGNOFF_STEPS = \
+	"balance-layout:$(MAKE) --no-print-directory balance-eco balance-views balance-list" \
+	"balance-signoff:$(SIGNOFF) run signoff/$(BALANCE).toml $(SIGNOFF_ARGS)" \
+	"balance-check-handoff-sdc:$(BALANCE_LEVEL) check-handoff-sdc" \
+	"balance-views-compare:$(BALANCE_LEVEL) views-compare" \
+	"balance-scan-shift:$(BALANCE_LEVEL) scan-shift SCAN_NETLIST=$(BALANCE_DIR)/final/r2c.v SCAN_CHAINS=$(BALANCE_CHAINS)" \
+	"balance-xcheck:$(MAKE) --no-print-directory lp-xcheck" \
+	"balance-check-floorplan:$(BALANCE_LEVEL) check-floorplan" \
+	"balance-check-placed:$(BALANCE_LEVEL) check-placed" \
+	"balance-final-chains:$(CHECK_FLOORPLAN) --only chains --placed $(BALANCE_DIR)/final/r2c.def --chains $(BALANCE_CHAINS)" \
+	"balance-check-macros:$(CHECK_MACROS) $(COMPACT_SYNTH_NETLIST)" \
+	"balance-check-macros-gds:$(PYTHON_EXE) scripts/check_macros.py --gds $(BALANCE_DIR)/final/r2c.gds" \
+	"balance-check-lef-m7:$(BALANCE_LEVEL) check-lef-m7" \
+	"balance-check-abstract:$(BALANCE_LEVEL) check-abstract" \
+	"balance-check-dropin:$(MAKE) --no-print-directory balance-check-dropin" \
+	"balance-check-spares:$(MAKE) --no-print-directory balance-check-spares" \
+	"balance-check-spares-selftest:$(MAKE) --no-print-directory compact-check-spares-selftest COMPACT_DIR=$(BALANCE_DIR)" \
+	"balance-check-handoff-sdc-selftest:$(BALANCE_LEVEL) check-handoff-sdc-selftest" \
+	"balance-views-compare-selftest:$(BALANCE_LEVEL) views-compare-selftest" \
+	"balance-gates-bench:$(MAKE) --no-print-directory lp-gates-bench" \
+	"balance-gates-bench-selftest:$(MAKE) --no-print-directory lp-gates-bench-selftest" \
+	"balance-check-memory-gates:$(MAKE) --no-print-directory balance-check-memory-gates" \
+	"balance-check-memory-gates-selftest:$(MAKE) --no-print-directory check-memory-gates-selftest" \
+	"balance-gate-slack:$(BALANCE_LEVEL) gate-slack" \
+	"balance-power-estimate:$(BALANCE_LEVEL) power-estimate POWER_STAGE=final" \
+	"balance-power-breakdown:$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BALANCE_SIGNOFF_DIR) POWER_NETLIST=$(BALANCE_DIR)/final/r2c.v POWER_LIMITS=signoff/$(BALANCE).limits.toml" \
+	"balance-final-slvt:$(CHECK_FLOORPLAN) --only vt --placed $(BALANCE_DIR)/final/r2c.def" \
+	"balance-grt-fresh:$(BALANCE_LEVEL) grt-fresh" \
+	"balance-hold-census:$(BALANCE_LEVEL) hold-census" \
+	"balance-memory-hold-trace:$(BALANCE_LEVEL) memory-hold-trace" \
+	"balance-paths:$(BALANCE_LEVEL) paths"
+
 # the spares' leakage and clock power at TT on sign-off's parasitics, against the cells' leakage
 SPARE_POWER = $(SPARE_DIR)/final/spare_power.txt
 .PHONY: spare-power
@@ -786,6 +829,38 @@ spare-power: flow/spare_power.tcl
 	sed -n '/^Group/,/^ *[0-9.]*% /p' $(SPARE_POWER).log > $(SPARE_POWER)
 	grep '^spare_power' $(SPARE_POWER).log >> $(SPARE_POWER)
 	cat $(SPARE_POWER)
+
+# the ECO's port budget references: the script must put sign-off's registers in and fail where sign-off
+# gives a clock no reference
+.PHONY: eco-references-selftest
+eco-references-selftest:
+	@mkdir -p build/checks
+	$(PYTHON) scripts/eco_references.py tests/cases/eco_references_routed.sdc --hold tests/cases/eco_references_hold.sdc \
+	    --setup tests/cases/eco_references_setup.sdc --out build/checks/eco_references.sdc
+	@grep -q -- '-min -add_delay -reference_pin \[get_pins {u_reg_port.reg_irq$$_SDFF_PP0_/CLK}\] \[get_ports {reg_addr\[0\]}\]' \
+	    build/checks/eco_references.sdc || { echo "eco-references-selftest: FAIL, the hold reference was not put in"; exit 1; }
+	@if $(PYTHON) scripts/eco_references.py tests/cases/eco_references_routed.sdc --hold tests/cases/eco_references_hold_missing.sdc \
+	    --setup tests/cases/eco_references_setup.sdc --out build/checks/eco_references_missing.sdc > build/checks/eco_references.log 2>&1; then \
+	    echo "eco-references-selftest: FAIL, a clock without sign-off's reference passed"; exit 1; fi
+	@grep -q 'gives no -min reference for clock reg_clk' build/checks/eco_references.log \
+	    || { cat build/checks/eco_references.log; echo "eco-references-selftest: FAIL, wrong reason"; exit 1; }
+	@echo "eco-references-selftest: PASS, the script fails on tests/cases/eco_references_hold_missing.sdc"
+
+# the grid's pin strips: a strip wider than the straps' pitch must stop the grid stage where it takes a
+# supply's last stacks off a memory (6.5 um on the validity memory, whose VDD pairs stand 0.27 and 6.46 um
+# from its pin edge)
+PDN_STRIP_SELFTEST_ODB ?= $(LAYOUT_RESULTS)/2_4_floorplan_pdn.odb
+.PHONY: pdn-strip-selftest
+pdn-strip-selftest:
+	@test -f $(PDN_STRIP_SELFTEST_ODB) || { echo "pdn-strip-selftest: FAIL, $(PDN_STRIP_SELFTEST_ODB) is missing"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	printf 'read_db %s\nsource %s\n' $(abspath $(PDN_STRIP_SELFTEST_ODB)) $(CURDIR)/flow/pdn_over_macros.tcl \
+	    > $(CHECKS_DIR)/pdn_strip_selftest.tcl
+	@if PDN_PIN_EDGE_UM=6.5 $(LAYPNR) -no_init -exit $(CHECKS_DIR)/pdn_strip_selftest.tcl > $(CHECKS_DIR)/pdn_strip_selftest.log 2>&1; then \
+	    echo "pdn-strip-selftest: FAIL, a 6.5 um strip passed"; exit 1; fi
+	@grep -q 'u_valid_sram.u_macro keeps no grid stack of VDD outside its 6.5 um pin strip' $(CHECKS_DIR)/pdn_strip_selftest.log \
+	    || { tail -5 $(CHECKS_DIR)/pdn_strip_selftest.log; echo "pdn-strip-selftest: FAIL, wrong reason"; exit 1; }
+	@echo "pdn-strip-selftest: PASS, the grid stage fails on a 6.5 um strip"
 
 # hold buffers of the final layout, on scan and on functional paths
 HOLD_CENSUS ?= build/final/hold_census.txt
@@ -835,13 +910,15 @@ paths:
 	cat $(PATH_TABLE)
 
 # the levels that make signoff runs: release 1.0, the functional ECO (release 1.1), the 1 GHz grade, the
-# spare-cell base, the metal-only ECO (release 1.4), the power-recovery level (release 2.0) and the
-# area-recovery level (release 3.0); one alone, for example make signoff SIGNOFF_LEVELS=spare
-SIGNOFF_LEVELS ?= release eco grade spare metal lp compact
+# spare-cell base, the metal-only ECO (release 1.4), the power-recovery level (release 2.0), the
+# area-recovery level (release 3.0) and the balanced level (release 3.1); one alone, for example
+# make signoff SIGNOFF_LEVELS=spare
+SIGNOFF_LEVELS ?= release eco grade spare metal lp compact balance
 SIGNOFF_LEVEL_STEPS = $(if $(filter release,$(SIGNOFF_LEVELS)),$(SIGNOFF_STEPS)) \
 	$(if $(filter eco,$(SIGNOFF_LEVELS)),$(ECO_SIGNOFF_STEPS)) $(if $(filter grade,$(SIGNOFF_LEVELS)),$(GRADE_SIGNOFF_STEPS)) \
 	$(if $(filter spare,$(SIGNOFF_LEVELS)),$(SPARE_SIGNOFF_STEPS)) $(if $(filter metal,$(SIGNOFF_LEVELS)),$(METAL_SIGNOFF_STEPS)) \
-	$(if $(filter lp,$(SIGNOFF_LEVELS)),$(LP_SIGNOFF_STEPS)) $(if $(filter compact,$(SIGNOFF_LEVELS)),$(COMPACT_SIGNOFF_STEPS))
+	$(if $(filter lp,$(SIGNOFF_LEVELS)),$(LP_SIGNOFF_STEPS)) $(if $(filter compact,$(SIGNOFF_LEVELS)),$(COMPACT_SIGNOFF_STEPS)) \
+	$(if $(filter balance,$(SIGNOFF_LEVELS)),$(BALANCE_SIGNOFF_STEPS))
 
 .PHONY: signoff
 signoff:

@@ -26,7 +26,7 @@ ESTIMATE_SRC = .
 ifneq ($(filter spare grade,$(LEVEL)),)
 ESTIMATE_SRC = $(ECO_SRC)
 endif
-ifneq ($(filter lp compact,$(LEVEL)),)
+ifneq ($(filter lp compact balance,$(LEVEL)),)
 ESTIMATE_SRC = $(LP_SRC)
 endif
 

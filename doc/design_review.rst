@@ -519,3 +519,53 @@ edge, the stripe and strap counts and the M9 pair count were checked and found a
      - Proposed: ``flow/pins_compact.tcl`` skips M5 tracks under a strap's shadow. That leaves 264 tracks in the range, 2.3 per pin, with ``core_clk`` on a free track. The pin table should give the minimum spacing. Taken: ``flow/pins_compact.tcl`` gives the south pins evenly spaced M5 tracks among those that no strap covers (with a track's spacing), at least two tracks apart, and stops when fewer than two tracks a pin are free. The floorplan document's pin table gives the average and least spacing.
      - the south pins of run ``signoff_compact`` (detailed route and sign-off's DRC)
      - closed
+
+Balanced level
+--------------
+
+The plan of release 3.1 (the floorplan document, sections Clock tree, Power grid and Balanced
+level) was reviewed before its first layout with the requirements, the specification's timing
+targets and release 3.0's records, by building failing cases on release 3.0's final and placed
+databases and sign-off's extraction, with the plan's changes made in memory only. The review
+stopped at five rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 22 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - The ECO's hold offset lies in the port budgets' reference register as much as in the RC settings. The ECO times sign-off's SPEF, but its constraints (``6_routed.sdc``) name the register that ``at_mean_arrival`` chose when the tree was built (``g_lane[0].u_lane.u_window.g_slot[1].data[209]$_DFF_P_/CLK``), while sign-off chooses again in each corner's session (at FF ``u_ingress.g_queue[1].g_entry[2].stored[102]$_DFF_P_/CLK``). On sign-off's FF extraction the two registers' clocks differ by 3.1 ps, and ``page_tdata[227]`` into the ingress slice has +5.85 ps of hold against sign-off's register and +8.99 ps against the flow's.
+     - high
+     - Taken: the level's ECO (``ECO_REFERENCES = signoff``, ``scripts/eco_references.py``) gives its constraints the registers of the pre-ECO sign-off run's own sessions, the fast corner's for the hold budgets and the slow corner's for the setup budgets, and fails where sign-off gives a clock no reference. The estimate of the rewired nets comes from the extraction rules (record ``balance_correlation``), and the ECO keeps the 2 ps margin of the other levels.
+     - ``make eco-references-selftest``, and the hold figures of run ``signoff_balance``
+     - closed
+   * - B2
+     - The strip width removes whole columns of stacks, 6.19 um apart. At 6.5 um every VDD stack over the validity memory goes (its VDD pairs stand 0.27 and 6.46 um from its pin edge), and the flow's drop on release 3.0's placement rises from 1.71% to 2.77%, the figure of trial 22. Under 4.97 um bank 1's high memory keeps its stacks at 4.54 and 4.97 um, where its edges lie.
+     - high
+     - Taken: the strip is 5.5 um, inside the range that takes the nearest strap pair of every memory and keeps the next (5.06 to 5.98 um), and the grid stage stops when a memory would keep no stack of a supply outside its strip. The power-grid section of the floorplan document derives the width and the stacks that each memory needs from its current.
+     - ``make LEVEL=balance pdn-strip-selftest`` (fails on a 6.5 um strip), and the ir check of run ``signoff_balance``
+     - closed
+   * - B3
+     - A moved gate stays beside its old leaf, so the net that it moves onto takes a branch of 5.5 to 42 um that the estimate leaves out. On release 3.0's final layout the rule's moves put the memories 16 ps later than estimated and shift 4,015 register clock pins by more than 1 ps (15.4 ps at most), and four gates land on one net that drove a single buffer.
+     - medium
+     - Partly taken: the hook estimates the parasitics again after the moves and prints each memory's arrival beside its target; in the level every memory still arrives before its registers' mean at SS (by 2 to 36 ps). The gates stay beside their leaves, because a gate at its new driver would put the branch on its own output, the arrangement that release 2.0's trials found worse for hold. The registers' arrivals are judged by sign-off's clock checks.
+     - the tree's log and the clock checks of run ``signoff_balance``
+     - closed
+   * - B4
+     - Release 3.0 already meets the target of no memory's gap over release 2.0's worst (47.4 ps, column 1 against column 2), and the gap does not follow the buffers (column 1 has 47.4 ps and 94 buffers, bank 1's high memory 33.6 ps and 341). One level up (trial 17) came to 1,584 hold buffers with release 3.0's ECO, 7 under the target of 1,591.
+     - medium
+     - Taken: the records give the hold buffers of the tree, the global route and the ECO apart, and those in front of each memory's write data beside release 2.0's 960 and 3.0's 1,458, beside the gaps. The rule moved every gate one level.
+     - run ``signoff_balance`` (hold census and memory hold trace)
+     - closed
+   * - B5
+     - With the stacks taken off after placement, the flow's only IR report (``3_place_ir.rpt``, from ``3_place.odb``) still sees the whole grid, and sign-off's ir check needs the final layout and the workload's power, so no trial that stops at global routing has an IR figure that sees the strip.
+     - medium
+     - Taken: the level takes the strip in the grid stage, where the flow's report sees it, and the trials that take it after placement carry the flow's figure on release 3.0's placed database with the strip taken off in memory. The level's drop is judged by sign-off's ir check on its final layout, beside the flow's estimate.
+     - run record ``balance_trials`` and the ir check of run ``signoff_balance``
+     - closed

@@ -175,6 +175,34 @@ after placement (``flow/place_ir.tcl``: one toggle in five cycles, the macros
 at 2.5, 1.8 and 1.2 mW, fed over the M9 straps) gives 55.7 mW and a worst drop
 of 1.43% on VDD and 1.52% on VSS.
 
+Pin strips over the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where an M8 strap crosses an M5 strap, the stack's M6 pad (six rows of cuts, 0.44 um high) closes
+five of a gcell's seven M6 tracks. Over a memory's pin strip those tracks carry the pins' wires, and
+in release 3.0 seven of the ten gcell edges left over the reserve lay there. From release 3.1 no
+stack stands within 5.5 um of a memory's pin edge (``flow/pdn_over_macros.tcl`` after the grid,
+``PDN_PIN_EDGE_UM``); the M5 straps and the memory's M4 pins below them stay.
+
+The strap pairs stand 6.19 um apart. The pair nearest a pin edge ends at most 5.06 um inside it
+(column 3), and the next one starts at least 5.98 um inside it (bank 1's low memory), so any strip
+from 5.06 to 5.98 um takes exactly the nearest pair's stacks and keeps all the others. The
+narrowest memory (the validity memory, 8.36 um) keeps one pair, every other memory two or three
+(run ``signoff_balance``: 4 to 16 stacks a supply). The grid stage stops if a memory would keep no
+stack of a supply outside its strip (``make pdn-strip-selftest`` fails it on 6.5 um).
+
+The stacks a memory needs follow from its current. The largest memory draws 1.53 mW on the
+workload at TT (2.2 mA at 0.7 V) and the smallest about 0.8 mW (1.2 mA). A stack of three via
+layers with 18 cuts each (11.8, 8.2 and 8.2 ohm a cut) has 1.57 ohm. One M5 strap (0.216 um at
+0.463 ohm a square, 2.1 ohm/um) carries the current between stacks 10.8 um apart, and each M4 pin
+rail (0.096 um, 5.1 ohm/um, one every 0.768 um a supply) carries it across the memory to the
+nearest kept strap, at most 11 um. With the fewest stacks kept, 4 for a 42 um memory and 8 for an
+84 um one, a stack carries 0.3 mA, and the drop from the M8 strap to the farthest point of the
+memory is about 0.5 mV in the stack, 0.9 mV along the strap and 0.7 mV along the rail and its
+via, 2.1 mV or 0.3% of the supply in all. The mesh above added at most 3.4 mV (0.49%) in release
+3.0, so the 2% allowance holds with one stack of each supply every 10.8 um along one strap; a
+memory keeps at least that.
+
 M7 reservation
 --------------
 
@@ -300,6 +328,24 @@ the mean at SS, and the worst register clock pin has 32.4 ps of slew at the
 typical corner. The final layout holds 2,187 hold buffers, 185 of them on
 scan paths alone (``runs/hold_restitch.rst``), where ``signoff_second`` held
 10,142 with 8,322 on scan paths.
+
+Memory clocks of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0 on, a memory's own clock gate hangs on the net that drives its nearest leaf
+buffer, so the memory is clocked one gate delay after that net, where the leaf's registers are
+clocked one buffer delay and one leaf net after it. In release 3.0 that put the memories' clocks 30
+to 45 ps after their write-data registers at FF and 1,458 hold buffers in front of their write
+data. In the balanced level (``MEMORY_GATE_BALANCE``) the hook measures, on placement parasitics at
+the slow corner, each memory's clock arrival and the mean clock arrival of the registers that launch
+into its inputs and capture from its outputs (267 to 1,095 registers). It then moves the gate's
+clock pin up the chain of tree buffers above its leaf, at most four levels and only through
+buffers, to the latest net whose arrival plus the gate's measured delay is not later than that
+mean. The gate stays beside its leaf. A buffer level is 40 to 70 ps at SS by the estimate, so a memory lands up to
+one level ahead of its registers, which costs its write-data setup and helps its read-data setup
+and its write-data hold, where the memories' typical-only 50 ps hold times make the buffers. In
+the level every gate moved one level, and the memories arrive 2 to 36 ps before their registers'
+mean at SS (tree log of run ``signoff_balance``).
 
 Routing
 -------
@@ -1010,6 +1056,44 @@ where the other levels keep 2 ps. With 2 ps, sign-off's extraction read 33 input
 slice 3 ps short of hold at FF. Their capture clock arrives 38 ps after the port budgets'
 reference register, behind the slice's clock gate, so the page stream's hold budget is smallest
 there.
+
+Balanced level
+--------------
+
+Release 3.1 (``r2c_balance``, ``flow/config_balance.mk``) keeps release 3.0's netlist, outline,
+pins, M7 stripes and macro arrangement, so its abstract drops in for 3.0's (``make
+balance-check-dropin``). It changes the memory clocks (section Clock tree), the grid over the
+memories' pin strips (section Power grid), the flow's estimates and the ECO's constraints.
+
+Estimates
+~~~~~~~~~
+
+From the tree on, the flow prices wires from the kit's extraction rules
+(``ESTIMATE_RULES_FROM_CTS``, ``flow/layer_rc_estimate.tcl``) in place of the platform's per-layer
+table, which read nets about 9% heavier than sign-off's extraction and put the global route's view
+of hold 4.6 ps under sign-off's on average (record ``balance_correlation``). The global route's hold
+repair then inserted 381 buffers where release 3.0's inserted 1,450. Placement keeps the table,
+because with the rules it moved and routed worse (trials b5 to b7 of run record
+``balance_trials``).
+
+ECO
+~~~
+
+The ECO's constraints count the port budgets from the registers that the pre-ECO sign-off run's
+own sessions chose, the fast corner's for the hold budgets and the slow corner's for the setup
+budgets (``ECO_REFERENCES = signoff``, ``scripts/eco_references.py``), where release 3.0's kept the
+register chosen when the tree was built, 3.1 ps off at FF. With the rule estimates for the changed
+nets, the ECO's view of the ingress slice's hold lies within 0.4 ps of sign-off's on average and
+within 0.7 ps over the 33 ends with least slack, so the level repairs with the 2 ps of the other
+levels, and sign-off's worst hold is +2.6 ps at FF.
+
+Global routing
+~~~~~~~~~~~~~~
+
+The level's global route ends with 2 gcell edges over the reserve (4 after the first route) and a
+fresh route of its database with 5, all on M6, against 10 and 10 in release 3.0. None lies over a
+pin strip. They lie over columns 4 and 5 at their second strap pair and beside the pin edges of
+columns 0, 2 and 6, on logic nets that cross a column stack, and stay open in ``signoff/pending``.
 
 Checks
 ------

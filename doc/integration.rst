@@ -552,10 +552,48 @@ register gates are release 2.0's, so the saving over the ungated base and its de
 memories' own standby clock power (section Release 2.0) hold here too. Every power figure is an
 estimate on the memories' typical-only views.
 
+Release 3.1
+-----------
+
+Release 3.1 (``r2c_balance``) is release 3.0 with its memories' clocks balanced against their
+registers, the grid's stacks kept off the memories' pin strips and the ECO's hold margin set from a
+measured correlation (the floorplan document, section Balanced level). Nothing changes for
+integration at the signal pins: the abstract has release 3.0's outline, pins, layers and M7
+stripes (``make balance-check-dropin`` against release 3.0's), and the supply pins are the same 22
+M9 straps. The modes, clocks, resets, scan chains, register map, RTL and hand-off files are release
+3.0's. Its views are built in ``build/balance/final`` and ``build/balance/views`` under the same file
+names. The figures are those of run ``signoff_balance``, and the tables are generated from its
+abstract, final netlist, chain listing, model comparisons and sign-off report.
+
+=====================================  ================  ================
+Figure                                 Release 3.0       Release 3.1
+=====================================  ================  ================
+worst setup slack at SS, hold at FF    +80.7, +5.9 ps    +71.7, +2.6 ps
+in the block
+power, workload at TT                  58.7 mW           58.6 mW
+static IR drop inside the block        0.49% (3.4 mV)    0.64% (4.5 mV)
+free M7 tracks of the abstract         1,363 of 3,675    1,372 of 3,675
+hold buffers                           2,563             1,051
+clock insertion at the registers, SS   273.7 ps          286.0 ps
+=====================================  ================  ================
+
+The chip balances ``core_clk`` for release 3.1 with its own insertion delay below, 12 ps later at
+SS than release 3.0's, so a chip that takes 3.1 in 3.0's place must use these figures. The
+memories' clocks arrive 10 to 24 ps ahead of the registers' mean, which the block's own timing
+covers.
+
+.. include:: generated/balance/port_arrival.rst
+
+.. include:: generated/balance/clock_latency.rst
+
+.. include:: generated/balance/m7_tracks.rst
+
+.. include:: generated/balance/ir_drop.rst
+
 Release RTL
 -----------
 
-Releases 2.0 and 3.0 have one RTL, which exists in the repository as patches on release 1.0's
+Releases 2.0, 3.0 and 3.1 have one RTL, which exists in the repository as patches on release 1.0's
 source in ``rtl/``: the functional ECO of release 1.1 (``eco/rtl.patch``), the register change of
 release 1.4 (``eco/metal/rtl.patch``) and the power changes of release 2.0
 (``eco/lp/1_memory_clock_gates.patch`` and ``eco/lp/2_register_clock_gates.patch``), applied in
@@ -567,6 +605,7 @@ Release     Tree                            File list, in compile order
 ==========  ==============================  ============================
 2.0         ``build/lp/views/rtl/``         ``build/lp/views/r2c.f``
 3.0         ``build/compact/views/rtl/``    ``build/compact/views/r2c.f``
+3.1         ``build/balance/views/rtl/``    ``build/balance/views/r2c.f``
 ==========  ==============================  ============================
 
 The list names 28 files relative to the views folder, the package ``r2c_pkg.sv`` first, and the

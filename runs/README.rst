@@ -144,6 +144,22 @@ release_3_0          3381dd2   make, make signoff   as the      0           as t
                                release run of       before
                                ``r2c_compact``,
                                SIGNOFF PASS
+balance_trials, b1   cfc0e5b   global route,        +48 ps      0           +0 ps   4 / 3     n/a        n/a         n/a
+                               memory gates
+                               balanced
+balance_trials, b3   cfc0e5b   global route, no     +51 ps      0           +0 ps   2 / 2     n/a        n/a         n/a
+                               stacks on pin
+                               strips
+balance_trials, b8   cfc0e5b   global route, gates  +60 ps      0           +1 ps   4 / 2     n/a        n/a         n/a
+                               and rule estimates
+balance_trials, b10  cfc0e5b   global route, b8     +48 ps      0           +1 ps   4 / 2     n/a        n/a         n/a
+                               and the strip
+balance_correlation  3aad9cb   hold correlation of  n/a         n/a         n/a     n/a       n/a        n/a         n/a
+                               the ECO and the
+                               views
+signoff_balance      3aad9cb   whole sign-off of    +72 ps      0           +3 ps   4 / 2     0 / 0      23,646 um2  64,626
+                               release 3.1,
+                               SIGNOFF PASS
 ===================  ========  ===================  ==========  ==========  ======  ========  =========  ==========  ======
 
 The layout runs from ``cts_first`` on read the RTL of ``73b62db`` unchanged. From ``route_third`` on
@@ -180,3 +196,8 @@ overflow column gives the first global route, and where a second figure follows,
 global-route stage (trial 4's from its repetition at ``5561c41``); a fresh global route of
 ``signoff_compact``'s database finds 10 edges. Its trials ran to global route alone, with the flow's
 slacks, and run record ``compact_trials`` gives all twenty-three.
+The rows named ``r2c_balance`` come from ``make signoff SIGNOFF_LEVELS=balance SIGNOFF_ARGS=--record``
+in run ``signoff_balance``. In the balanced level's rows the overflow column gives the first global
+route and the end of the global-route stage; a fresh global route of ``signoff_balance``'s database
+finds 5 edges. Its trials ran to global route alone, with the flow's slacks, and run record
+``balance_trials`` gives all eleven.

@@ -29,6 +29,21 @@ r2c_1g,setup_slack_ns,0.040928
 r2c_1g,synth_cells,54832
 r2c_1g,timed_endpoints,64386
 r2c_1g,wire_length_um,911823
+r2c_balance,bench_fetch_cycles,3
+r2c_balance,bench_page_cycles,293
+r2c_balance,cell_area_um2,10654.7
+r2c_balance,core_area_um2,36700.6
+r2c_balance,die_area_um2,37550.4
+r2c_balance,excepted_endpoints,216
+r2c_balance,exceptions,8
+r2c_balance,hold_slack_ns,0.002625
+r2c_balance,max_delays_ns,1.176
+r2c_balance,period_ns,1.176
+r2c_balance,power_mw,58.599
+r2c_balance,setup_slack_ns,0.071696
+r2c_balance,synth_cells,53882
+r2c_balance,timed_endpoints,64440
+r2c_balance,wire_length_um,1.02586e+06
 r2c_compact,bench_fetch_cycles,3
 r2c_compact,bench_page_cycles,293
 r2c_compact,cell_area_um2,10859.5

@@ -61,7 +61,7 @@ step() {
 }
 
 step model python3 model/test_model.py
-step cases-regenerate bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases -x withdrawn_macro.v -x "lef_m7_*" -x "floorplan_*" -x "check_placed_*" -x "handoff_*" -x "models_*" -x "path_summary_*" -x "abstract_*" -x "dropin_*" -x "spare_*" -x "metal_*" -x "memory_gate*" -x "power_*" -x "congestion_*" -q'
+step cases-regenerate bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases -x withdrawn_macro.v -x "lef_m7_*" -x "floorplan_*" -x "check_placed_*" -x "handoff_*" -x "models_*" -x "path_summary_*" -x "abstract_*" -x "dropin_*" -x "spare_*" -x "metal_*" -x "memory_gate*" -x "power_*" -x "congestion_*" -x "eco_references_*" -q'
 step unit-regs tb/unit/run_regs.sh
 step unit-store tb/unit/run_store.sh
 step unit-drain tb/unit/run_drain.sh
@@ -110,13 +110,18 @@ step lp-check-spares-selftest make lp-check-spares-selftest
 bg_step lp-signoff-early signoff run signoff/r2c_lp.toml --early build/lp/layout/results/3_place.def --out build/signoff/early_lp
 step compact-src make compact-src
 bg_step compact-function signoff run signoff/r2c_compact.toml --only lock,design,bench --out build/signoff/ci_compact
-# the flow through placement for release 1.0 and the releases on offer, 2.0 and 3.0; the other levels
+bg_step compact-signoff-early signoff run signoff/r2c_compact.toml --early build/lp/synth/r2c.v --out build/signoff/early_compact
+step balance-src make balance-src
+bg_step balance-function signoff run signoff/r2c_balance.toml --only lock,design,bench --out build/signoff/ci_balance
+# the flow through placement for release 1.0 and the releases on offer, 2.0 and 3.1; the other levels
 # are synthesized and checked early on their netlists, so that CI stays near 20 minutes
-step compact-place make compact-place
-step compact-check-placed make compact-check-placed
-step compact-check-floorplan make compact-check-floorplan
-step compact-check-spares-placed make compact-check-spares-placed
-bg_step compact-signoff-early signoff run signoff/r2c_compact.toml --early build/compact/layout/results/3_place.def --out build/signoff/early_compact
+step balance-place make balance-place
+step balance-check-placed make balance-check-placed
+step balance-check-floorplan make balance-check-floorplan
+step balance-check-spares-placed make balance-check-spares-placed
+bg_step balance-signoff-early signoff run signoff/r2c_balance.toml --early build/balance/layout/results/3_place.def --out build/signoff/early_balance
+step eco-references-selftest make eco-references-selftest
+step pdn-strip-selftest make LEVEL=balance pdn-strip-selftest
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step check-macros make check-macros

@@ -28,7 +28,8 @@ Option                         Effect
 =============================  ===================================================================
 
 Trial b0 is release 3.0 at this commit: its placement and global route are byte for byte those of
-run ``signoff_compact``. "Hold buffers" are those that the tree's repair and the global route's
+run ``signoff_compact``. Utilization after detailed placement was 63.8% in every trial but b5 to b7
+(63.9%), and TNS at SS was 0 at the end of every global route. "Hold buffers" are those that the tree's repair and the global route's
 repair inserted. "IR" is the flow's static estimate after placement (``3_place_ir.rpt``, worst VDD
 drop against 0.63 V, one toggle in five cycles and fixed memory powers); for the trials that take
 the stacks off after placement it is the estimate on release 3.0's placed database with the strip
@@ -232,8 +233,8 @@ edges after the first route, 2 at the stage's end and 5 fresh, all on M6, agains
 its tree and route inserted 969 hold buffers against 2,491. b8 gave the same edges without the
 strip. No trial ended without an edge over the reserve, so the global-route row stays open in
 ``signoff/pending`` with b10's figures. The pictures, at the scale of the earlier trials, are
-``runs/balance_trial1.png`` (b1), ``runs/balance_trial3.png`` (b3), ``runs/balance_trial8.png``
-(b8) and ``runs/balance_trial10.png`` (b10).
+``runs/balance_trialN.png`` for trial bN. Trials b0 to b9 were run again at commit ``6e6b33f`` to
+draw them and gave the figures of the table exactly.
 
 .. figure:: balance_trial10.png
 

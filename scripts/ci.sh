@@ -122,6 +122,7 @@ step balance-check-spares-placed make balance-check-spares-placed
 bg_step balance-signoff-early signoff run signoff/r2c_balance.toml --early build/balance/layout/results/3_place.def --out build/signoff/early_balance
 step eco-references-selftest make eco-references-selftest
 step pdn-strip-selftest make LEVEL=balance pdn-strip-selftest
+step clock-spread-selftest make LEVEL=balance clock-spread-selftest
 step check-floorplan make check-floorplan
 step check-floorplan-selftest make check-floorplan-selftest
 step check-macros make check-macros

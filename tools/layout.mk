@@ -862,6 +862,51 @@ pdn-strip-selftest:
 	    || { tail -5 $(CHECKS_DIR)/pdn_strip_selftest.log; echo "pdn-strip-selftest: FAIL, wrong reason"; exit 1; }
 	@echo "pdn-strip-selftest: PASS, the grid stage fails on a 6.5 um strip"
 
+# the registers' clock arrival at each stage of a level's layout, one corner (flow/clock_spread.tcl),
+# for example make LEVEL=balance clock-spread: the placement estimate at the tree, the global route,
+# the detailed route and the final layout, then the final layout on the views' SPEF, and the clock
+# nets where the final layout's estimate and SPEF part (scripts/clock_spread_compare.py); the
+# self-test gives the trace a missing database and the comparison dumps that differ, which must fail
+SPREAD_CORNER ?= SS
+CLOCK_SPREAD = $(FINAL_DIR)/clock_spread_$(SPREAD_CORNER).txt
+SPREAD_DUMP_ESTIMATE = $(FINAL_DIR)/clock_spread_$(SPREAD_CORNER)_estimate.dump
+SPREAD_DUMP_SPEF = $(FINAL_DIR)/clock_spread_$(SPREAD_CORNER)_spef.dump
+SPREAD_LIB_LIST = $(patsubst $(SPREAD_CORNER):%,%,$(filter $(SPREAD_CORNER):%,$(VIEW_CORNERS)))
+SPREAD_STAGES = 4_cts:$(LAYOUT_RESULTS)/4_cts.odb:: 5_1_grt:$(LAYOUT_RESULTS)/5_1_grt.odb:: \
+	5_route:$(LAYOUT_RESULTS)/5_route.odb:: final:$(FINAL_DIR)/r2c.odb::$(SPREAD_DUMP_ESTIMATE) \
+	final:$(FINAL_DIR)/r2c.odb:$(VIEWS_DIR)/r2c_$(SPREAD_CORNER).spef:$(SPREAD_DUMP_SPEF)
+clock_spread_run = libs=$$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) print-$(SPREAD_LIB_LIST)_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -e 's/^[A-Z_]*: //'); \
+	SPREAD_ODB=$(1) SPREAD_SPEF=$(2) SPREAD_STAGE=$(3) SPREAD_DUMP=$(4) SPREAD_LIBS="$$(echo $$libs)" \
+	    SPREAD_SDC=$(VIEWS_DIR)/model_sdc/$(MODEL_SDC_FUNC) SPREAD_CORNER=$(SPREAD_CORNER) \
+	    PLATFORM_DIR=$(abspath $(LAYOUT_PLATFORM)) $(LAYPNR) -no_init -exit flow/clock_spread.tcl > $(5) 2>&1
+.PHONY: clock-spread clock-spread-selftest
+clock-spread: flow/clock_spread.tcl scripts/clock_spread_compare.py
+	@test -n "$(SPREAD_LIB_LIST)" || { echo "clock-spread: FAIL, no corner $(SPREAD_CORNER) in $(VIEW_CORNERS)"; exit 1; }
+	@rm -f $(CLOCK_SPREAD) $(SPREAD_DUMP_ESTIMATE) $(SPREAD_DUMP_SPEF)
+	@for stage in $(SPREAD_STAGES); do \
+	    name=$${stage%%:*}; rest=$${stage#*:}; odb=$${rest%%:*}; rest=$${rest#*:}; spef=$${rest%%:*}; dump=$${rest#*:}; \
+	    $(call clock_spread_run,$$odb,$$spef,$$name,$$dump,$(CLOCK_SPREAD).log) \
+	        || { grep -e 'clock_spread' -e 'Error' $(CLOCK_SPREAD).log | tail -5; exit 1; }; \
+	    grep '^clock_spread' $(CLOCK_SPREAD).log >> $(CLOCK_SPREAD); done
+	$(PYTHON) scripts/clock_spread_compare.py --before $(SPREAD_DUMP_ESTIMATE) --after $(SPREAD_DUMP_SPEF) >> $(CLOCK_SPREAD)
+	cat $(CLOCK_SPREAD)
+
+clock-spread-selftest: flow/clock_spread.tcl scripts/clock_spread_compare.py
+	@mkdir -p $(FINAL_DIR)
+	@if $(call clock_spread_run,$(FINAL_DIR)/missing.odb,,selftest,,$(CLOCK_SPREAD)_selftest.log); then \
+	    echo "clock-spread-selftest: FAIL, the trace ran without a database"; exit 1; fi
+	@grep -q 'clock_spread: FAIL, $(FINAL_DIR)/missing.odb is missing' $(CLOCK_SPREAD)_selftest.log \
+	    || { tail -3 $(CLOCK_SPREAD)_selftest.log; echo "clock-spread-selftest: FAIL, wrong reason"; exit 1; }
+	$(PYTHON) scripts/clock_spread_compare.py --before tests/cases/clock_spread_before.dump \
+	    --after tests/cases/clock_spread_after.dump --min-registers 2
+	@if $(PYTHON) scripts/clock_spread_compare.py --before tests/cases/clock_spread_before.dump \
+	    --after tests/cases/clock_spread_after_missing.dump > $(CLOCK_SPREAD)_selftest.log 2>&1; then \
+	    echo "clock-spread-selftest: FAIL, the comparison passed dumps with other registers"; exit 1; fi
+	@grep -q 'the dumps differ in 1 registers' $(CLOCK_SPREAD)_selftest.log \
+	    || { cat $(CLOCK_SPREAD)_selftest.log; echo "clock-spread-selftest: FAIL, wrong reason"; exit 1; }
+	@echo "clock-spread-selftest: PASS, the trace fails on a missing database and the comparison on other registers"
+
 # hold buffers of the final layout, on scan and on functional paths
 HOLD_CENSUS ?= build/final/hold_census.txt
 .PHONY: hold-census

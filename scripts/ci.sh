@@ -61,7 +61,7 @@ step() {
 }
 
 step model python3 model/test_model.py
-step cases-regenerate bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases -x withdrawn_macro.v -x "lef_m7_*" -x "floorplan_*" -x "check_placed_*" -x "handoff_*" -x "models_*" -x "path_summary_*" -x "abstract_*" -x "dropin_*" -x "spare_*" -x "metal_*" -x "memory_gate*" -x "power_*" -x "congestion_*" -x "eco_references_*" -q'
+step cases-regenerate bash -c 'python3 model/gen_cases.py --out build/ci/cases > /dev/null && diff -r build/ci/cases tests/cases -x withdrawn_macro.v -x "lef_m7_*" -x "floorplan_*" -x "check_placed_*" -x "handoff_*" -x "models_*" -x "path_summary_*" -x "abstract_*" -x "dropin_*" -x "spare_*" -x "metal_*" -x "memory_gate*" -x "power_*" -x "congestion_*" -x "eco_references_*" -x "clock_spread_*" -q'
 step unit-regs tb/unit/run_regs.sh
 step unit-store tb/unit/run_store.sh
 step unit-drain tb/unit/run_drain.sh

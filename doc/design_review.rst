@@ -555,8 +555,8 @@ stopped at five rows.
      - A moved gate stays beside its old leaf, so the net that it moves onto takes a branch of 5.5 to 42 um that the estimate leaves out. On release 3.0's final layout the rule's moves put the memories 16 ps later than estimated and shift 4,015 register clock pins by more than 1 ps (15.4 ps at most), and four gates land on one net that drove a single buffer.
      - medium
      - Partly taken: the hook estimates the parasitics again after the moves and prints each memory's arrival beside its target; in the level every memory still arrives before its registers' mean at SS (by 2 to 36 ps). The gates stay beside their leaves, because a gate at its new driver would put the branch on its own output, the arrangement that release 2.0's trials found worse for hold. The registers' arrivals are judged by sign-off's clock checks.
-     - the tree's log and the clock checks of run ``signoff_balance``
-     - closed
+     - the tree's log and the clock checks of run ``signoff_balance``; ``make LEVEL=balance clock-spread`` on the final layout finds the largest split between the estimate and the routed clock wires (40.2 ps) on the net that carries three moved gates, whether through the gates or the moved placement not separated (run ``signoff_balance``, section Setup and the tree)
+     - partly closed: the skew's rise at the final views stays open (release notes, Release 3.1)
    * - B4
      - Release 3.0 already meets the target of no memory's gap over release 2.0's worst (47.4 ps, column 1 against column 2), and the gap does not follow the buffers (column 1 has 47.4 ps and 94 buffers, bank 1's high memory 33.6 ps and 341). One level up (trial 17) came to 1,584 hold buffers with release 3.0's ECO, 7 under the target of 1,591.
      - medium

@@ -147,16 +147,51 @@ Setup and the tree
 The worst setup path at SS is again a lane's walk recurrence, now lane 2's ``offset[0]`` to
 ``word_large`` (26 cells, 1,042 ps of data path), whose capture clock arrives 49.7 ps before its
 launch clock, where release 3.0's worst (lane 1's ``offset[1]`` to ``columns[2]``, 1,001 ps) had
-39.5 ps. The skew at the registers rose by 11 to 25 ps at every corner. Two changes lie under it
-and were not separated: the moved memory gates hang on the nets one level above their leaves, which
-on release 3.0's layout shifted 4,015 register clock pins by more than 1 ps (design review, row
-B3), and the placement moved with the grid strip (trial b10 against b8). Sign-off's clock checks
-pass, with the port registers at most 29.3 ps from the mean at SS against the 58.8 ps allowed.
+39.5 ps. The skew at the registers rose by 11 to 25 ps at every corner at the final views.
+``make LEVEL=balance clock-spread`` (``flow/clock_spread.tcl``, SS, commit ``e91a07c``, on the
+databases of release run ``release_3_1``) traces where. On the placement estimate, which the tree
+builder and every later repair use, the registers of ``core_clk`` arrive exactly alike at the tree,
+the global route, the detailed route and the final layout: no stage after the tree changed the clock
+network. Their spread there is 40.3 ps (31.4 ps over the middle 98%), against release 3.0's 41.0
+(31.7) by ``make LEVEL=compact clock-spread``, with a mean 12.6 ps later. On the final layout's SPEF
+the spread is 52.7 ps (44.3) against release 3.0's 42.0 (31.2). So the skew grew between the
+estimate and the routed clock wires, not at a stage. The comparison of the two
+(``scripts/clock_spread_compare.py``) puts the largest part at one net, ``clknet_leaf_14_core_clk``:
+261 um with fanout 9 (five tree buffers, lane 1's slot gate and three of the moved memory gates,
+column 5's and bank 1's high and low memory's). Its 76 registers through
+``clknet_4_2__f_core_clk`` arrive 25.2 ps later than estimated and its 177 through
+``clknet_4_3__f_core_clk`` 15.0 ps earlier, a split of 40.2 ps; the next nets part by 12.9 ps and
+less, and no net of release 3.0 by more than 9.6 ps. The worst setup path's two registers lie under
+the same net's branch ``clknet_4_1__f_core_clk`` and arrive 8.5 and 9.0 ps earlier than estimated.
+Whether the moved gates made that net long, or the placement that moved with the grid strip did
+(trial b10 against b8), was not separated.
+Sign-off's clock checks pass, with the port registers at most 29.3 ps from the mean at SS against
+the 58.8 ps allowed.
 
 ::
 
    func SS setup  g_lane[2].u_lane.u_walk.offset[0]$_DFFE_PP_  g_lane[2].u_lane.u_walk.word_large$_DFFE_PP_  +71.7  26 cells, 1042 ps of data path, largest AO22x1 76 ps
    func FF hold   page_tdata[22]  u_ingress.u_slice.spare_data[22]$_DFF_P_  +2.6  capture clock 189 ps late against 49 ps of data path
+
+``make LEVEL=balance clock-spread``, excerpt (``core_clk`` lines; the global route and the detailed
+route read as the tree):
+
+::
+
+   clock_spread: 4_cts SS placement core_clk registers 15184 earliest 271.1 latest 311.3 mean 286.3 spread 40.3 middle98 31.4 ps
+   clock_spread: final SS placement core_clk registers 15184 earliest 271.1 latest 311.3 mean 286.3 spread 40.3 middle98 31.4 ps
+   clock_spread: final SS spef core_clk registers 15184 earliest 269.0 latest 321.7 mean 286.0 spread 52.7 middle98 44.3 ps
+   clock_spread_compare: core_clk 15184 registers, spread 40.3 ps before and 52.7 ps after, change -18.1 to +26.7 ps, mean -0.3 ps
+   clock_spread_compare: net clknet_leaf_14_core_clk 261.2 um fanout 9 registers 968 split 40.2 ps: clknet_4_2__f_core_clk +25.2 ps (76), clknet_4_3__f_core_clk -15.0 ps (177)
+   clock_spread_compare: net clknet_0__016529_ 267.7 um fanout 11 registers 256 split 12.9 ps: clknet_leaf_5__016529_ +11.1 ps (19), clknet_leaf_4__016529_ -1.8 ps (27)
+
+``make LEVEL=compact clock-spread``, the same lines for release 3.0:
+
+::
+
+   clock_spread: 4_cts SS placement core_clk registers 15183 earliest 255.3 latest 296.3 mean 273.7 spread 41.0 middle98 31.7 ps
+   clock_spread: final SS spef core_clk registers 15183 earliest 253.1 latest 295.1 mean 273.7 spread 42.0 middle98 31.2 ps
+   clock_spread_compare: net clknet_leaf_13_core_clk 123.3 um fanout 15 registers 390 split 9.6 ps: clknet_leaf_26_core_clk +2.4 ps (44), clknet_leaf_22_core_clk -7.2 ps (41)
 
 Memory hold trace
 -----------------
@@ -241,6 +276,8 @@ routing ends with no violation, and sign-off's routing and DRC checks pass.
 Not checked
 -----------
 
-- The skew's rise was not split between the gates' new loads and the moved placement.
+- The split on ``clknet_leaf_14_core_clk`` was not traced further than the net: whether the moved
+  memory gates or the moved placement made it long, and how the router's topology there differs
+  from the estimate's, were not separated.
 - The ECO's correlation was measured in the layout tool's timer, not in sign-off's (record
   ``balance_correlation``).

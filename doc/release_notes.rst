@@ -6,7 +6,8 @@ one level. Release 1.0 is the block. Release 1.1 changes its function by an ECO 
 routed database. The 1 GHz grade of release 1.2 and the spare-cell base of release 1.3 are layouts
 of their own with release 1.1's function, in release 1.1's outline and with its pins. Release 1.4
 changes the base's function in metal alone, and release 2.0 is a full-layer revision with release
-1.4's function and its power cut. Release 3.0 puts release 2.0 into a smaller outline. A release
+1.4's function and its power cut. Release 3.0 puts release 2.0 into a smaller outline, and release
+3.1 is release 3.0 with its memory clocks balanced and its hold repair correlated. A release
 leaves the levels before it as they were, so ``make`` and ``make signoff`` still build them and
 their final DEF files stay byte for byte those of the runs that released them.
 
@@ -15,6 +16,119 @@ and an empty home. The run's record in the Runs document gives the commands and 
 the README (section Targets) gives the current levels against their targets. The memories are fakeram
 models with a typical timing view only, so in every release the timing at their pins, the timing
 models' memory paths, the power and the IR drop are estimates.
+
+Release 3.1
+-----------
+
+Release 3.1 (commit ``2201aed``, with the layout of commit ``3aad9cb``) adds an eighth level,
+``r2c_balance``: release 3.0's netlist, die, pins and M7 stripes, so its abstract drops into release
+3.0's place, with the memory clocks balanced against their registers, the grid kept off the
+memories' pin strips and the ECO's hold repair correlated to sign-off. Its limits
+(``signoff/r2c_balance.limits.toml``) are release 3.0's. Releases 1.0 to 3.0 are unchanged, and
+their final DEF files are byte for byte those of their runs.
+
+Changes
+~~~~~~~
+
+* Each memory's clock gate is moved up the tree to the latest buffer net whose arrival plus the
+  gate's delay is not later than the mean clock arrival of the registers that launch into the
+  memory and capture from it (``MEMORY_GATE_BALANCE``, ``flow/cts_repair.tcl``); every gate moved
+  one level.
+* No M5-to-M8 stack of the grid stands within 5.5 um of a memory's pin edge
+  (``flow/pdn_over_macros.tcl`` after the grid stage, ``PDN_PIN_EDGE_UM``), and the grid stage stops
+  if a memory would keep no stack of a supply (the floorplan document, section Power grid, derives
+  the width and the stacks).
+* From the tree on, the flow estimates wires from the kit's extraction rules
+  (``ESTIMATE_RULES_FROM_CTS``, ``flow/layer_rc_estimate.tcl``), and the ECO's constraints count the
+  port budgets from the registers of the pre-ECO sign-off run's own sessions
+  (``ECO_REFERENCES = signoff``, ``scripts/eco_references.py``); the ECO repairs with 2 ps in hand.
+* Release 3.0's settings file describes its band arrangement of the macros.
+* CI places release 3.1 in place of release 3.0, which it checks early on its netlist, and runs the
+  self-tests of the ECO's references and of the grid strip.
+* After the release run's commit, with no effect on any layout: ``make LEVEL=... clock-spread``
+  (``flow/clock_spread.tcl``, ``scripts/clock_spread_compare.py``) gives the registers' clock arrival
+  at each stage and the clock nets where the final layout's estimate and SPEF part; CI runs its
+  self-test.
+
+======================  ===============================================================
+Item                    Release 3.1 ``r2c_balance``
+======================  ===============================================================
+build folder            ``build/balance``
+settings                ``flow/config_balance.mk``, which includes release 3.0's
+sign-off configuration  ``signoff/r2c_balance.toml``, which takes the specification's
+                        ``signoff/r2c_balance.limits.toml``
+own checks              release 3.0's, the drop-in check against release 3.0's abstract
+                        (``make balance-check-dropin``), the memory hold trace, and the
+                        self-tests ``eco-references-selftest`` and
+                        ``LEVEL=balance pdn-strip-selftest``
+======================  ===============================================================
+
+Closed
+~~~~~~
+
+* Hold buffers: 1,051 in the final layout against at most 1,591 (release 3.0 2,563), 691 of them in
+  front of memory write data (release 2.0 960, release 3.0 1,458): the tree inserted 588, the
+  global route 381 and the ECO 82.
+* Memory clocks: every memory's gap at FF is under release 2.0's worst (47.4 ps), the largest 34.4
+  ps (column 1); the memories' enables meet setup by 274.5 ps at SS and hold by 128.2 ps at FF.
+* Hold margin: the ECO's view of hold lies within 0.4 ps of sign-off's on average on the ingress
+  slice and within 0.7 ps over the 33 ends with least slack, so the ECO keeps the 2 ps of the other
+  levels (record ``balance_correlation``); the views' SPEF reads setup 4.3 ps under sign-off's at
+  the worst end and 9.2 ps under on average.
+* Setup at SS +71.7 ps, hold at FF +2.6 ps (TT +10.9, SS +18.9), shift setup +812.7 ps; power
+  58.6 mW; static IR 0.64% against 2%, judged by sign-off (the flow's estimate reads 2.08%); DRC
+  with no violation; 1,372 of 3,675 M7 tracks free; 786 spares in 27 clusters; SLVT 3.0%.
+* The pins, layers and M7 stripes equal release 3.0's (``make balance-check-dropin``); the supply
+  pins are the same 22 M9 straps.
+* Design review rows B1, B2, B4 and B5 are closed; B3 is closed in part, with the skew's rise open
+  (below).
+
+Open
+~~~~
+
+* Global routing ends with 2 gcell edges one track over the reserve (4 after the first route) and
+  a fresh route with 5, all on M6, against 10 and 10. None lies over a pin strip. The three
+  attempts on their causes are in run record ``balance_trials``, and the target stands in
+  ``signoff/pending`` with these figures; the release goes on from the routed database, whose
+  detailed route is clean.
+* Setup at SS is 9 ps below release 3.0's, with the worst path a lane's walk recurrence whose
+  capture clock comes 49.7 ps before its launch clock, and the skew at the registers is 11 to 25
+  ps higher at every corner at the final views. No stage after the tree changes the clock network:
+  on the placement estimate the registers spread over 40.3 ps at every stage (release 3.0 41.0).
+  The spread grows to 52.7 ps on the routed clock wires, most of it on one 261 um clock net that
+  carries three of the moved memory gates, whose branches part from the estimate by 40.2 ps
+  (``make LEVEL=balance clock-spread``, record ``signoff_balance``). Whether the gates or the moved
+  placement made that net long was not separated.
+* The power saving of the clock gates on silicon depends on the memories' standby clock power, as
+  for release 2.0 (design review, row P1).
+
+Figures
+~~~~~~~
+
+From run ``signoff_balance`` (commit ``3aad9cb``, in release run ``release_3_1``), against release
+3.0:
+
+=====================================  ==========================================================
+Figure                                 Release 3.1
+=====================================  ==========================================================
+die                                    237.33 x 158.22 um, 37,550 um2, as release 3.0
+power, workload at TT                  58.6 mW (release 3.0 58.7 mW)
+setup at SS, hold at FF                +71.7 ps, +2.6 ps (release 3.0 +80.7, +5.9)
+gates' enables at SS and FF            memories +274.5 and +128.2 ps, registers +127.5 and +107.7 ps
+static IR drop                         0.64% (release 3.0 0.49%)
+hold buffers, at memory write data     1,051 and 691 (release 3.0 2,563 and 1,458)
+gcell edges over the reserve           2 at the stage's end, 5 fresh (release 3.0 10 and 10)
+=====================================  ==========================================================
+
+Release run
+~~~~~~~~~~~
+
+Run ``release_3_1``, a fresh clone of commit ``2201aed`` with an empty build folder and home, with
+``/usr/bin/python3`` (3.13) first on the path and Verilator 5.046: ``make`` built every view of the
+eight levels in 67.4 minutes, with all eight final DEF files byte for byte those of their runs;
+``make signoff`` of release 3.1, recorded, gave SIGNOFF PASS with 30 of 30 own steps, and its
+release bars (``signoff run --release``) SIGNOFF PASS, 28 checks; ``make signoff`` of each earlier
+level, one after another, gave SIGNOFF PASS with all 159 of their own steps. The run's record gives the times and the levels' results.
 
 Release 3.0
 -----------

@@ -160,6 +160,11 @@ balance_correlation  3aad9cb   hold correlation of  n/a         n/a         n/a 
 signoff_balance      3aad9cb   whole sign-off of    +72 ps      0           +3 ps   4 / 2     0 / 0      23,646 um2  64,626
                                release 3.1,
                                SIGNOFF PASS
+release_3_1          2201aed   make, make signoff   as the      0           as the  as the    0 / 0      as the      as the
+                               of eight levels,     runs                    runs    runs                 runs        runs
+                               release run of       before
+                               ``r2c_balance``,
+                               SIGNOFF PASS
 ===================  ========  ===================  ==========  ==========  ======  ========  =========  ==========  ======
 
 The layout runs from ``cts_first`` on read the RTL of ``73b62db`` unchanged. From ``route_third`` on
@@ -197,7 +202,7 @@ global-route stage (trial 4's from its repetition at ``5561c41``); a fresh globa
 ``signoff_compact``'s database finds 10 edges. Its trials ran to global route alone, with the flow's
 slacks, and run record ``compact_trials`` gives all twenty-three.
 The rows named ``r2c_balance`` come from ``make signoff SIGNOFF_LEVELS=balance SIGNOFF_ARGS=--record``
-in run ``signoff_balance``. In the balanced level's rows the overflow column gives the first global
-route and the end of the global-route stage; a fresh global route of ``signoff_balance``'s database
-finds 5 edges. Its trials ran to global route alone, with the flow's slacks, and run record
-``balance_trials`` gives all eleven.
+in run ``signoff_balance``, and release run ``release_3_1`` wrote the same figures. In the balanced
+level's rows the overflow column gives the first global route and the end of the global-route
+stage; a fresh global route of ``signoff_balance``'s database finds 5 edges. Its trials ran to
+global route alone, with the flow's slacks, and run record ``balance_trials`` gives all eleven.

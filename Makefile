@@ -137,6 +137,25 @@ $(LP_RTL): $(LP_SRC)/design.json
 .PHONY: lp-src
 lp-src: $(LP_SRC)/design.json
 
+# release 3.1's source: release 2.0's patches and then those of eco/balance, applied to a copy of their
+# own in BALANCE_SRC. Release 2.0's and 3.0's copy stays as it is, so that their layouts rebuild byte for byte.
+BALANCE_SRC ?= build/balance/src
+BALANCE_PATCHES := $(LP_PATCHES) $(sort $(wildcard eco/balance/*.patch))
+BALANCE_RTL := $(addprefix $(BALANCE_SRC)/,$(RTL))
+
+$(BALANCE_SRC).sha: FORCE
+	$(call stamp,sha256sum $(BALANCE_PATCHES) scripts/eco_design.py; find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum)
+
+$(BALANCE_SRC)/design.json: $(BALANCE_SRC).sha
+	rm -rf $(BALANCE_SRC)
+	mkdir -p $(BALANCE_SRC)
+	cp -r $(ECO_COPIED) $(BALANCE_SRC)/
+	rm -rf $(BALANCE_SRC)/model/__pycache__
+	for patch in $(BALANCE_PATCHES); do echo "patch $$patch"; patch -d $(BALANCE_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/eco_design.py $(BALANCE_SRC)
+
+$(BALANCE_RTL): $(BALANCE_SRC)/design.json
+
 # the new run of release 1.4 must fail on release 1.1's RTL, for the missing REJECTED bit
 METAL_SELFTEST_DIR := $(METAL_DIR)/bench_selftest
 METAL_SELFTEST_LOG := $(METAL_SELFTEST_DIR)/bench/logs/test=irq_rejected,seed=11.log
@@ -363,13 +382,15 @@ $(COMPACT_DESIGN): $(LP_SRC)/design.json scripts/grade_design.py $(COMPACT_CONFI
 .PHONY: compact-src
 compact-src: $(COMPACT_DESIGN)
 
-# the balanced level of release 3.1: release 3.0's netlist, outline, pins and macro arrangement, with
-# the memories' clock gates balanced against their registers and the grid's stacks kept off the
-# memories' pin strips (floorplan document, sections "Clocking" and "Power grid")
+# the balanced level of release 3.1: its own netlist from BALANCE_SRC, with release 3.0's outline, pins
+# and macro arrangement, the memories' clock gates balanced against their registers and the grid's
+# stacks kept off the memories' pin strips (floorplan document, sections "Clocking" and "Power grid")
 BALANCE := r2c_balance
 BALANCE_DIR ?= build/balance
 BALANCE_CONFIG := flow/config_balance.mk
 BALANCE_DESIGN := $(BALANCE_DIR)/design.json
+BALANCE_SYNTH_DIR := $(BALANCE_DIR)/synth
+BALANCE_SYNTH_NETLIST := $(BALANCE_SYNTH_DIR)/$(DESIGN).v
 BALANCE_SIGNOFF_DIR = build/signoff/$(BALANCE)
 BALANCE_CHAINS = $(BALANCE_DIR)/layout/results/4_cts_scan_chains.txt
 BALANCE_FLOW_SCRIPTS := $(COMPACT_FLOW_SCRIPTS) flow/pdn_over_macros.tcl flow/layer_rc_estimate.tcl scripts/eco_references.py
@@ -377,7 +398,7 @@ BALANCE_FLOW_SCRIPTS := $(COMPACT_FLOW_SCRIPTS) flow/pdn_over_macros.tcl flow/la
 ifeq ($(LEVEL),balance)
 override LAYOUT_CORES = 4
 override LAYOUT_DIR = $(BALANCE_DIR)/layout
-override LAYOUT_NETLIST = $(COMPACT_SYNTH_NETLIST)
+override LAYOUT_NETLIST = $(BALANCE_SYNTH_NETLIST)
 override LAYOUT_CONFIG = $(BALANCE_CONFIG)
 override LAYOUT_CONFIGS = $(BALANCE_CONFIG) $(COMPACT_CONFIG) $(LP_CONFIG) $(SPARE_CONFIG) flow/config.mk
 override LAYOUT_FLOW_EXTRA = $(SPARE_RELEASE_DEF) $(SPARE_FLOW_SCRIPTS) $(BALANCE_FLOW_SCRIPTS)
@@ -404,8 +425,8 @@ override ABSTRACT_PIN_ORDER = --pin-order $(DROPIN_REFERENCE)
 override ECO_REFERENCES = signoff
 endif
 
-$(BALANCE_DESIGN): $(LP_SRC)/design.json scripts/grade_design.py $(BALANCE_CONFIG) $(COMPACT_CONFIG) $(RELEASE_FUNC_SDC)
-	python3 scripts/grade_design.py $(LP_SRC)/design.json $@ --period $(COMPACT_PERIOD_NS) \
+$(BALANCE_DESIGN): $(BALANCE_SRC)/design.json scripts/grade_design.py $(BALANCE_CONFIG) $(COMPACT_CONFIG) $(RELEASE_FUNC_SDC)
+	python3 scripts/grade_design.py $(BALANCE_SRC)/design.json $@ --period $(COMPACT_PERIOD_NS) \
 	    --config $(BALANCE_CONFIG) --sdc $(RELEASE_FUNC_SDC)
 
 .PHONY: balance-src
@@ -739,11 +760,11 @@ balance-check-dropin:
 
 # the RTL of releases 2.0, 3.0 and 3.1, a stack of patches on release 1.0's source, as files in each
 # release's views: the patched tree and its file list in compile order, top module r2c
-# $(1) the level's folder
+# $(1) the level's folder, $(2) its patched sources
 define release_rtl
 	rm -rf $(1)/views/rtl $(1)/views/r2c.f
 	mkdir -p $(1)/views/rtl
-	cp $(LP_RTL) $(1)/views/rtl/
+	cp $(2) $(1)/views/rtl/
 	printf '%s\n' $(RTL) > $(1)/views/r2c.f
 	cd $(1)/views && for file in $$(cat r2c.f); do test -f $$file || { echo "release RTL: $$file is missing"; exit 1; }; done
 	@echo "release RTL: $$(wc -l < $(1)/views/r2c.f) files in $(1)/views/rtl, listed in $(1)/views/r2c.f"
@@ -751,13 +772,13 @@ endef
 
 .PHONY: lp-rtl compact-rtl balance-rtl
 lp-rtl: $(LP_SRC)/design.json | lp-views
-	$(call release_rtl,$(LP_DIR))
+	$(call release_rtl,$(LP_DIR),$(LP_RTL))
 
 compact-rtl: $(LP_SRC)/design.json | compact-views
-	$(call release_rtl,$(COMPACT_DIR))
+	$(call release_rtl,$(COMPACT_DIR),$(LP_RTL))
 
-balance-rtl: $(LP_SRC)/design.json | balance-views
-	$(call release_rtl,$(BALANCE_DIR))
+balance-rtl: $(BALANCE_SRC)/design.json | balance-views
+	$(call release_rtl,$(BALANCE_DIR),$(BALANCE_RTL))
 
 # the level's memories, each clocked through a clock gate of its own that its access enables
 # The rules have no prerequisites, so that they never start a synthesis or a layout, and the check fails on

@@ -6,7 +6,7 @@ design = "build/balance/design.json"
 patience = 3
 
 [files]
-synth = "build/lp/synth/r2c.v"
+synth = "build/balance/synth/r2c.v"
 def = "build/balance/final/r2c.def"
 gds = "build/balance/final/r2c.gds"
 

@@ -790,11 +790,11 @@ BALANCE_SIGNOFF_STEPS = \
 	"balance-check-handoff-sdc:$(BALANCE_LEVEL) check-handoff-sdc" \
 	"balance-views-compare:$(BALANCE_LEVEL) views-compare" \
 	"balance-scan-shift:$(BALANCE_LEVEL) scan-shift SCAN_NETLIST=$(BALANCE_DIR)/final/r2c.v SCAN_CHAINS=$(BALANCE_CHAINS)" \
-	"balance-xcheck:$(MAKE) --no-print-directory lp-xcheck" \
+	"balance-xcheck:$(MAKE) --no-print-directory balance-xcheck" \
 	"balance-check-floorplan:$(BALANCE_LEVEL) check-floorplan" \
 	"balance-check-placed:$(BALANCE_LEVEL) check-placed" \
 	"balance-final-chains:$(CHECK_FLOORPLAN) --only chains --placed $(BALANCE_DIR)/final/r2c.def --chains $(BALANCE_CHAINS)" \
-	"balance-check-macros:$(CHECK_MACROS) $(COMPACT_SYNTH_NETLIST)" \
+	"balance-check-macros:$(CHECK_MACROS) $(BALANCE_SYNTH_NETLIST)" \
 	"balance-check-macros-gds:$(PYTHON_EXE) scripts/check_macros.py --gds $(BALANCE_DIR)/final/r2c.gds" \
 	"balance-check-lef-m7:$(BALANCE_LEVEL) check-lef-m7" \
 	"balance-check-abstract:$(BALANCE_LEVEL) check-abstract" \

@@ -26,8 +26,11 @@ ESTIMATE_SRC = .
 ifneq ($(filter spare grade,$(LEVEL)),)
 ESTIMATE_SRC = $(ECO_SRC)
 endif
-ifneq ($(filter lp compact balance,$(LEVEL)),)
+ifneq ($(filter lp compact,$(LEVEL)),)
 ESTIMATE_SRC = $(LP_SRC)
+endif
+ifeq ($(LEVEL),balance)
+ESTIMATE_SRC = $(BALANCE_SRC)
 endif
 
 # The workload runs core_clk at the SDC's period. Memories and registers without reset start at

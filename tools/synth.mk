@@ -74,6 +74,12 @@ $(eval $(call synthesis,$(LP_SYNTH_DIR),$(LP_RTL)))
 .PHONY: lp-synth
 lp-synth: $(LP_SYNTH_NETLIST)
 
+# release 3.1: release 2.0's source with the patches of eco/balance
+$(eval $(call synthesis,$(BALANCE_SYNTH_DIR),$(BALANCE_RTL)))
+
+.PHONY: balance-synth
+balance-synth: $(BALANCE_SYNTH_NETLIST)
+
 # lane count trial on a copy of the package
 LANES3_DIR := build/synth_lanes3
 
@@ -181,6 +187,21 @@ $(LP_XCHECK_DIR)/passed.txt: $(LP_XCHECK_DIR)/inputs.sha
 	$(XCHECK_RUN) $(LP_RTL) $(LP_XCHECK_BENCH) > $(LP_XCHECK_DIR)/sim.log 2>&1 || { cat $(LP_XCHECK_DIR)/sim.log; exit 1; }
 	grep -qx 'XCHECK PASS' $(LP_XCHECK_DIR)/sim.log || { cat $(LP_XCHECK_DIR)/sim.log; exit 1; }
 	grep -x 'XCHECK PASS' $(LP_XCHECK_DIR)/sim.log > $@
+
+# the same four-state run on release 3.1's patched copy
+BALANCE_XCHECK_DIR := $(BALANCE_DIR)/xcheck
+BALANCE_XCHECK_BENCH := $(addprefix $(BALANCE_SRC)/,$(XCHECK_BENCH))
+
+.PHONY: balance-xcheck
+balance-xcheck: $(BALANCE_XCHECK_DIR)/passed.txt
+
+$(BALANCE_XCHECK_DIR)/inputs.sha: FORCE $(BALANCE_SRC)/design.json
+	$(call stamp,$(POPPY) --version; sha256sum $(BALANCE_RTL) $(BALANCE_XCHECK_BENCH))
+
+$(BALANCE_XCHECK_DIR)/passed.txt: $(BALANCE_XCHECK_DIR)/inputs.sha
+	$(XCHECK_RUN) $(BALANCE_RTL) $(BALANCE_XCHECK_BENCH) > $(BALANCE_XCHECK_DIR)/sim.log 2>&1 || { cat $(BALANCE_XCHECK_DIR)/sim.log; exit 1; }
+	grep -qx 'XCHECK PASS' $(BALANCE_XCHECK_DIR)/sim.log || { cat $(BALANCE_XCHECK_DIR)/sim.log; exit 1; }
+	grep -x 'XCHECK PASS' $(BALANCE_XCHECK_DIR)/sim.log > $@
 
 # the same run on a copy whose drain never sees the core reset must fail
 XCHECK_FAULT_DIR := $(XCHECK_DIR)/unreset_drain

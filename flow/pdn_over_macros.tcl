@@ -1,9 +1,11 @@
-# trial option of the area-recovery level (run record compact_trials), used by no level: the grid's
-# via stacks from the M5 straps to M8, with their M6 pads, taken off the memories
-# Each stack's M6 pad closes horizontal M6 tracks where an M5 strap crosses an M8 strap, and most
-# gcell edges left over the reserve at global routing lay at such pads over memories. The memories'
-# M5 straps keep their stacks outside the memory, and their M4 pins their vias to the M5 straps;
-# the trials measured what that costs in static IR drop.
+# release 3.1's grid over the memories (POST_PDN_TCL of the balanced level, PDN_PIN_EDGE_UM = 5.5):
+# the via stacks from the M5 straps to M8, with their M6 pads, come off a 5.5 um strip along each
+# memory's pin edge
+# Each stack's M6 pad closes horizontal M6 tracks where an M5 strap crosses an M8 strap, and gcell
+# edges over the reserve at global routing lay at such pads over the memories' pins. Every memory
+# keeps a stack on each supply beyond the strip, which the end of the script checks, and its M4 pins
+# keep their vias to the M5 straps. Without PDN_PIN_EDGE_UM the stacks come off the whole memory,
+# which the area-recovery level's trials (run record compact_trials) ruled out on static IR drop.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # the whole memory, or with PDN_PIN_EDGE_UM its strip of that width along its pin edge, the side

@@ -121,18 +121,18 @@ Resets
 
 Both resets are active low, and they are asserted and released
 asynchronously, in any order and with any overlap. Each enters a two-stage
-synchroniser in its own clock domain, and neither needs the other clock. The
-lengths follow from those synchronisers (Row-to-column page converter
-specification, Resets), and the order and the port behaviour are given in the
-interface (Interface, Ports and Resets).
+synchroniser in its own clock domain. The lengths follow from those
+synchronisers (Row-to-column page converter specification, Resets), and the
+order and the port behaviour are given in the interface (Interface, Ports and
+Resets).
 
 =========================================  ====================================================
 Item                                       Requirement or behaviour
 =========================================  ====================================================
 ``core_rst_n`` low                         at least 4 ``core_clk`` cycles (4.7 ns), with
-                                           ``core_clk`` running
+                                           both clocks running
 ``reg_rst_n`` low                          at least 4 ``reg_clk`` cycles (40 ns), with
-                                           ``reg_clk`` running
+                                           both clocks running
 order at power-up                          ``reg_rst_n`` asserted before ``core_rst_n`` is
                                            released
 outputs in reset                           ``page_tready`` and ``chunk_tvalid`` low from the

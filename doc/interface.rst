@@ -264,7 +264,7 @@ Resets
 
 Both resets are asserted and released asynchronously, in any order and with
 any overlap. ``core_rst_n`` must be held low for at least 4 ``core_clk``
-cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clocks
+cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with both clocks
 running (specification, Resets). At power-up ``reg_rst_n`` must be asserted
 before ``core_rst_n`` is released, because a register port that has not been
 reset can hold a request. The register port may be used in the first

@@ -454,12 +454,8 @@ The minimum length of each reset follows from the synchronisers:
   synchronous reset. ``core_rst_n`` must therefore be low for at least 4
   ``core_clk`` cycles (4.7 ns).
 * ``reg_rst_n`` needs the same 4 cycles of ``reg_clk`` (40 ns).
-* Neither reset needs the other clock. A core reset clears the acknowledge
-  flag and the interrupt level, which ``reg_clk`` sees through its
-  synchronisers; a register reset clears the request flag, which
-  ``core_clk`` sees through its synchroniser. The handshake recovers from
-  either flag falling at any point, because each side acts only on the
-  level of the other side's flag.
+* Both clocks must run during either reset, because each side clears its
+  half of the handshake on its own clock.
 
 A core reset alone returns the configuration, counters and status to their
 reset values, empties every queue, buffer and half, and cuts the chunk in

@@ -43,8 +43,9 @@ synchroniser, so ``page_tready`` and ``chunk_tvalid`` are low from the fourth
 ``core_clk`` edge after ``core_rst_n`` falls, and ``reg_ack`` from the fourth
 ``reg_clk`` edge after ``reg_rst_n`` or ``core_rst_n`` falls, until the reset
 ends. A beat can still transfer at the first three edges. After reset,
-``page_tready``, ``chunk_tvalid``, ``chunk_tlast``, ``reg_ack``, ``reg_err``
-and ``reg_irq`` are 0.
+``page_tready``, ``chunk_tvalid``, ``chunk_tlast``, ``reg_ack`` and
+``reg_irq`` are 0. A register reset clears ``reg_err``, and a core reset alone
+leaves it at the last transfer's value until the next ``reg_ack``.
 
 Page stream
 -----------

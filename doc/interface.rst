@@ -239,9 +239,9 @@ Core reset during a register transfer   The request is carried out at the earlie
                                         may be carried out a second time, or undone by it.
 Register reset during a transfer        ``reg_ack`` stays low and the transfer is dropped. The
                                         core side may or may not have carried out a write; the
-                                        outcome is free. A ``reg_ack`` in the first two
-                                        ``reg_clk`` cycles after ``reg_rst_n`` falls completes
-                                        the transfer. A new transfer starts once the
+                                        outcome is free. A ``reg_ack`` sampled at one of the
+                                        first three ``reg_clk`` edges after ``reg_rst_n`` falls
+                                        completes the transfer. A new transfer starts once the
                                         acknowledge flag has returned to zero.
 Core reset during a page transfer       ``page_tready`` is low from the first reset cycle. After
                                         the reset the rest of the page is rejected by framing,

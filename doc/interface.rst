@@ -251,8 +251,11 @@ Core reset during a chunk transfer      ``chunk_tvalid`` falls and the chunk is 
                                         next header's marker word. Stream partners share
                                         ``core_rst_n`` as ARESETn, or software disables the
                                         converter and waits for ``STATUS.IDLE`` first.
-Register reset alone                    The core side keeps converting; ``reg_irq`` is low
-                                        until the reset ends.
+Register reset alone                    The core side keeps converting. Sampled at each
+                                        ``reg_clk`` edge, ``reg_irq`` is low from the fourth
+                                        edge after ``reg_rst_n`` falls, and follows
+                                        ``IRQ_STATUS & IRQ_ENABLE`` again from the sixth edge
+                                        after it rises.
 Core reset alone                        Configuration, counters and ``IRQ_STATUS`` return to
                                         their reset values; ``reg_irq`` falls. In release 1.1
                                         this also clears ``IRQ_STATUS.OVERFLOW`` and

@@ -147,7 +147,8 @@ Address    Name                  Access  Contents
 0x12       ``POINTERS_BAD``      RO      line pointers dropped as malformed
 0x13       ``TUPLES_BAD``        RO      rows marked malformed
 0x14       ``ROWS_OVERFLOW``     RO      rows written with the overflow bit
-0x15       ``CHUNKS``            RO      chunks sent, header-only chunks included
+0x15       ``CHUNKS``            RO      chunks sent, each counted at its last beat,
+                                         header-only chunks included
 0x18       ``PERF_PAGE_CYCLES``  RO      cycles between the last two page buffer releases
 0x19       ``PERF_FETCH_MAX``    RO      longest line fetch, address register to window
 0x1A       ``PERF_BANK0_BUSY``   RO      cycles in which the even bank was accessed
@@ -171,7 +172,9 @@ clears it, and the next release reports the time since the previous one.
 number.
 
 ``IRQ_STATUS.BATCH_END`` is set when the last beat of a chunk with the
-end-of-batch flag is sent, a chunk closed by a disable included. ``IRQ_STATUS.ERROR`` is set when a page is
+end-of-batch flag is sent, a chunk closed by a disable included. The bit is
+set, and ``CHUNKS`` counts the chunk, two ``core_clk`` cycles after the
+handshake of the chunk's last beat. ``IRQ_STATUS.ERROR`` is set when a page is
 rejected, a line pointer is dropped or a row is marked malformed. Writing 1 to
 a bit clears it; a set and a clear in the same cycle leave it set.
 ``reg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, three

@@ -361,8 +361,8 @@ validity                   beat ``k``: bytes ``4j`` to ``4j+3`` hold the validit
 
 Entries past row ``R-1`` in the last beat of a section are 0. The chunk number
 counts chunks from 0 after a core reset and wraps at 32 bits. Bit ``c`` of the
-variable-length column mask is set when column ``c`` is a variable-length
-attribute. Every chunk, header-only and flush-closed ones included, carries the
+variable-length column mask, for ``c < P``, is set when column ``c`` is a
+variable-length attribute, and bits ``P`` to 7 are 0. Every chunk, header-only and flush-closed ones included, carries the
 current ``PROJ_COUNT`` and mask. ``chunk_tlast`` marks the last beat; a header-only chunk has it on
 the header.
 

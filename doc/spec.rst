@@ -496,7 +496,9 @@ Throughput
 The workload page has 64 tuples of 12 attributes, four of them variable
 length, with eight projected columns of which two are variable length and at
 most 8 bytes long. With four lanes a page converts within 320 cycles in steady
-state (8192 bytes at 850 MHz, about 22 GB/s), and with three in 427.
+state (8192 bytes at 850 MHz, about 22 GB/s), and with three in 427. The page
+time is the mean interval between page starts in a steady run of workload
+pages.
 
 ====================  ==========================================  ============  ===========
 Resource              Demand per page                             Per 320       Use

@@ -84,9 +84,8 @@ page carries the header, which is accepted when all of these hold:
 * ``pd_lower`` is a multiple of 4;
 * the line-pointer count ``(pd_lower - 24) / 4`` is at most 291.
 
-A page that fails a check is rejected: its lines may be written, but no tuple
-of it is converted, ``PAGES_REJECTED`` counts it and ``IRQ_STATUS.ERROR`` is
-set. A page with ``pd_lower`` = 24 is accepted and empty.
+A page that fails a check is rejected: no tuple of it is converted,
+``PAGES_REJECTED`` counts it and ``IRQ_STATUS.ERROR`` is set. A page with ``pd_lower`` = 24 is accepted and empty.
 
 Ingress writes line ``l`` of the page (bytes ``32l`` to ``32l+31``) into the
 free page buffer ``b``, in bank ``l[0]`` at address ``{b, l[7:1]}``. The even

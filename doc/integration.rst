@@ -155,11 +155,9 @@ has ended.
 ``core_rst_n`` is the ARESETn of both streams. A core reset cuts a chunk in
 flight without ``chunk_tlast`` and rejects the rest of a page in flight, so
 the stream partners must share ``core_rst_n``, or software must clear
-``CTRL.ENABLE`` and wait for ``STATUS.IDLE`` before a core reset. A receiver
-that sees a cut chunk finds the next chunk by its marker word (0x31433252 in
-the first four bytes of a header beat). ``reg_rst_n`` resets only the register
-port. The converter keeps running through it, and a register transfer cut by
-it is dropped.
+``CTRL.ENABLE`` and wait for ``STATUS.IDLE`` before a core reset.
+``reg_rst_n`` resets only the register port. The converter keeps running
+through it, and a register transfer cut by it is dropped.
 
 Scan test
 ---------

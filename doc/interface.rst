@@ -250,8 +250,7 @@ Core reset during a page transfer       ``page_tready`` is low from the first re
                                         the reset the rest of the page is rejected by framing,
                                         and the next page is converted.
 Core reset during a chunk transfer      ``chunk_tvalid`` falls and the chunk is cut without
-                                        ``chunk_tlast``. The receiver resynchronises on the
-                                        next header's marker word. Stream partners share
+                                        ``chunk_tlast``. Stream partners share
                                         ``core_rst_n`` as ARESETn, or software disables the
                                         converter and waits for ``STATUS.IDLE`` first.
 Register reset alone                    The core side keeps converting. Sampled at each

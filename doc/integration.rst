@@ -4,8 +4,9 @@ Integration notes
 The storage offload controller places ``r2c`` four times, once per flash
 channel group. Each placement uses the same hand-off views, and every
 instance is clocked, reset and configured on its own. The block is one flat
-ASAP7 layout of 258.39 x 172.26 um with 14 memory macros. Its signals route
-on M2 to M7, and its supply pins are on M9.
+ASAP7 layout with 14 memory macros, and its die in release 3.1, the current
+release, is 237.33 x 158.22 um. Its signals route on M2 to M7, and its supply
+pins are on M9.
 
 These notes describe release 1.1, which is release 1.0 with one functional
 ECO in the register file (Interface, Register map). The ECO leaves the ports,

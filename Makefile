@@ -503,7 +503,7 @@ PLACED_DEF ?= build/layout/results/3_place.def
 check-placed: $(PLACED_DEF)
 	DEF_FILE=$(PLACED_DEF) SDC_FILE=$(FUNC_SDC) $(CHECK_PLACED) > $(LAYOUT_DIR)/check_placed_func.log 2>&1 \
 	    || { grep -v 'STA-1212' $(LAYOUT_DIR)/check_placed_func.log; exit 1; }
-	CHECK_ENDPOINTS=0 DEF_FILE=$(PLACED_DEF) SDC_FILE=$(SHIFT_SDC) $(CHECK_PLACED) > $(LAYOUT_DIR)/check_placed_shift.log 2>&1 \
+	DEF_FILE=$(PLACED_DEF) SDC_FILE=$(SHIFT_SDC) $(CHECK_PLACED) > $(LAYOUT_DIR)/check_placed_shift.log 2>&1 \
 	    || { grep -v 'STA-1212' $(LAYOUT_DIR)/check_placed_shift.log; exit 1; }
 	@grep -h 'CHECK PLACED' $(LAYOUT_DIR)/check_placed_func.log $(LAYOUT_DIR)/check_placed_shift.log
 

@@ -173,6 +173,10 @@ chains. A shift is run as follows:
 * Both clocks run at 10 ns.
 * The shift constraints give each scan port 40% of the period outside the
   block, counted from the mean clock arrival at the registers.
+* The shift constraints hold the scan flops' ``SE`` pins at 1 and leave the
+  clock gates' test enables free, because a timer passes no clock edge
+  through a gate whose test enable is a constant 1. ``scan_en`` reaches the
+  gates as a timed input, and every register behind a gate is clocked.
 * A bit driven on ``scan_in[i]`` appears on ``scan_out[i]`` after exactly as
   many rising edges of the chain's clock as the chain has flops. A full load
   takes as many shifts as the longest chain.

@@ -1,4 +1,4 @@
-# usage: openroad -exit scripts/check_placed.tcl  (PLATFORM_DIR, DEF_FILE, SDC_FILE, CHECK_ENDPOINTS)
+# usage: openroad -exit scripts/check_placed.tcl  (PLATFORM_DIR, DEF_FILE, SDC_FILE)
 
 set platform $::env(PLATFORM_DIR)
 set failures 0
@@ -45,21 +45,16 @@ foreach line [split $sdc_text "\n"] {
 }
 
 # every endpoint constrained
-# In the shift mode OpenSTA passes no clock edge through a clock gate whose test enable is held at
-# 1, so registers behind the gates look unclocked there. Endpoints are therefore judged in the
-# functional mode only.
-if {![info exists ::env(CHECK_ENDPOINTS)] || $::env(CHECK_ENDPOINTS)} {
-  set setup_log [file join [file dirname $::env(DEF_FILE)] check_placed_setup.log]
-  sta::redirect_file_begin $setup_log
-  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-  sta::redirect_file_end
-  set handle [open $setup_log]
-  set setup_text [string trim [read $handle]]
-  close $handle
-  if {$setup_text ne ""} {
-    puts $setup_text
-    fail "timing setup: check_setup reports the lines above"
-  }
+set setup_log [file join [file dirname $::env(DEF_FILE)] check_placed_setup.log]
+sta::redirect_file_begin $setup_log
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+sta::redirect_file_end
+set handle [open $setup_log]
+set setup_text [string trim [read $handle]]
+close $handle
+if {$setup_text ne ""} {
+  puts $setup_text
+  fail "timing setup: check_setup reports the lines above"
 }
 
 # macros legal: placed, fixed, inside the core, on the grid, apart

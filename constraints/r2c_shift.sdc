@@ -34,3 +34,11 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
 # scan ports, chains 0 to 14 on core_clk and 15 on reg_clk
 source [file join [file dirname [info script]] r2c_scan.sdc]
+
+# scan_en to the other clock's gates
+# scan_en reaches the clock gates of both clocks from one pin, with a budget against each clock.
+# A path from one clock's budget to the other clock's gates takes the shift period as its bound in
+# place of the functional crossing bound, which is meant for the synchronisers' held data, because
+# both clocks run at that period in shift.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk] $reg_period

@@ -172,6 +172,23 @@ metal-bench-selftest: $(METAL_SRC)/design.json $(ECO_SRC)/design.json
 	@grep -m 1 'ERROR framing' $(METAL_SELFTEST_LOG)
 	@echo "metal-bench-selftest: PASS, test=irq_rejected fails on release 1.1's RTL"
 
+# the new run of release 3.1 must fail on release 3.0's RTL, whose stream ports close one edge after the reset
+BALANCE_SELFTEST_DIR = $(BALANCE_DIR)/bench_selftest
+BALANCE_SELFTEST_LOG = $(BALANCE_SELFTEST_DIR)/bench/logs/test=reset_transfers,seed=6.log
+
+.PHONY: balance-bench-selftest
+balance-bench-selftest: $(BALANCE_SRC)/design.json $(LP_SRC)/design.json
+	rm -rf $(BALANCE_SELFTEST_DIR)
+	mkdir -p $(BALANCE_SELFTEST_DIR)/src
+	cp -r $(LP_SRC)/rtl $(BALANCE_SRC)/tb $(BALANCE_SRC)/tests $(BALANCE_SELFTEST_DIR)/src/
+	@if R2C_BENCH_DIR=$(CURDIR)/$(BALANCE_SELFTEST_DIR)/bench $(BALANCE_SELFTEST_DIR)/src/tb/run_bench.sh "+test=reset_transfers +seed=6"; then \
+	    echo "balance-bench-selftest: FAIL, test=reset_transfers passed on release 3.0's RTL"; exit 1; fi
+	@grep -q 'ERROR reset_transfers: page beat taken at core_clk edge 3 after core_rst_n fell' $(BALANCE_SELFTEST_LOG) \
+	    && grep -q 'ERROR reset_transfers: chunk beat sent at core_clk edge 3 after core_rst_n fell' $(BALANCE_SELFTEST_LOG) \
+	    || { grep ERROR $(BALANCE_SELFTEST_LOG) | head -20; echo "balance-bench-selftest: FAIL, wrong reason"; exit 1; }
+	@grep -m 2 'ERROR reset_transfers' $(BALANCE_SELFTEST_LOG)
+	@echo "balance-bench-selftest: PASS, test=reset_transfers fails on release 3.0's RTL"
+
 # the 1 GHz grade of release 1.1: the ECO's patched copy with core_clk at 1.0 ns, laid out on its own
 # in GRADE_DIR with its own constraints and flow settings; the outline, pins, stripes and grid are
 # the release's

@@ -186,7 +186,8 @@ balance-bench-selftest: $(BALANCE_SRC)/design.json $(LP_SRC)/design.json
 	@grep -q 'ERROR reset_transfers: page beat taken at core_clk edge 3 after core_rst_n fell' $(BALANCE_SELFTEST_LOG) \
 	    && grep -q 'ERROR reset_transfers: chunk beat sent at core_clk edge 3 after core_rst_n fell' $(BALANCE_SELFTEST_LOG) \
 	    || { grep ERROR $(BALANCE_SELFTEST_LOG) | head -20; echo "balance-bench-selftest: FAIL, wrong reason"; exit 1; }
-	@grep -m 2 'ERROR reset_transfers' $(BALANCE_SELFTEST_LOG)
+	@grep -m 1 'ERROR reset_transfers: page' $(BALANCE_SELFTEST_LOG)
+	@grep -m 1 'ERROR reset_transfers: chunk' $(BALANCE_SELFTEST_LOG)
 	@echo "balance-bench-selftest: PASS, test=reset_transfers fails on release 3.0's RTL"
 
 # the 1 GHz grade of release 1.1: the ECO's patched copy with core_clk at 1.0 ns, laid out on its own

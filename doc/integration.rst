@@ -137,7 +137,7 @@ Item                                       Requirement or behaviour
 order at power-up                          ``reg_rst_n`` asserted before ``core_rst_n`` is
                                            released
 outputs in reset                           ``page_tready`` and ``chunk_tvalid`` low from the
-                                           fourth ``core_clk`` edge after ``core_rst_n`` falls,
+                                           third ``core_clk`` edge after ``core_rst_n`` falls,
                                            ``reg_ack`` low from the fourth ``reg_clk`` edge after
                                            either reset falls
 register port after ``reg_rst_n``          usable in the first ``reg_clk`` cycle after the rise

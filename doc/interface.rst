@@ -38,11 +38,13 @@ Port               Dir    Width  Clock       Function
 ``scan_out``       out    16     both        scan chain outputs
 =================  =====  =====  ==========  ==============================================
 
-Every output is driven from a register. Each reset passes a two-stage
-synchroniser, so ``page_tready`` and ``chunk_tvalid`` are low from the fourth
-``core_clk`` edge after ``core_rst_n`` falls, and ``reg_ack`` from the fourth
+Every output is driven from a register, and ``page_tready`` and
+``chunk_tvalid`` then pass a gate with the synchronised core reset. Each reset
+passes a two-stage synchroniser. ``page_tready`` and ``chunk_tvalid`` are low
+from the third ``core_clk`` edge after ``core_rst_n`` falls, the edge at which
+the logic behind them enters reset, and ``reg_ack`` from the fourth
 ``reg_clk`` edge after ``reg_rst_n`` or ``core_rst_n`` falls, until the reset
-ends. A beat can still transfer at the first three edges. After reset,
+ends. A stream beat can transfer only at the first two edges. After reset,
 ``page_tready``, ``chunk_tvalid``, ``chunk_tlast``, ``reg_ack`` and
 ``reg_irq`` are 0. A register reset clears ``reg_err``, and a core reset alone
 leaves it at the last transfer's value until the next ``reg_ack``.
@@ -246,11 +248,13 @@ Register reset during a transfer        ``reg_ack`` stays low and the transfer i
                                         first three ``reg_clk`` edges after ``reg_rst_n`` falls
                                         completes the transfer. A new transfer starts once the
                                         acknowledge flag has returned to zero.
-Core reset during a page transfer       ``page_tready`` is low from the first reset cycle. After
-                                        the reset the rest of the page is rejected by framing,
-                                        and the next page is converted.
-Core reset during a chunk transfer      ``chunk_tvalid`` falls and the chunk is cut without
-                                        ``chunk_tlast``. Stream partners share
+Core reset during a page transfer       ``page_tready`` is low from the third ``core_clk`` edge
+                                        after ``core_rst_n`` falls, and the page in flight is
+                                        lost. After the reset the rest of the page is rejected
+                                        by framing, and the next page is converted.
+Core reset during a chunk transfer      ``chunk_tvalid`` is low from the third ``core_clk``
+                                        edge after ``core_rst_n`` falls, and the chunk is cut
+                                        without ``chunk_tlast``. Stream partners share
                                         ``core_rst_n`` as ARESETn, or software disables the
                                         converter and waits for ``STATUS.IDLE`` first.
 Register reset alone                    The core side keeps converting. Sampled at each

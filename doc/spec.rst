@@ -682,6 +682,10 @@ Run                          Content
 ``test=lanes``               104-byte tuples, a long skipped value, early last projection
 ``test=stall``               long ``chunk_tready`` stalls and page gaps
 ``test=core_reset``          core reset alone mid-page and mid-chunk, with full queues
+``test=reset_transfers``     release 3.1, in the run of ``test=core_reset``: 12 core resets
+                             of 4 to 6 cycles mid-page and mid-chunk with ``page_tvalid``
+                             and ``chunk_tready`` held high, and no beat from the third
+                             ``core_clk`` edge after the fall to the second after the rise
 ``test=reg_reset``           register reset alone mid-transfer; interrupt raise and clear
 ``test=reset_length``        both resets at minimum length, alone and together, from a
                              random state and in every cycle of a register transfer

@@ -113,6 +113,9 @@ bg_step compact-function signoff run signoff/r2c_compact.toml --only lock,design
 bg_step compact-signoff-early signoff run signoff/r2c_compact.toml --early build/lp/synth/r2c.v --out build/signoff/early_compact
 step balance-src make balance-src
 bg_step balance-function signoff run signoff/r2c_balance.toml --only lock,design,bench --out build/signoff/ci_balance
+bg_step balance-bench-selftest make balance-bench-selftest
+bg_step balance-unit bash -c 'cd build/balance/src && for unit in regs store drain lane; do R2C_WORK="$(cd ../.. && pwd)/balance/unit/$unit" tb/unit/run_$unit.sh || exit 1; done'
+step balance-synth make balance-synth
 # the flow through placement for release 1.0 and the releases on offer, 2.0 and 3.1; the other levels
 # are synthesized and checked early on their netlists, so that CI stays near 20 minutes
 step balance-place make balance-place

@@ -7,8 +7,9 @@ source [file join [file dirname [info script]] r2c_common.sdc]
 # is open. The constant goes on the scan flops' SE pins and not on the port, because OpenSTA passes
 # no clock edge through a clock gate whose SE is held at 1, and every register behind a gate would
 # be left unclocked. The gates' SE pins stay free, and scan_en reaches them as a timed input. A
-# netlist before scan insertion has no scan flop and nothing to hold.
-set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+# netlist before scan insertion has no scan flop and nothing to hold, and the spare flops are left
+# out because their SE pins are tied low.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF* && name !~ spare_*"]
 set_case_analysis 1 [get_pins -quiet -of_objects $scan_flops -filter "name == SE"]
 
 # port budgets count from the mean clock arrival at the registers
@@ -35,10 +36,11 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # scan ports, chains 0 to 14 on core_clk and 15 on reg_clk
 source [file join [file dirname [info script]] r2c_scan.sdc]
 
-# scan_en to the other clock's gates
-# scan_en reaches the clock gates of both clocks from one pin, with a budget against each clock.
-# A path from one clock's budget to the other clock's gates takes the shift period as its bound in
-# place of the functional crossing bound, which is meant for the synchronisers' held data, because
-# both clocks run at that period in shift.
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk] $core_period
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk] $reg_period
+# scan_en to the clock gates
+# scan_en has a budget against each clock, and only the clock gates of core_clk take it, at their
+# test enables. The budget against reg_clk reaches them as a crossing, whose functional bound of
+# 1176 ps would hold a 4 ns budget, so those paths take the shift period as their bound. The
+# crossing bound is meant for the synchronisers' held data, both clocks run at the shift period,
+# and the core_clk budget times the same enables against their own clock.
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to $gate_enables $core_period

@@ -530,7 +530,12 @@ check-placed-selftest: $(PLACED_DEF)
 	    echo "check-placed-selftest: FAIL, a constraint on a missing port passed"; exit 1; fi
 	@grep -q "FAIL constraint.*page_tkeep" $(LAYOUT_DIR)/check_placed_selftest.log \
 	    || { grep -v 'STA-1212' $(LAYOUT_DIR)/check_placed_selftest.log; echo "check-placed-selftest: FAIL, wrong reason"; exit 1; }
-	@echo "check-placed-selftest: PASS, the check fails on tests/cases/check_placed_unmatched.sdc"
+	@if DEF_FILE=$(PLACED_DEF) SDC_FILE=tests/cases/check_placed_shift_port.sdc $(CHECK_PLACED) > $(LAYOUT_DIR)/check_placed_selftest_shift.log 2>&1; then \
+	    echo "check-placed-selftest: FAIL, scan_en held on the port passed"; exit 1; fi
+	@grep -q "unconstrained endpoints" $(LAYOUT_DIR)/check_placed_selftest_shift.log \
+	    || { grep -v 'STA-1212' $(LAYOUT_DIR)/check_placed_selftest_shift.log; echo "check-placed-selftest: FAIL, wrong reason"; exit 1; }
+	@grep -m 1 "unconstrained endpoints" $(LAYOUT_DIR)/check_placed_selftest_shift.log
+	@echo "check-placed-selftest: PASS, the check fails on tests/cases/check_placed_unmatched.sdc and check_placed_shift_port.sdc"
 
 # integration notes: generated tables and a docutils render that fails on any warning
 # The tables are read from one run's abstract, final netlist, chain listing and sign-off report, for

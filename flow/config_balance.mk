@@ -1,7 +1,7 @@
 # Flow settings of the balanced level of release 3.1
-# Release 3.0's netlist, outline, pins, M7 stripes and macro arrangement (flow/config_compact.mk). The
-# settings that differ follow, each with its reason (floorplan document, sections "Clocking", "Power
-# grid" and "Parasitics").
+# Release 3.0's outline, pins, M7 stripes and macro arrangement (flow/config_compact.mk), on the
+# level's own netlist. The settings that differ follow, each with its reason (floorplan document,
+# sections "Clocking", "Power grid" and "Parasitics").
 include $(dir $(lastword $(MAKEFILE_LIST)))config_compact.mk
 
 # grid: no M5-to-M8 stack within 5.5 um of a memory's pin edge, so that the pin strip keeps its M6

@@ -1,4 +1,4 @@
-# the balanced level of release 3.1: release 3.0's netlist, outline and pins, with the memories'
+# the balanced level of release 3.1: its own netlist in release 3.0's outline and pins, with the memories'
 # clocks balanced against their registers and the grid kept off the memories' pin strips (floorplan
 # document, sections "Clocking" and "Power grid")
 include = "signoff/r2c_balance.limits.toml"

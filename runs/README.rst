@@ -165,6 +165,14 @@ release_3_1          2201aed   make, make signoff   as the      0           as t
                                release run of       before
                                ``r2c_balance``,
                                SIGNOFF PASS
+signoff_balance_2    b2391ef   whole sign-off of    +75 ps      0           +3 ps   17 / 15   0 / 0      23,708 um2  65,227
+                               release 3.1's
+                               second layout,
+                               SIGNOFF PASS
+signoff_balance_2,   b2391ef   timing group of the  in the      0           in the  n/a       n/a        n/a         n/a
+earlier levels                 seven earlier        record                  record
+                               levels, shift mode
+                               signed off again
 ===================  ========  ===================  ==========  ==========  ======  ========  =========  ==========  ======
 
 The layout runs from ``cts_first`` on read the RTL of ``73b62db`` unchanged. From ``route_third`` on
@@ -206,3 +214,7 @@ in run ``signoff_balance``, and release run ``release_3_1`` wrote the same figur
 level's rows the overflow column gives the first global route and the end of the global-route
 stage; a fresh global route of ``signoff_balance``'s database finds 5 edges. Its trials ran to
 global route alone, with the flow's slacks, and run record ``balance_trials`` gives all eleven.
+Run ``signoff_balance_2`` laid release 3.1 out again from its own netlist and renewed the level's
+rows with ``make signoff SIGNOFF_LEVELS=balance SIGNOFF_ARGS=--record``; a fresh global route of its
+database finds 25 edges. It also renewed the timing figures of the seven earlier levels with
+``signoff run signoff/LEVEL.toml --only timing --record`` after the shift constraints changed.

@@ -31,33 +31,33 @@ r2c_1g,timed_endpoints,64386
 r2c_1g,wire_length_um,911823
 r2c_balance,bench_fetch_cycles,3
 r2c_balance,bench_page_cycles,293
-r2c_balance,cell_area_um2,10654.7
+r2c_balance,cell_area_um2,10716.5
 r2c_balance,core_area_um2,36700.6
 r2c_balance,die_area_um2,37550.4
-r2c_balance,excepted_endpoints,216
-r2c_balance,exceptions,8
-r2c_balance,hold_slack_ns,0.002625
-r2c_balance,max_delays_ns,1.176
+r2c_balance,excepted_endpoints,681
+r2c_balance,exceptions,9
+r2c_balance,hold_slack_ns,0.00273
+r2c_balance,max_delays_ns,11.176
 r2c_balance,period_ns,1.176
-r2c_balance,power_mw,58.599
-r2c_balance,setup_slack_ns,0.071696
-r2c_balance,synth_cells,53882
-r2c_balance,timed_endpoints,64440
-r2c_balance,wire_length_um,1.02586e+06
+r2c_balance,power_mw,58.812
+r2c_balance,setup_slack_ns,0.075178
+r2c_balance,synth_cells,53792
+r2c_balance,timed_endpoints,64595
+r2c_balance,wire_length_um,1.05296e+06
 r2c_compact,bench_fetch_cycles,3
 r2c_compact,bench_page_cycles,293
 r2c_compact,cell_area_um2,10859.5
 r2c_compact,core_area_um2,36700.6
 r2c_compact,die_area_um2,37550.4
-r2c_compact,excepted_endpoints,216
-r2c_compact,exceptions,8
+r2c_compact,excepted_endpoints,681
+r2c_compact,exceptions,9
 r2c_compact,hold_slack_ns,0.005855
-r2c_compact,max_delays_ns,1.176
+r2c_compact,max_delays_ns,11.176
 r2c_compact,period_ns,1.176
 r2c_compact,power_mw,58.7046
 r2c_compact,setup_slack_ns,0.08072
 r2c_compact,synth_cells,53882
-r2c_compact,timed_endpoints,64440
+r2c_compact,timed_endpoints,64595
 r2c_compact,wire_length_um,1.03349e+06
 r2c_eco,bench_fetch_cycles,3
 r2c_eco,bench_page_cycles,293
@@ -79,15 +79,15 @@ r2c_lp,bench_page_cycles,293
 r2c_lp,cell_area_um2,10622.9
 r2c_lp,core_area_um2,43584.7
 r2c_lp,die_area_um2,44510.3
-r2c_lp,excepted_endpoints,216
-r2c_lp,exceptions,8
+r2c_lp,excepted_endpoints,681
+r2c_lp,exceptions,9
 r2c_lp,hold_slack_ns,0.00308
-r2c_lp,max_delays_ns,1.176
+r2c_lp,max_delays_ns,11.176
 r2c_lp,period_ns,1.176
 r2c_lp,power_mw,58.2
 r2c_lp,setup_slack_ns,0.111768
 r2c_lp,synth_cells,53882
-r2c_lp,timed_endpoints,64440
+r2c_lp,timed_endpoints,64595
 r2c_lp,wire_length_um,952250
 r2c_metal,bench_fetch_cycles,3
 r2c_metal,bench_page_cycles,293

@@ -344,8 +344,10 @@ buffers, to the latest net whose arrival plus the gate's measured delay is not l
 mean. The gate stays beside its leaf. A buffer level is 40 to 70 ps at SS by the estimate, so a memory lands up to
 one level ahead of its registers, which costs its write-data setup and helps its read-data setup
 and its write-data hold, where the memories' typical-only 50 ps hold times make the buffers. In
-the level every gate moved one level, and the memories arrive 2 to 36 ps before their registers'
-mean at SS (tree log of run ``signoff_balance``).
+the level's current layout 11 of the 14 gates moved one level and three stayed (columns 3, 4 and
+6), and the memories arrive 1 to 48 ps before their registers' mean at SS by the tree's estimate
+(tree log of run ``signoff_balance_2``). The first layout moved every gate one level, with 2 to 36
+ps (run ``signoff_balance``).
 
 Routing
 -------
@@ -1060,10 +1062,11 @@ there.
 Balanced level
 --------------
 
-Release 3.1 (``r2c_balance``, ``flow/config_balance.mk``) keeps release 3.0's netlist, outline,
-pins, M7 stripes and macro arrangement, so its abstract drops in for 3.0's (``make
-balance-check-dropin``). It changes the memory clocks (section Clock tree), the grid over the
-memories' pin strips (section Power grid), the flow's estimates and the ECO's constraints.
+Release 3.1 (``r2c_balance``, ``flow/config_balance.mk``) keeps release 3.0's outline, pins, M7
+stripes and macro arrangement, so its abstract drops in for 3.0's (``make balance-check-dropin``).
+Its netlist is its own, with the stream ports' reset gates as the one difference from release
+3.0's. It changes the memory clocks (section Clock tree), the grid over the memories' pin strips
+(section Power grid), the flow's estimates and the ECO's constraints.
 
 Estimates
 ~~~~~~~~~

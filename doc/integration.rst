@@ -563,26 +563,30 @@ registers, the grid's stacks kept off the memories' pin strips and the ECO's hol
 measured correlation (the floorplan document, section Balanced level). Nothing changes for
 integration at the signal pins: the abstract has release 3.0's outline, pins, layers and M7
 stripes (``make balance-check-dropin`` against release 3.0's), and the supply pins are the same 22
-M9 straps. The modes, clocks, resets, scan chains, register map, RTL and hand-off files are release
-3.0's. Its views are built in ``build/balance/final`` and ``build/balance/views`` under the same file
-names. The figures are those of run ``signoff_balance``, and the tables are generated from its
-abstract, final netlist, chain listing, model comparisons and sign-off report.
+M9 straps. The modes, clocks, register map and hand-off files are release 3.0's. In a core reset
+``page_tready`` and ``chunk_tvalid`` are low from the third ``core_clk`` edge after ``core_rst_n``
+falls, one edge earlier than in release 3.0 (section Resets), and that is the one difference of its
+RTL. The scan chains have release 3.0's ports and lengths, with the flops stitched by the new
+placement. Its views are built in ``build/balance/final`` and ``build/balance/views`` under the
+same file names. The figures are those of run ``signoff_balance_2``, the level's second layout, and
+the tables are generated from its abstract, final netlist, chain listing, model comparisons and
+sign-off report.
 
 =====================================  ================  ================
 Figure                                 Release 3.0       Release 3.1
 =====================================  ================  ================
-worst setup slack at SS, hold at FF    +80.7, +5.9 ps    +71.7, +2.6 ps
+worst setup slack at SS, hold at FF    +80.7, +5.9 ps    +75.2, +2.7 ps
 in the block
-power, workload at TT                  58.7 mW           58.6 mW
-static IR drop inside the block        0.49% (3.4 mV)    0.64% (4.5 mV)
-free M7 tracks of the abstract         1,363 of 3,675    1,372 of 3,675
+power, workload at TT                  58.7 mW           58.8 mW
+static IR drop inside the block        0.49% (3.4 mV)    0.65% (4.5 mV)
+free M7 tracks of the abstract         1,363 of 3,675    1,381 of 3,675
 hold buffers                           2,563             1,051
-clock insertion at the registers, SS   273.7 ps          286.0 ps
+clock insertion at the registers, SS   273.7 ps          285.2 ps
 =====================================  ================  ================
 
-The chip balances ``core_clk`` for release 3.1 with its own insertion delay below, 12 ps later at
-SS than release 3.0's, so a chip that takes 3.1 in 3.0's place must use these figures. The
-memories' clocks arrive 10 to 24 ps ahead of the registers' mean, which the block's own timing
+The chip balances ``core_clk`` for release 3.1 with its own insertion delay below, 11.5 ps later
+at SS than release 3.0's, so a chip that takes 3.1 in 3.0's place must use these figures. The
+memories' clocks arrive 11.5 to 22.5 ps ahead of the registers' mean, which the block's own timing
 covers.
 
 .. include:: generated/balance/port_arrival.rst
@@ -596,12 +600,14 @@ covers.
 Release RTL
 -----------
 
-Releases 2.0, 3.0 and 3.1 have one RTL, which exists in the repository as patches on release 1.0's
-source in ``rtl/``: the functional ECO of release 1.1 (``eco/rtl.patch``), the register change of
-release 1.4 (``eco/metal/rtl.patch``) and the power changes of release 2.0
+The RTL of releases 2.0 and 3.0 exists in the repository as patches on release 1.0's source in
+``rtl/``: the functional ECO of release 1.1 (``eco/rtl.patch``), the register change of release
+1.4 (``eco/metal/rtl.patch``) and the power changes of release 2.0
 (``eco/lp/1_memory_clock_gates.patch`` and ``eco/lp/2_register_clock_gates.patch``), applied in
-that order. ``make`` applies them to a copy (``make lp-src``) and writes the patched tree with its
-file list into each release's views, so that integration receives the RTL as files:
+that order (``make lp-src``). Release 3.1 adds the stream ports' reset gates
+(``eco/balance/rtl.patch``) in a copy of its own (``make balance-src``). ``make`` writes each
+patched tree with its file list into the release's views, so that integration receives the RTL as
+files:
 
 ==========  ==============================  ============================
 Release     Tree                            File list, in compile order

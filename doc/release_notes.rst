@@ -20,20 +20,27 @@ models' memory paths, the power and the IR drop are estimates.
 Release 3.1
 -----------
 
-Release 3.1 (commit ``2201aed``, with the layout of commit ``3aad9cb``) adds an eighth level,
-``r2c_balance``: release 3.0's netlist, die, pins and M7 stripes, so its abstract drops into release
-3.0's place, with the memory clocks balanced against their registers, the grid kept off the
-memories' pin strips and the ECO's hold repair correlated to sign-off. Its limits
-(``signoff/r2c_balance.limits.toml``) are release 3.0's. Releases 1.0 to 3.0 are unchanged, and
-their final DEF files are byte for byte those of their runs.
+Release 3.1 adds an eighth level, ``r2c_balance``: release 3.0's die, pins and M7 stripes, so its
+abstract drops into release 3.0's place, with the memory clocks balanced against their registers,
+the grid kept off the memories' pin strips and the ECO's hold repair correlated to sign-off. Its
+stream ports close at the edge at which a core reset reaches the logic behind them, and there alone
+its RTL differs from release 3.0's. Its limits (``signoff/r2c_balance.limits.toml``) are release
+3.0's. Releases 1.0 to 3.0 are unchanged, and their final DEF files are byte for byte those of their
+runs.
+
+The current layout of release 3.1 is its second, from commit ``b2391ef`` (run
+``signoff_balance_2``). The first, from commit ``3aad9cb`` and released by release run
+``release_3_1`` at commit ``2201aed``, had release 3.0's netlist, with stream ports that closed one
+edge after the logic behind them entered a core reset, and was signed off with shift constraints
+that left every register behind a clock gate unclocked.
 
 Changes
 ~~~~~~~
 
 * Each memory's clock gate is moved up the tree to the latest buffer net whose arrival plus the
   gate's delay is not later than the mean clock arrival of the registers that launch into the
-  memory and capture from it (``MEMORY_GATE_BALANCE``, ``flow/cts_repair.tcl``); every gate moved
-  one level.
+  memory and capture from it (``MEMORY_GATE_BALANCE``, ``flow/cts_repair.tcl``); in the current
+  layout 11 of the 14 gates moved one level.
 * No M5-to-M8 stack of the grid stands within 5.5 um of a memory's pin edge
   (``flow/pdn_over_macros.tcl`` after the grid stage, ``PDN_PIN_EDGE_UM``), and the grid stage stops
   if a memory would keep no stack of a supply (the floorplan document, section Power grid, derives
@@ -42,6 +49,18 @@ Changes
   (``ESTIMATE_RULES_FROM_CTS``, ``flow/layer_rc_estimate.tcl``), and the ECO's constraints count the
   port budgets from the registers of the pre-ECO sign-off run's own sessions
   (``ECO_REFERENCES = signoff``, ``scripts/eco_references.py``); the ECO repairs with 2 ps in hand.
+* ``page_tready`` and ``chunk_tvalid`` pass a gate with the synchronised core reset
+  (``eco/balance/rtl.patch`` on release 2.0's patched copy, ``make balance-src``), so that neither
+  stream transfers from the third ``core_clk`` edge after ``core_rst_n`` falls. Test
+  ``reset_transfers`` checks it and fails on release 3.0's RTL (``make balance-bench-selftest``).
+  The level has its own source copy and netlist (``build/balance/src``, ``make balance-synth``).
+* The shift constraints of every level hold the scan flops' ``SE`` pins at 1 in place of the
+  ``scan_en`` port, so that the clock reaches every register behind a clock gate, and bound
+  ``scan_en``'s path from its ``reg_clk`` budget to the gates' test enables by the shift period. The
+  placed-design check runs ``check_setup`` in shift mode again, and the hand-off shift SDC is
+  written the same way. Each earlier level's shift mode was signed off again with them, and the
+  shift figures given for the earlier releases below were measured with the old constraints
+  (record ``signoff_balance_2``).
 * Release 3.0's settings file describes its band arrangement of the macros.
 * CI places release 3.1 in place of release 3.0, which it checks early on its netlist, and runs the
   self-tests of the ECO's references and of the grid strip.
@@ -59,25 +78,33 @@ sign-off configuration  ``signoff/r2c_balance.toml``, which takes the specificat
                         ``signoff/r2c_balance.limits.toml``
 own checks              release 3.0's, the drop-in check against release 3.0's abstract
                         (``make balance-check-dropin``), the memory hold trace, and the
-                        self-tests ``eco-references-selftest`` and
-                        ``LEVEL=balance pdn-strip-selftest``
+                        self-tests ``eco-references-selftest``,
+                        ``LEVEL=balance pdn-strip-selftest`` and
+                        ``balance-bench-selftest``
 ======================  ===============================================================
 
 Closed
 ~~~~~~
 
-* Hold buffers: 1,051 in the final layout against at most 1,591 (release 3.0 2,563), 691 of them in
-  front of memory write data (release 2.0 960, release 3.0 1,458): the tree inserted 588, the
-  global route 381 and the ECO 82.
-* Memory clocks: every memory's gap at FF is under release 2.0's worst (47.4 ps), the largest 34.4
-  ps (column 1); the memories' enables meet setup by 274.5 ps at SS and hold by 128.2 ps at FF.
-* Hold margin: the ECO's view of hold lies within 0.4 ps of sign-off's on average on the ingress
-  slice and within 0.7 ps over the 33 ends with least slack, so the ECO keeps the 2 ps of the other
-  levels (record ``balance_correlation``); the views' SPEF reads setup 4.3 ps under sign-off's at
-  the worst end and 9.2 ps under on average.
-* Setup at SS +71.7 ps, hold at FF +2.6 ps (TT +10.9, SS +18.9), shift setup +812.7 ps; power
-  58.6 mW; static IR 0.64% against 2%, judged by sign-off (the flow's estimate reads 2.08%); DRC
-  with no violation; 1,372 of 3,675 M7 tracks free; 786 spares in 27 clusters; SLVT 3.0%.
+* Stream ports in a core reset: ``page_tready`` and ``chunk_tvalid`` are low from the third
+  ``core_clk`` edge after ``core_rst_n`` falls, the edge at which the logic behind them enters
+  reset. In 12 resets with both streams moving, release 3.0's RTL took a page beat at that edge
+  in every one and sent a chunk beat in all six mid-chunk resets, and release 3.1's none.
+* Shift mode times every scan hop, those into and out of the registers behind clock gates
+  included, at every level; ``check_setup`` finds no unconstrained endpoint in either mode
+  (15,037 in shift mode on release 3.1's layout with the old constraints).
+* Hold buffers: 1,051 in the final layout against at most 1,591 (release 3.0 2,563), 599 of them in
+  front of memory write data (release 2.0 960, release 3.0 1,458): the tree inserted 750, the
+  global route 242 and the ECO 59.
+* Memory clocks: every memory's gap at FF is under release 2.0's worst (47.4 ps), the largest 32.0
+  ps (bank 0, high); the memories' enables meet setup by 318.3 ps at SS and hold by 144.7 ps at FF.
+* Hold margin: on the first layout the ECO's view of hold lay within 0.4 ps of sign-off's on average
+  on the ingress slice and within 0.7 ps over the 33 ends with least slack, so the ECO keeps the 2
+  ps of the other levels (record ``balance_correlation``); the second layout's hand-off SDC reads
+  back within 2.6 ps of sign-off.
+* Setup at SS +75.2 ps, hold at FF +2.7 ps (TT +12.6, SS +29.2), in both modes; shift setup
+  +879.2 ps; power 58.8 mW; static IR 0.65% against 2%; DRC with no violation; 1,381 of 3,675 M7
+  tracks free; 842 spares in 29 clusters; SLVT 3.2%.
 * The pins, layers and M7 stripes equal release 3.0's (``make balance-check-dropin``); the supply
   pins are the same 22 M9 straps.
 * Design review rows B1, B2, B4 and B5 are closed; B3 is closed in part, with the skew's rise open
@@ -86,49 +113,57 @@ Closed
 Open
 ~~~~
 
-* Global routing ends with 2 gcell edges one track over the reserve (4 after the first route) and
-  a fresh route with 5, all on M6, against 10 and 10. None lies over a pin strip. The three
-  attempts on their causes are in run record ``balance_trials``, and the target stands in
-  ``signoff/pending`` with these figures; the release goes on from the routed database, whose
-  detailed route is clean.
-* Setup at SS is 9 ps below release 3.0's, with the worst path a lane's walk recurrence whose
-  capture clock comes 49.7 ps before its launch clock, and the skew at the registers is 11 to 25
-  ps higher at every corner at the final views. No stage after the tree changes the clock network:
-  on the placement estimate the registers spread over 40.3 ps at every stage (release 3.0 41.0).
-  The spread grows to 52.7 ps on the routed clock wires, most of it on one 261 um clock net that
-  carries three of the moved memory gates, whose branches part from the estimate by 40.2 ps
-  (``make LEVEL=balance clock-spread``, record ``signoff_balance``). Whether the gates or the moved
-  placement made that net long was not separated.
+* Global routing ends with 15 gcell edges one track over the reserve (17 after the first route)
+  and a fresh route with 25, against 2 and 5 on the first layout and 10 and 10 on release 3.0. The
+  two gates at the stream ports changed the netlist, and the placement moved with it. The three
+  attempts on the first layout's overflow are in run record ``balance_trials``; no attempt was made
+  on the second's. The target stands in ``signoff/pending`` with these figures, and the detailed
+  route is clean.
+* The skew at the registers is 74.5 ps at SS (first layout 52.7, release 3.0 42.0), while setup at
+  SS is 5.5 ps under release 3.0's. On the placement estimate the registers spread over 56.5 ps at
+  every stage from the tree on, so the tree itself came out wider on this placement
+  (``make LEVEL=balance clock-spread``); why was not traced. On the first layout the spread grew
+  on the routed wires of one clock net instead (record ``signoff_balance``).
+* ``reg_ack`` falls one edge after the register side enters a register reset, like the stream
+  ports did, so an acknowledge raised at the second edge is still seen at the third. It completes a
+  transfer that the core side has already carried out, as the interface gives it, and was left so.
 * The power saving of the clock gates on silicon depends on the memories' standby clock power, as
   for release 2.0 (design review, row P1).
 
 Figures
 ~~~~~~~
 
-From run ``signoff_balance`` (commit ``3aad9cb``, in release run ``release_3_1``), against release
-3.0:
+From run ``signoff_balance_2`` (commit ``b2391ef``), against release 3.0:
 
 =====================================  ==========================================================
 Figure                                 Release 3.1
 =====================================  ==========================================================
 die                                    237.33 x 158.22 um, 37,550 um2, as release 3.0
-power, workload at TT                  58.6 mW (release 3.0 58.7 mW)
-setup at SS, hold at FF                +71.7 ps, +2.6 ps (release 3.0 +80.7, +5.9)
-gates' enables at SS and FF            memories +274.5 and +128.2 ps, registers +127.5 and +107.7 ps
-static IR drop                         0.64% (release 3.0 0.49%)
-hold buffers, at memory write data     1,051 and 691 (release 3.0 2,563 and 1,458)
-gcell edges over the reserve           2 at the stage's end, 5 fresh (release 3.0 10 and 10)
+power, workload at TT                  58.8 mW (release 3.0 58.7 mW)
+setup at SS, hold at FF                +75.2 ps, +2.7 ps (release 3.0 +80.7, +5.9)
+gates' enables at SS and FF            memories +318.3 and +144.7 ps, registers +113.2 and +123.5 ps
+static IR drop                         0.65% (release 3.0 0.49%)
+hold buffers, at memory write data     1,051 and 599 (release 3.0 2,563 and 1,458)
+gcell edges over the reserve           15 at the stage's end, 25 fresh (release 3.0 10 and 10)
 =====================================  ==========================================================
 
-Release run
-~~~~~~~~~~~
+Release runs
+~~~~~~~~~~~~
 
 Run ``release_3_1``, a fresh clone of commit ``2201aed`` with an empty build folder and home, with
-``/usr/bin/python3`` (3.13) first on the path and Verilator 5.046: ``make`` built every view of the
-eight levels in 67.4 minutes, with all eight final DEF files byte for byte those of their runs;
-``make signoff`` of release 3.1, recorded, gave SIGNOFF PASS with 30 of 30 own steps, and its
-release bars (``signoff run --release``) SIGNOFF PASS, 28 checks; ``make signoff`` of each earlier
-level, one after another, gave SIGNOFF PASS with all 159 of their own steps. The run's record gives the times and the levels' results.
+``/usr/bin/python3`` (3.13) first on the path and Verilator 5.046, released the first layout:
+``make`` built every view of the eight levels in 67.4 minutes, with all eight final DEF files byte
+for byte those of their runs; ``make signoff`` of release 3.1, recorded, gave SIGNOFF PASS with 30 of
+30 own steps, and its release bars (``signoff run --release``) SIGNOFF PASS, 28 checks; ``make
+signoff`` of each earlier level, one after another, gave SIGNOFF PASS with all 159 of their own
+steps. The run's record gives the times and the levels' results.
+
+The second layout was built and signed off in the working tree, not in a fresh clone: ``make``
+built every view of the eight levels with the seven earlier final DEF files byte for byte those of
+their runs (release 1.4's with ``/usr/bin/python3`` first on the path), ``make signoff`` of release
+3.1, recorded, gave SIGNOFF PASS, its release bars SIGNOFF PASS with 29 checks, and each earlier
+level was signed off again in
+the timing group (record ``signoff_balance_2``).
 
 Release 3.0
 -----------

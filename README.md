@@ -11,86 +11,98 @@ status and counters are reached through a register port on `reg_clk`, and
 The block is one flat ASAP7 layout with `core_clk` at 850 MHz and 14 SRAM
 macros of the current memory release, and the storage offload controller
 places it four times. Release 3.1 (`r2c_balance`) is the current release:
-release 3.0's function, die (237.33 x 158.22 um), pins and M7 stripes, so it
-drops into release 3.0's place, with the memories' clocks balanced against
-their registers, the power grid kept off the memories' pin strips and the
-hold repair correlated to sign-off. Release 3.0 (`r2c_compact`) stays
-buildable as released, and release 2.0 (`r2c_lp`) stays offered in the
-earlier outline. The figures below come from the layout of commit `3aad9cb`,
-released by release run `release_3_1` at commit `2201aed`, and the
-[release notes](doc/release_notes.rst) give each release, its levels, its
-figures and how it was released.
+release 3.0's die (237.33 x 158.22 um), pins and M7 stripes, so it drops into
+release 3.0's place, with the memories' clocks balanced against their
+registers, the power grid kept off the memories' pin strips and the hold
+repair correlated to sign-off. Its stream ports close at the edge at which a
+core reset reaches the logic behind them, and there alone its RTL differs
+from release 3.0's. Release 3.0 (`r2c_compact`) stays buildable as released,
+and release 2.0 (`r2c_lp`) stays offered in the earlier outline. The figures
+of release 3.1 below come from its second layout, run `signoff_balance_2` at
+commit `b2391ef`, and the [release notes](doc/release_notes.rst) give each
+release, its levels, its figures and how it was released.
 
-<img src="runs/signoff_balance.png" width="293" alt="release 3.1 after routing">
+<img src="runs/signoff_balance_2.png" width="293" alt="release 3.1 after routing">
 
-Release 3.1 after routing (run `signoff_balance`), drawn from its hand-off
+Release 3.1 after routing (run `signoff_balance_2`), drawn from its hand-off
 DEF: cells in grey, the 14 macros, and the M7 wires in pink, which keep out of
 the reserved stripes.
 
 ## Targets
 
-Release 3.1's figures are those of run `signoff_balance` (commit `3aad9cb`,
-in release run `release_3_1` at commit `2201aed`), release 3.0's of run
+Release 3.1's figures are those of run `signoff_balance_2` (commit
+`b2391ef`), release 3.0's of run
 `signoff_compact` (in release run `release_3_0`, commit `3381dd2`) and release
-2.0's of run `signoff_lp` (in release run `release_2_0`, commit `73128db`). A
-check or run named in a cell is the source of that figure.
+2.0's of run `signoff_lp` (in release run `release_2_0`, commit `73128db`).
+The shift rows of releases 2.0 and 3.0 were signed off again with the current
+shift constraints in run `signoff_balance_2` and read the same. A check or run
+named in a cell is the source of that figure.
 
 | Target | Limit | Release 2.0 `r2c_lp` | Release 3.0 `r2c_compact` | Release 3.1 `r2c_balance` |
 |---|---|---|---|---|
-| sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, recorded; release bars met | SIGNOFF PASS, recorded; release bars met | SIGNOFF PASS, 28 checks, recorded, 30 of 30 own steps; release bars SIGNOFF PASS, 28 checks (release run `release_3_1`) |
+| sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, recorded; release bars met | SIGNOFF PASS, recorded; release bars met | SIGNOFF PASS, 28 checks, recorded, 30 of 30 own steps (the drop-in check on a second run); release bars SIGNOFF PASS, 29 checks (`signoff run --release`) |
 | die area | 2.0: at most 44,511 um2; 3.0 and 3.1: at most 38,000 um2 | 44,510 um2 | 37,550 um2 | 37,550 um2 (237.33 x 158.22 um) |
-| power, workload at TT | at most 65.0 mW | 58.2 mW | 58.7 mW | 58.6 mW |
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 0 ps | +111.8 ps | +80.7 ps | +71.7 ps |
-| hold at FF (and TT, SS), both modes | 0 ps | +3.1 ps (+13.3, +27.9) | +5.9 ps (+16.8, +33.9) | +2.6 ps (+10.9, +18.9) |
-| shift mode setup at SS | 0 ps | +787.3 ps | +790.8 ps | +812.7 ps |
-| clock gates' enables, setup at SS and hold at FF | 0 ps | memories +384.3, +85.0 ps; registers +122.5, +88.2 ps | memories +354.7, +124.4 ps; registers +115.5, +99.7 ps | memories +274.5, +128.2 ps; registers +127.5, +107.7 ps (`balance-gate-slack`) |
-| global route, gcell edges over the reserve at the stage's end; fresh route | none; none | 3; 2 (open) | 10; 10 (open) | 2; 5 (open, `signoff/pending`) |
+| power, workload at TT | at most 65.0 mW | 58.2 mW | 58.7 mW | 58.8 mW |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 0 ps | +111.8 ps | +80.7 ps | +75.2 ps |
+| hold at FF (and TT, SS), both modes | 0 ps | +3.1 ps (+13.3, +27.9) | +5.9 ps (+16.8, +33.9) | +2.7 ps (+12.6, +29.2) |
+| shift mode setup at SS | 0 ps | +787.3 ps | +790.8 ps | +879.2 ps |
+| clock gates' enables, setup at SS and hold at FF | 0 ps | memories +384.3, +85.0 ps; registers +122.5, +88.2 ps | memories +354.7, +124.4 ps; registers +115.5, +99.7 ps | memories +318.3, +144.7 ps; registers +113.2, +123.5 ps (`balance-gate-slack`) |
+| global route, gcell edges over the reserve at the stage's end; fresh route | none; none | 3; 2 (open) | 10; 10 (open) | 15; 25 (open, `signoff/pending`) |
 | detailed route and DRC | no violation | none | none | none |
-| static IR drop per rail | at most 2% | 0.42% | 0.49% | 0.64% (4.5 mV) |
-| hold buffers in the final layout; in front of memory write data | 3.1: at most 1,591 | 1,591; 960 | 2,563; 1,458 | 1,051; 691 (`balance-hold-census`, `balance-memory-hold-trace`) |
-| worst memory clock gap at FF | 3.1: at most 47.4 ps | 47.4 ps | 47.4 ps | 34.4 ps |
-| clock skew and mean insertion at the registers, SS | | 41.8 and 266.3 ps | 42.0 and 273.7 ps | 52.7 and 286.0 ps (`views-compare`) |
-| SLVT share of instances | at most 32% | 2.7% | 2.7% | 3.0% |
-| free M7 tracks over the block | at least a third | 1,569 of 4,004 | 1,363 of 3,675 | 1,372 of 3,675 (37.3%) |
+| static IR drop per rail | at most 2% | 0.42% | 0.49% | 0.65% (4.5 mV) |
+| hold buffers in the final layout; in front of memory write data | 3.1: at most 1,591 | 1,591; 960 | 2,563; 1,458 | 1,051; 599 (`balance-hold-census`, `balance-memory-hold-trace`) |
+| worst memory clock gap at FF | 3.1: at most 47.4 ps | 47.4 ps | 47.4 ps | 32.0 ps |
+| clock skew and mean insertion at the registers, SS | | 41.8 and 266.3 ps | 42.0 and 273.7 ps | 74.5 and 285.2 ps (`views-compare`) |
+| SLVT share of instances | at most 32% | 2.7% | 2.7% | 3.2% |
+| free M7 tracks over the block | at least a third | 1,569 of 4,004 | 1,363 of 3,675 | 1,381 of 3,675 (37.6%) |
 | pins | 3.1: drop-in equal to 3.0 | equal to 1.1 | 1.1's names, layers and order | equal to 3.0 (`balance-check-dropin`) |
-| spare plan met | counts, ties, open outputs, clocks, reach, no chain | 668 spares | 756 spares | 786 spares, 27 clusters (`balance-check-spares`) |
-| routed wirelength | | 952,210 um | 1,033,486 um | 1,025,859 um |
+| spare plan met | counts, ties, open outputs, clocks, reach, no chain | 668 spares | 756 spares | 842 spares, 29 clusters (`balance-check-spares`) |
+| routed wirelength | | 952,210 um | 1,033,486 um | 1,052,957 um |
 | page time, workload, 4 lanes; line fetch | at most 320 and 3 cycles | 293, 3 | 293, 3 | 293, 3 |
 | coverage, lines and branches; mutants caught | 90%; 85% of 30, 70% of 20 | 98.9%, 99.0%; 90%, 100% | the same | the same |
-| hand-off SDC read back against sign-off | record tolerance | within 1.5 ps | within 7.2 ps | within 1.0 ps (`balance-check-handoff-sdc`) |
-| timing models against the flat block | 10 ps after the clock offset | within 0.5 ps | within 0.7 ps | within 0.7 ps (`balance-views-compare`) |
+| hand-off SDC read back against sign-off | record tolerance | within 1.5 ps | within 7.2 ps | within 2.6 ps (`balance-check-handoff-sdc`) |
+| timing models against the flat block | 10 ps after the clock offset | within 0.5 ps | within 0.7 ps | within 0.9 ps (`balance-views-compare`) |
 
 The memories are fakeram models with a typical view only, so timing at their
 pins, the power and the IR drop are estimates.
 
 ## Closed and open
 
-Release 3.1 closes the hold buffers and the memory clocks: 1,051 hold buffers
-(at most 1,591), 691 of them in front of memory write data (release 2.0 960,
-release 3.0 1,458), every memory's clock gap at FF under release 2.0's worst,
-and the ECO's hold margin set from its measured correlation with sign-off
-(2 ps, within 0.7 ps on the ends with least slack). The grid keeps no stack on
-a memory's pin strip, with IR at 0.64% (at most 2%). Design review rows B1,
-B2, B4 and B5 are closed, and B3 in part (the skew below). The release run
-`release_3_1`, from a fresh clone of `2201aed`, built every view of the eight
-levels with every final DEF byte for byte that of its run, signed off release
-3.1 with SIGNOFF PASS and its release bars, and gave SIGNOFF PASS on each of the seven
-earlier levels with all 159 of their own steps.
+Release 3.1's second layout closes two faults of the first. Its stream ports
+close at the third `core_clk` edge after `core_rst_n` falls, the edge at which
+the logic behind them enters reset, and test `reset_transfers`, which fails on
+release 3.0's RTL (`make balance-bench-selftest`), checks it. The shift
+constraints of every level now clock the registers behind the clock gates,
+which holding `scan_en` on the port had left unclocked, and `make
+check-placed` finds no unconstrained endpoint in either mode. Release 3.1
+signs off in both modes at every corner with its release bars, and each
+earlier level's shift mode was signed off again with the new constraints,
+with unchanged slack (record `signoff_balance_2`). The hold buffers and the
+memory clocks stay closed: 1,051 hold buffers (at most 1,591), 599 of them in
+front of memory write data, and every memory's clock gap at FF under release
+2.0's worst (32.0 ps). The grid keeps no stack on a memory's pin strip, with
+IR at 0.65% (at most 2%). Design review rows B1, B2, B4 and B5 are closed, and
+B3 in part (the skew below). The second layout was built and signed off in
+the working tree. The release run `release_3_1`, from a fresh clone of
+`2201aed`, released the first layout and each earlier level.
 Open:
 
-- Release 3.1's global route ends with 2 gcell edges one track over the
-  reserve and a fresh route with 5, all on M6, against release 3.0's 10 and 10
-  (`signoff/pending`). None lies on a pin strip; they lie over or beside the
-  column stacks on logic nets that cross them. Three attempts on the causes
-  (memory gates, grid strips, estimates) went that far, and the release goes
-  on from the routed database, whose detailed route is clean (records
-  `balance_trials` and `signoff_balance`).
-- Setup at SS is 9 ps below release 3.0's and the skew at the registers 11 to
-  25 ps higher at the final views. No stage after the tree changes the clock
-  network; the skew grows on the routed clock wires, most of it on one 261 um
-  net that carries three of the moved memory gates, whose branches part from
-  the tree's estimate by 40.2 ps (record `signoff_balance`). Whether the gates
-  or the moved placement made that net long was not separated.
+- Release 3.1's global route ends with 15 gcell edges one track over the
+  reserve and a fresh route with 25 (`signoff/pending`), against 2 and 5 on
+  the first layout. The stream ports' two gates changed the netlist and the
+  placement moved with it. At the stage's end 8 edges lie at the pin edges of
+  bank 1's low memory and columns 0, 2 and 6, and 7 among the cells west of
+  bank 1's high memory. No attempt was made on them in this layout, and the
+  detailed route is clean (record `signoff_balance_2`).
+- The skew at the registers is 74.5 ps at SS (release 3.0 42.0), and setup at
+  SS 5.5 ps under release 3.0's. The tree itself spreads the registers over
+  56.5 ps on the placement estimate, so the spread comes from the tree on this
+  placement, not from the routed wires as on the first layout. Why was not
+  traced.
+- `reg_ack` falls one edge after the register side enters a register reset,
+  so an acknowledge raised at the second edge is seen at the third. It
+  completes a transfer that the core side has already carried out, as the
+  interface gives it, and was left so.
 - The clock gates' power saving on silicon depends on the memories' own clock
   power when `ce_in` is low, which their views do not model (row P1).
 - The items of the earlier releases that still hold are listed in the release
@@ -121,6 +133,8 @@ withdrawn 256x256 macro.
 | `make LEVEL=balance memory-hold-trace` | the hold buffers in front of each memory's write data and the memory clock's arrival against its write data registers', at FF on the views' parasitics |
 | `make LEVEL=balance clock-spread` | the registers' clock arrival at SS at each stage on the placement estimate and on the final layout's SPEF, and the clock nets where the two part |
 | `make lp-src`, `make lp-synth` | release 2.0's patched copy in `build/lp/src` (release 1.4's patches, then those of `eco/lp`) and its netlist |
+| `make balance-src`, `make balance-synth` | release 3.1's patched copy in `build/balance/src` (release 2.0's patches, then those of `eco/balance`) and its netlist |
+| `make balance-bench-selftest` | release 3.1's reset test on release 3.0's RTL, where it must fail |
 | `make lp-place`, `make lp-grt`, `make lp-eco`, `make lp-views` | release 2.0's layout up to a stage, in `build/lp` (`lp-STAGE` for each stage) |
 | `make lp-power-estimate POWER_STAGE=5_1_grt` | the flow's power estimate of a stage on the workload's activity |
 | `make power-breakdown`, `make power-shares` | the power by kind and unit of a sign-off run, and the workload's access and held shares |

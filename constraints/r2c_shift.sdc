@@ -3,14 +3,16 @@ set reg_period 10000
 source [file join [file dirname [info script]] r2c_common.sdc]
 
 # scan shift mode
-# scan_en is high for the whole shift, so every scan flop takes its scan input and every clock gate
-# is open. The constant goes on the scan flops' SE pins and not on the port, because OpenSTA passes
-# no clock edge through a clock gate whose SE is held at 1, and every register behind a gate would
-# be left unclocked. The gates' SE pins stay free, and scan_en reaches them as a timed input. A
-# netlist before scan insertion has no scan flop and nothing to hold, and the spare flops are left
-# out because their SE pins are tied low.
+# A netlist before scan insertion has no scan flop and nothing to hold here.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF* && name !~ spare_*"]
-set_case_analysis 1 [get_pins -quiet -of_objects $scan_flops -filter "name == SE"]
+if {[llength $scan_flops] > 0} {
+    # scan_en is high for the whole shift, so every scan flop takes its scan input and every clock
+    # gate is open. The constant goes on the scan flops' SE pins and not on the port, because
+    # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and every register
+    # behind a gate would be left unclocked. The gates' SE pins stay free, and scan_en reaches them
+    # as a timed input. The spare flops are left out because their SE pins are tied low.
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -74,7 +74,9 @@ out), the gates' test enables are free and timed. ``scan_en`` then reaches the 1
 1176 ps held to -4.7 ns at SS in the first trial. Those paths take the shift period as their bound,
 with a written reason, named by the gates' pins: sign-off found that a bound written by port and
 clock matched no path. The hand-off shift SDC is written the same way, and ``make check-placed``
-runs ``check_setup`` in both modes again.
+runs ``check_setup`` in both modes again. Its self-test also runs the port form
+(``tests/cases/check_placed_shift_port.sdc``) and must fail on the endpoints that it leaves
+unconstrained.
 
 ``check_setup`` on each level's final layout (``scripts/check_placed.tcl``), with the release's
 shift constraints before the change (commit ``0b935ac``) and after it:
@@ -281,5 +283,14 @@ What failed or went unchecked
 * Release 1.4's layout built with the user's Python 3.11 first on the path came out as
   ``3e3a27a94688``, the known dependence of its metal-only stage; it was built again with
   ``/usr/bin/python3`` (3.13) to ``d2051669fcea`` before its shift sign-off.
+* A CI run of ``99ac857`` failed the early sign-off of the grade, the base, release 1.4 and release
+  3.0, whose synthesized netlists have no scan flop: the empty case analysis matched no path in
+  sign-off's exception check. Commit ``b7bef65`` sets it only where scan flops exist, and CI then
+  passed, 74 of 74 steps in 25.9 minutes. Releases 2.0, 3.0, 1.0 and 1.1 were signed off again in
+  shift mode with the constraints of ``b2391ef``, which differ from the final ones only in that
+  condition; the grade, the base and release 1.4 with the final ones. Release 3.1's timing group
+  ran again with the final constraints (``signoff run --only timing``) and gave the same figures,
+  and its layout built again with them came out as ``7d596984aa9d``, with the hand-off SDC read
+  back within 2.6 ps.
 * No fresh clone was built for this change, and the earlier levels were signed off again in the
   timing group only. Their other checks are unchanged by the change and were not run.

@@ -111,9 +111,11 @@ Open:
 CI places release 1.0 and the releases on offer, 2.0 and 3.1, through global
 placement with their placed-design, floorplan and spare checks and early
 sign-off, and checks release 3.0, the grade and the spare-cell base early on
-their netlists. Its 71 steps passed in 25.6 minutes on commit `1afa705`,
-beside the release run's sign-off (70 steps in 14.0 minutes on `6e6b33f`,
-beside a `make`).
+their netlists. The placed-design check runs `check_setup` in both modes. Its
+74 steps passed in 25.9 minutes on commit `b7bef65`, beside the earlier
+levels' shift sign-off (a run of `99ac857` failed the early sign-off of the
+four levels checked on their netlists, whose shift constraints then held an
+empty case analysis).
 
 ## Building
 

@@ -3,14 +3,29 @@ set reg_period 10000
 source [file join [file dirname [info script]] r2c_common.sdc]
 
 # scan shift mode
+# Spare flops whose SE is tied low stay out of the constant. A spare flop that a metal change has
+# put to use is on a chain and keeps it.
+set tied_spares {}
+foreach flop [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] {
+    set name [get_property $flop full_name]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    set enable_net [get_nets -of_objects [get_pins $name/SE]]
+    set driver [get_pins -of_objects $enable_net -filter "direction == output"]
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        append tied_spares " && name != $name"
+    }
+}
+
 # A netlist before scan insertion has no scan flop and nothing to hold here.
-set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF* && name !~ spare_*"]
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*$tied_spares"]
 if {[llength $scan_flops] > 0} {
     # scan_en is high for the whole shift, so every scan flop takes its scan input and every clock
     # gate is open. The constant goes on the scan flops' SE pins and not on the port, because
     # OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and every register
     # behind a gate would be left unclocked. The gates' SE pins stay free, and scan_en reaches them
-    # as a timed input. The spare flops are left out because their SE pins are tied low.
+    # as a timed input.
     set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 }
 

@@ -94,15 +94,15 @@ r2c_metal,bench_page_cycles,293
 r2c_metal,cell_area_um2,10641.5
 r2c_metal,core_area_um2,43584.7
 r2c_metal,die_area_um2,44510.3
-r2c_metal,excepted_endpoints,216
-r2c_metal,exceptions,8
+r2c_metal,excepted_endpoints,612
+r2c_metal,exceptions,9
 r2c_metal,hold_slack_ns,0.002781
-r2c_metal,max_delays_ns,1.176
+r2c_metal,max_delays_ns,11.176
 r2c_metal,period_ns,1.176
 r2c_metal,power_mw,81.5349
 r2c_metal,setup_slack_ns,0.036254
 r2c_metal,synth_cells,53835
-r2c_metal,timed_endpoints,64394
+r2c_metal,timed_endpoints,64526
 r2c_metal,wire_length_um,951510
 r2c_spare,bench_fetch_cycles,3
 r2c_spare,bench_page_cycles,293

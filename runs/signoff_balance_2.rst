@@ -68,8 +68,8 @@ The shift constraints held ``scan_en`` at 1 on the port. The port also drives th
 every ``ICGx1`` clock gate, and OpenSTA passes no clock edge through a gate whose test enable is a
 constant 1, so every register behind a gate and every scan hop into or out of one was unclocked in
 shift mode. The placed-design check ran ``check_setup`` for the functional constraints alone. With
-the constant on the scan flops' ``SE`` pins instead (the spare flops, whose ``SE`` is tied low, left
-out), the gates' test enables are free and timed. ``scan_en`` then reaches the 155 gates of
+the constant on the scan flops' ``SE`` pins instead (the spare flops whose ``SE`` a tie cell drives
+left out), the gates' test enables are free and timed. ``scan_en`` then reaches the 155 gates of
 ``core_clk`` also through its budget against ``reg_clk``, which the functional crossing bound of
 1176 ps held to -4.7 ns at SS in the first trial. Those paths take the shift period as their bound,
 with a written reason, named by the gates' pins: sign-off found that a bound written by port and
@@ -112,10 +112,11 @@ release 3.0 ``r2c_compact``  +790.8                  +790.8   +5.9              
 
 Setup and hold are in ps. Sign-off's own sessions had clocked the registers behind the gates
 before: its shift figures are unchanged, and its timed endpoints grow by the clock gates' test
-enables alone (155 in releases 2.0 and 3.0). What missed them were the flow's placed-design check, which had switched
+enables alone (132 gates up to release 1.4, 155 from release 2.0). What missed them were the flow's placed-design check, which had switched
 ``check_setup`` off for shift mode, and the hand-off shift SDC, so that a chip's shift-mode timing
 would have seen those registers as unclocked. The worst shift setup path of every level is a
-crossing under the 1176 ps bound, and its worst shift hold path is its functional one.
+path under a 1176 ps bound (a crossing, or the register reset's input in releases 1.0 and 1.1),
+and its worst shift hold equals its functional one.
 
 The first layout of release 3.1 was not measured, because the second replaces it. The check on the
 grade ran with the release's shift constraints, which the grade's own shift constraints source.
@@ -286,11 +287,15 @@ What failed or went unchecked
 * A CI run of ``99ac857`` failed the early sign-off of the grade, the base, release 1.4 and release
   3.0, whose synthesized netlists have no scan flop: the empty case analysis matched no path in
   sign-off's exception check. Commit ``b7bef65`` sets it only where scan flops exist, and CI then
-  passed, 74 of 74 steps in 25.9 minutes. Releases 2.0, 3.0, 1.0 and 1.1 were signed off again in
-  shift mode with the constraints of ``b2391ef``, which differ from the final ones only in that
-  condition; the grade, the base and release 1.4 with the final ones. Release 3.1's timing group
-  ran again with the final constraints (``signoff run --only timing``) and gave the same figures,
-  and its layout built again with them came out as ``7d596984aa9d``, with the hand-off SDC read
-  back within 2.6 ps.
+  passed, 74 of 74 steps in 25.9 minutes.
+* Release 1.4's first shift sign-off with the new constraints failed setup at SS by 3.6 ns on
+  ``scan_en`` to ``spare_c12_sdfhx1_0/SE``: its metal change put that spare flop on chain 2, and
+  leaving every spare flop out of the constant by name had freed its ``SE``. Commit ``62aff61``
+  leaves out only the spare flops whose ``SE`` a tie cell drives. Releases 2.0 and 3.0 were signed
+  off again in shift mode with the constraints of ``b2391ef``, which hold the same pins; releases
+  1.0, 1.1 and 1.4, the grade and the base with those of ``62aff61``. Release 3.1's timing group
+  ran again with the constraints of ``b7bef65`` (``signoff run --only timing``) and gave the same
+  figures, and its layout built again with them came out as ``7d596984aa9d``, with the hand-off
+  SDC read back within 2.6 ps.
 * No fresh clone was built for this change, and the earlier levels were signed off again in the
   timing group only. Their other checks are unchanged by the change and were not run.

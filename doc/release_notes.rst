@@ -58,9 +58,9 @@ Changes
   ``scan_en`` port, so that the clock reaches every register behind a clock gate, and bound
   ``scan_en``'s path from its ``reg_clk`` budget to the gates' test enables by the shift period. The
   placed-design check runs ``check_setup`` in shift mode again, and the hand-off shift SDC is
-  written the same way. Each earlier level's shift mode was signed off again with them, and the
-  shift figures given for the earlier releases below were measured with the old constraints
-  (record ``signoff_balance_2``).
+  written the same way. Sign-off's own sessions had clocked those registers before, and each
+  earlier level's shift mode, signed off again with the new constraints, reads the slack that its
+  release gives below (record ``signoff_balance_2``).
 * Release 3.0's settings file describes its band arrangement of the macros.
 * CI places release 3.1 in place of release 3.0, which it checks early on its netlist, and runs the
   self-tests of the ECO's references and of the grid strip.

@@ -4,30 +4,30 @@ r2c,bench_page_cycles,293
 r2c,cell_area_um2,10433.6
 r2c,core_area_um2,43584.7
 r2c,die_area_um2,44510.3
-r2c,excepted_endpoints,216
-r2c,exceptions,8
+r2c,excepted_endpoints,612
+r2c,exceptions,9
 r2c,hold_slack_ns,0.011142
-r2c,max_delays_ns,1.176
+r2c,max_delays_ns,11.176
 r2c,period_ns,1.176
 r2c,power_mw,81.2522
 r2c,setup_slack_ns,0.066171
 r2c,synth_cells,53913
-r2c,timed_endpoints,64378
+r2c,timed_endpoints,64510
 r2c,wire_length_um,921549
 r2c_1g,bench_fetch_cycles,3
 r2c_1g,bench_page_cycles,293
 r2c_1g,cell_area_um2,10622.7
 r2c_1g,core_area_um2,43584.7
 r2c_1g,die_area_um2,44510.3
-r2c_1g,excepted_endpoints,324
-r2c_1g,exceptions,11
+r2c_1g,excepted_endpoints,852
+r2c_1g,exceptions,12
 r2c_1g,hold_slack_ns,0.008161
-r2c_1g,max_delays_ns,1
+r2c_1g,max_delays_ns,11
 r2c_1g,period_ns,1
 r2c_1g,power_mw,95.0062
 r2c_1g,setup_slack_ns,0.040928
 r2c_1g,synth_cells,54832
-r2c_1g,timed_endpoints,64386
+r2c_1g,timed_endpoints,64518
 r2c_1g,wire_length_um,911823
 r2c_balance,bench_fetch_cycles,3
 r2c_balance,bench_page_cycles,293
@@ -64,15 +64,15 @@ r2c_eco,bench_page_cycles,293
 r2c_eco,cell_area_um2,10441.5
 r2c_eco,core_area_um2,43584.7
 r2c_eco,die_area_um2,44510.3
-r2c_eco,excepted_endpoints,216
-r2c_eco,exceptions,8
+r2c_eco,excepted_endpoints,612
+r2c_eco,exceptions,9
 r2c_eco,hold_slack_ns,0.011142
-r2c_eco,max_delays_ns,1.176
+r2c_eco,max_delays_ns,11.176
 r2c_eco,period_ns,1.176
 r2c_eco,power_mw,81.2559
 r2c_eco,setup_slack_ns,0.066356
 r2c_eco,synth_cells,54220
-r2c_eco,timed_endpoints,64386
+r2c_eco,timed_endpoints,64518
 r2c_eco,wire_length_um,922365
 r2c_lp,bench_fetch_cycles,3
 r2c_lp,bench_page_cycles,293
@@ -109,13 +109,13 @@ r2c_spare,bench_page_cycles,293
 r2c_spare,cell_area_um2,10641.5
 r2c_spare,core_area_um2,43584.7
 r2c_spare,die_area_um2,44510.3
-r2c_spare,excepted_endpoints,216
-r2c_spare,exceptions,8
+r2c_spare,excepted_endpoints,612
+r2c_spare,exceptions,9
 r2c_spare,hold_slack_ns,0.002781
-r2c_spare,max_delays_ns,1.176
+r2c_spare,max_delays_ns,11.176
 r2c_spare,period_ns,1.176
 r2c_spare,power_mw,81.5312
 r2c_spare,setup_slack_ns,0.086013
 r2c_spare,synth_cells,54220
-r2c_spare,timed_endpoints,64386
+r2c_spare,timed_endpoints,64518
 r2c_spare,wire_length_um,949640

@@ -98,25 +98,25 @@ Sign-off's shift mode on each level, before (the figures that each level's relea
 after (``signoff run signoff/LEVEL.toml --only timing --record``, on layouts byte for byte those of
 the levels' runs; timing group, both modes at SS, TT and FF):
 
-===========================  ======================  =======  =====================  ===================  =======================  =======
-Level                        Shift setup SS, before  after    Shift hold FF, before  after (TT, SS)       Timed endpoints, before  after
-===========================  ======================  =======  =====================  ===================  =======================  =======
-release 1.0 ``r2c``          +830.9                  not run  +11.1                  not run              64,378                   not run
-release 1.1 ``r2c_eco``      +830.8                  not run  +11.1                  not run              64,386                   not run
-grade ``r2c_1g``             +580.8                  not run  +8.2                   not run              64,386                   not run
-base ``r2c_spare``           +741.5                  not run  +2.8                   not run              64,386                   not run
-release 1.4 ``r2c_metal``    +741.7                  not run  +2.8                   not run              64,394                   not run
-release 2.0 ``r2c_lp``       +787.3                  +787.3   +3.1                   +3.1 (+13.3, +27.9)  64,440                   64,595
-release 3.0 ``r2c_compact``  +790.8                  +790.8   +5.9                   +5.9 (+16.8, +33.9)  64,440                   64,595
-===========================  ======================  =======  =====================  ===================  =======================  =======
+===========================  ======================  ======  =====================  ====================  =======================  ======
+Level                        Shift setup SS, before  after   Shift hold FF, before  after (TT, SS)        Timed endpoints, before  after
+===========================  ======================  ======  =====================  ====================  =======================  ======
+release 1.0 ``r2c``          +830.9                  +830.9  +11.1                  +11.1 (+21.7, +35.6)  64,378                   64,510
+release 1.1 ``r2c_eco``      +830.8                  +830.8  +11.1                  +11.1 (+21.7, +35.5)  64,386                   64,518
+grade ``r2c_1g``             +580.8                  +580.8  +8.2                   +8.2 (+13.1, +25.3)   64,386                   64,518
+base ``r2c_spare``           +741.5                  +741.5  +2.8                   +2.8 (+12.8, +26.2)   64,386                   64,518
+release 1.4 ``r2c_metal``    +741.7                  +741.7  +2.8                   +2.8 (+12.8, +26.2)   64,394                   64,526
+release 2.0 ``r2c_lp``       +787.3                  +787.3  +3.1                   +3.1 (+13.3, +27.9)   64,440                   64,595
+release 3.0 ``r2c_compact``  +790.8                  +790.8  +5.9                   +5.9 (+16.8, +33.9)   64,440                   64,595
+===========================  ======================  ======  =====================  ====================  =======================  ======
 
-Setup and hold are in ps. Sign-off's own sessions had clocked the registers behind the gates
-before: its shift figures are unchanged, and its timed endpoints grow by the clock gates' test
-enables alone (132 gates up to release 1.4, 155 from release 2.0). What missed them were the flow's placed-design check, which had switched
-``check_setup`` off for shift mode, and the hand-off shift SDC, so that a chip's shift-mode timing
-would have seen those registers as unclocked. The worst shift setup path of every level is a
-path under a 1176 ps bound (a crossing, or the register reset's input in releases 1.0 and 1.1),
-and its worst shift hold equals its functional one.
+Setup and hold are in ps. Sign-off's own sessions had clocked the registers behind the gates before:
+its shift figures are unchanged, and its timed endpoints grow by the clock gates' test enables alone
+(132 gates up to release 1.4, 155 from release 2.0). What missed them were the flow's placed-design
+check, which had switched ``check_setup`` off for shift mode, and the hand-off shift SDC, so that a
+chip's shift-mode timing would have seen those registers as unclocked. The worst shift setup path of
+every level is a path under a 1176 ps bound (a crossing, or the register reset's input in releases
+1.0 and 1.1), and its worst shift hold equals its functional one.
 
 The first layout of release 3.1 was not measured, because the second replaces it. The check on the
 grade ran with the release's shift constraints, which the grade's own shift constraints source.
@@ -287,7 +287,7 @@ What failed or went unchecked
 * A CI run of ``99ac857`` failed the early sign-off of the grade, the base, release 1.4 and release
   3.0, whose synthesized netlists have no scan flop: the empty case analysis matched no path in
   sign-off's exception check. Commit ``b7bef65`` sets it only where scan flops exist, and CI then
-  passed, 74 of 74 steps in 25.9 minutes.
+  passed, 74 of 74 steps in 25.9 minutes, and again on ``62aff61`` in 29.6 minutes.
 * Release 1.4's first shift sign-off with the new constraints failed setup at SS by 3.6 ns on
   ``scan_en`` to ``spare_c12_sdfhx1_0/SE``: its metal change put that spare flop on chain 2, and
   leaving every spare flop out of the constant by name had freed its ``SE``. Commit ``62aff61``

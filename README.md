@@ -73,11 +73,12 @@ close at the third `core_clk` edge after `core_rst_n` falls, the edge at which
 the logic behind them enters reset, and test `reset_transfers`, which fails on
 release 3.0's RTL (`make balance-bench-selftest`), checks it. The shift
 constraints of every level now clock the registers behind the clock gates,
-which holding `scan_en` on the port had left unclocked, and `make
-check-placed` finds no unconstrained endpoint in either mode. Release 3.1
-signs off in both modes at every corner with its release bars, and each
-earlier level's shift mode was signed off again with the new constraints,
-with unchanged slack (record `signoff_balance_2`). The hold buffers and the
+which holding `scan_en` on the port had left unclocked in the placed-design
+check and in the hand-off shift SDC, and `make check-placed` finds no
+unconstrained endpoint in either mode. Release 3.1 signs off in both modes at
+every corner with its release bars. Sign-off's own sessions had clocked those
+registers before, and each earlier level's shift mode, signed off again with
+the new constraints, reads unchanged slack (record `signoff_balance_2`). The hold buffers and the
 memory clocks stay closed: 1,051 hold buffers (at most 1,591), 599 of them in
 front of memory write data, and every memory's clock gap at FF under release
 2.0's worst (32.0 ps). The grid keeps no stack on a memory's pin strip, with
@@ -112,10 +113,10 @@ CI places release 1.0 and the releases on offer, 2.0 and 3.1, through global
 placement with their placed-design, floorplan and spare checks and early
 sign-off, and checks release 3.0, the grade and the spare-cell base early on
 their netlists. The placed-design check runs `check_setup` in both modes. Its
-74 steps passed in 25.9 minutes on commit `b7bef65`, beside the earlier
-levels' shift sign-off (a run of `99ac857` failed the early sign-off of the
-four levels checked on their netlists, whose shift constraints then held an
-empty case analysis).
+74 steps passed in 29.6 minutes on commit `62aff61`, beside five of the
+earlier levels' shift sign-offs (a run of `99ac857` failed the early sign-off
+of the four levels checked on their netlists, whose shift constraints then
+held an empty case analysis).
 
 ## Building
 
